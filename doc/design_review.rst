@@ -1,0 +1,167 @@
+Pinyon-PSCH design review
+=========================
+
+The plan was read against the requirements before design work began, by reads that
+each hunted one kind of failure: ordinary operation; limits, errors and mode changes;
+and the area, pin, timing, routing, clock and power budgets. A second read of the
+plan added cases S1 to S4. Each row gives the failing case, its severity, the fix in
+the specification, and the test or run that covers it. Testbench runs are named by
+their ``+test`` argument, and flow runs by their record in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - After one START the ctrl start toggle and the core's copy are both 1. A ctrl
+       reset alone clears the toggle, and the core sees a change and runs a dwell
+       nobody asked for. A core reset alone after an odd number of dwells fakes DONE
+       and ``irq`` the same way.
+     - A toggle receiver loads the sender's value while either domain's registered
+       reset is asserted.
+     - ``reset_ctrl`` (no dwell after a ctrl reset alone), ``reset_core``,
+       ``reset_both``
+   * - R2
+     - high
+     - A ctrl reset alone in the middle of a dwell returns DWELL_LEN, FA, the shift
+       and the table to reset values while the core keeps reading them.
+     - Settings, table and status live in the core domain; the ctrl domain holds only
+       the bridge and ``irq``.
+     - ``reset_ctrl`` (the dwell's reports match the model)
+   * - R3
+     - high
+     - A 12-bit table entry with 2048 = 1.0 cannot hold cos 0. Written as 0x800 it
+       reads -1.0 and one segment is subtracted.
+     - The largest entry is 2047; software and the model clamp to it.
+     - ``peaks`` (table_clamp case), model self-test
+   * - R4
+     - medium
+     - The dwell ended when position 5,119 was taken and the gates closed, so
+       positions 5,116 to 5,119 of the last slot never reached a bin.
+     - Each sample carries its flags; the gates stay open, and the search starts,
+       only after the bin write of the last slot's position 5,119.
+     - ``peaks`` (wrap case: peaks at 5,118 and 5,119 of the last slot)
+   * - R5
+     - medium
+     - Kept entries at 0 (900) and 5,118 (800) are two apart cyclically; candidate
+       5,119 (850) is within one of both, and replacing only one leaves two reports
+       one apart.
+     - Superseded by S1: the greedy search never takes a candidate within one of a
+       peak already taken, counted cyclically.
+     - ``peaks`` (wrap case), model self-test
+   * - R6
+     - medium
+     - Three samples dropped at count 20,000 shift every later position by 3 until
+       the next reset.
+     - Positions advance on every valid sample, dropped or not (see S4).
+     - ``overflow`` (drop case)
+   * - R7
+     - high
+     - Two drops on consecutive core cycles flip an overflow toggle twice between ctrl
+       samples, so no status or ``irq`` appears.
+     - Events reach ``irq`` as levels of core-domain sticky bits.
+     - ``overflow`` (two quick drops)
+   * - R8
+     - medium
+     - START is accepted on a one-cycle-old WARM while a drop clears it; an ABORT
+       just after ``pk_valid`` rose is lost or drops ``pk_valid``.
+     - The core decides every command on its current state and the AXI response
+       waits for the verdict; ABORT is accepted only while the dwell accumulates;
+       ``pk_valid`` stays high until ``pk_ready``.
+     - ``commands``
+   * - R9
+     - high
+     - Two SRAM rows facing a 60 to 80 um channel put about 690 Metal2 pins and 256
+       registers on 784 um against 190 usable tracks.
+     - 80 um for each pin edge (160 um shared channel); a global-route trial of the
+       macro field at the first placement.
+     - Global-route trial (runs/)
+   * - R10
+     - medium
+     - 120 um column channels carry about 600 tracks against about 1,030 vertical
+       nets.
+     - Each pair's banks are muxed in their channel, so one 64-bit bus per pair
+       climbs; column channels are about 200 um.
+     - Global-route trial (runs/)
+   * - R11
+     - medium
+     - The 512x64 needs 1.05 ns of hold on A_DIN at the slow corner; about 1,000 pins
+       would each need 0.7 ns of delay cells.
+     - Each SRAM clock pin is driven 0.5 to 0.8 ns ahead of its channel registers;
+       remaining hold repair is budgeted at 2,000 delay cells.
+     - Open: the clock tree is not built yet
+   * - R12
+     - medium
+     - The core tree reaches the farthest SRAM with about 3.4 ns of insertion against
+       1.1 ns on the ctrl tree, so every crossing needs 1 ns of hold delay.
+     - The ctrl domain holds only the bridge; the ctrl tree's insertion is matched to
+       the core tree's at the crossing registers within 0.2 ns.
+     - Open: the clock tree is not built yet
+   * - R13
+     - medium
+     - The 64x64's VDDARRAY! spans only 45.5 to 64.4 um of the macro; a strap pitch
+       that misses it leaves the array supply open.
+     - The macro grid places Metal5 straps across every supply pin's extent.
+     - Floorplan check (every SRAM supply pin connected) and signoff's grid check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The streaming list rule of the first plan loses valid peaks. With threshold
+       300 and a full list, 5,118 (600) evicts a peak at 400, and then 5,119 (1,000)
+       replaces both 5,118 and 0, so seven peaks are reported although the peak at
+       400 is a valid eighth. On a rising slope 300, 400, 500 at 100 to 102 only 102
+       survives, while the mirrored slope keeps 100 and 102.
+     - The search reads the whole bin store up to eight times after the last bin
+       write and takes, in each pass, the strongest candidate at least two positions
+       from every peak already taken (greedy). The bin clock stays on meanwhile. The
+       model implements the same rule.
+     - ``peaks`` (slope case, eight of nine peaks), model self-test
+   * - S2
+     - medium
+     - The plan assumed both clock edges coincide at the pins. If the chip delivers
+       ``ctrl_clk`` 0.3 ns late, a crossing repaired to zero hold slack fails by 0.25
+       ns, and neither block sign-off nor the chip's run on the block's Liberty view
+       sees it.
+     - A maximum pin skew of 0.15 ns either way is a chip-level requirement in the
+       integration notes, and it is added to the uncertainty of every path between
+       the clocks (setup 0.40 ns, hold 0.20 ns).
+     - The functional SDC's inter-clock uncertainty, timed by every placement and
+       sign-off run
+   * - S3
+     - medium
+     - Between START and the next position 0, a drop and ABORT were undefined: the
+       dwell could start on a store that holds partials from before the drop, ABORT
+       was refused, and with the sample stream stopped only a core reset recovered.
+     - The dwell is armed from the cycle START is accepted. A drop cancels it and
+       ABORT is accepted while armed.
+     - ``overflow`` (drop while armed), ``commands`` (ABORT while armed)
+   * - S4
+     - medium
+     - One unit advanced the position on every valid sample and another counted only
+       accepted samples, so after a drop every later dwell reported its peaks one
+       sample early and the last-position flag and the bin address disagreed.
+     - Position is defined once, as valid samples since core reset modulo 5,120,
+       counted ahead of the FIFO; it travels through the FIFO with its sample, and
+       phase, flags and bin address derive from it.
+     - ``overflow`` (drop case)

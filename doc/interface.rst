@@ -1,0 +1,211 @@
+Pinyon-PSCH interface
+=====================
+
+You control Pinyon-PSCH over an AXI4-Lite slave on ``ctrl_clk``, feed it samples on
+``core_clk``, and read its peaks from a valid/ready report stream. This document
+gives every port and register and the outcome wherever two requests can meet on one
+register or resource. The design itself is described in *Pinyon-PSCH design plan*.
+
+Ports
+-----
+
+==================  ====  ======  =========  ================================================
+Port                Dir   Width   Clock      Function
+==================  ====  ======  =========  ================================================
+core_clk            in    1                  core clock, 117.5 MHz
+ctrl_clk            in    1                  control clock, core_clk divided by 2
+core_rst_n          in    1       core_clk   core reset, active low
+ctrl_rst_n          in    1       ctrl_clk   control reset, active low
+smp_valid           in    1       core_clk   a sample is presented
+smp_i, smp_q        in    8 each  core_clk   sample, signed
+thru_in             in    112     core_clk   through bus from the front end
+thru_out            out   112     core_clk   ``thru_in`` delayed by exactly 2 cycles
+pk_valid            out   1       core_clk   a report is presented
+pk_data             out   32      core_clk   report {last, h[1:0], pos[12:0], E[15:0]}
+pk_ready            in    1       core_clk   the report is taken
+s_axil_aw*          in/o          ctrl_clk   awaddr[11:0], awprot[2:0], awvalid, awready
+s_axil_w*           in/o          ctrl_clk   wdata[31:0], wstrb[3:0], wvalid, wready
+s_axil_b*           in/o          ctrl_clk   bresp[1:0], bvalid, bready
+s_axil_ar*          in/o          ctrl_clk   araddr[11:0], arprot[2:0], arvalid, arready
+s_axil_r*           in/o          ctrl_clk   rdata[31:0], rresp[1:0], rvalid, rready
+irq                 out   1       ctrl_clk   interrupt, level, active high
+scan_en             in    1       both       scan shift enable; 0 in functional mode
+scan_in             in    8                  scan chain inputs
+scan_out            out   8                  scan chain outputs
+==================  ====  ======  =========  ================================================
+
+Every signal is sampled and driven on the rising edge of its clock. The ``*prot``
+inputs are ignored.
+
+Samples
+-------
+
+A sample is taken at each rising edge of ``core_clk`` at which ``smp_valid`` and
+``core_rst_n`` are both high. Samples have no backpressure. Each taken sample gets the
+next slot position, counting from 0 for the first sample after a core reset and
+wrapping from 5,119 to 0. A sample that overflows the FIFO is dropped, but still uses
+up its position, so the positions that the block reports stay aligned to the input
+stream. The burst contract is given in the design plan under *Input bursts*: with
+four lanes a burst of 10 samples on consecutive cycles into an empty FIFO is taken,
+and an eleventh on the next cycle is dropped.
+
+Reports
+-------
+
+A report is transferred at a rising edge of ``core_clk`` at which ``pk_valid`` and
+``pk_ready`` are both high. Once ``pk_valid`` is high it stays high, and ``pk_data``
+stays unchanged, until the report is transferred or a core reset starts.
+
+==========  =======  ===========================================================
+Bits        Field    Meaning
+==========  =======  ===========================================================
+31          last     1 on the last report of a dwell
+30:29       h        hypothesis: 0 = -4.5, 1 = -1.5, 2 = +1.5, 3 = +4.5 kHz
+28:16       pos      slot position of the peak, 0 to 5,119
+15:0        E        bin energy of the peak
+==========  =======  ===========================================================
+
+A dwell sends between one and eight reports in descending energy. With no peak above
+the threshold it sends one report with last = 1 and every other bit 0.
+
+Register map
+------------
+
+The address is ``awaddr[11:2]`` or ``araddr[11:2]``; bits 1:0 are ignored. An
+address that is not in the table answers SLVERR, and a read of it returns 0.
+
+======  ===========  ======  ===========  ===================================================
+Offset  Name         Access  Reset        Fields
+======  ===========  ======  ===========  ===================================================
+0x000   ID           RO      0x50534348   block identifier
+0x004   CTRL         WO      0            bit 0 START, bit 1 ABORT; reads return 0
+0x008   CONFIG       RW      0x00001001   bits 5:0 DWELL_LEN, bits 12:8 SHIFT
+0x00C   FA           RW      0x00000400   bits 15:0 false-alarm factor, 8 fraction bits
+0x010   STATUS       RO      0            see below
+0x014   IRQ_ENABLE   RW      0            bits 3:0, one for each IRQ_STATUS bit
+0x018   IRQ_STATUS   RW1C    0            bit 0 DONE, 1 OVERFLOW, 2 REFUSED, 3 ABORTED
+0x01C   NOISE_SUM    RO      0            bits 30:0, noise sum of the last search
+0x100   TABLE[j]     RW      0x000007FF   j = 0 to 31 at 0x100 + 4j; bits 11:0 c,
+ to                                       bits 27:16 d, both signed; j = 16m + k
+0x17C
+======  ===========  ======  ===========  ===================================================
+
+Bits not named read 0 and are ignored on write. The reset value of every table entry
+is c = 2047, d = 0.
+
+STATUS bits:
+
+===  =========  ==============================================================
+Bit  Name       Meaning
+===  =========  ==============================================================
+0    WARM       512 samples taken since core reset or the last drop
+1    ARMED      START accepted, waiting for position 0
+2    RUNNING    dwell samples are entering the engine
+3    DRAINING   the last dwell samples are on their way to the bins
+4    SEARCHING  the peak search is running
+5    REPORTING  reports are waiting to be taken
+6    BUSY       any of bits 1 to 5
+===  =========  ==============================================================
+
+IRQ_STATUS bits are set by the block and cleared by writing 1. ``irq`` is high while
+any bit of IRQ_STATUS AND IRQ_ENABLE is 1, one to three ``ctrl_clk`` cycles after the
+bit changes.
+
+=========  =========================================================================
+Bit        Set when
+=========  =========================================================================
+DONE       the report with last = 1 is transferred
+OVERFLOW   a sample is dropped
+REFUSED    a START or ABORT is refused
+ABORTED    a dwell ends without reports, by ABORT or by a drop
+=========  =========================================================================
+
+Commands and writes
+-------------------
+
+A write to CTRL with bit 0 set is START, with bit 1 set ABORT. The core decides each
+command on its state in the cycle that it sees it, and the write response gives the
+verdict: OKAY if accepted, SLVERR if refused (REFUSED is then set).
+
+==============================  =================================================
+Request                         Accepted when
+==============================  =================================================
+START                           state IDLE, WARM = 1 and DWELL_LEN in 1 to 60
+ABORT                           state ARMED, RUNNING or DRAINING
+START and ABORT in one write    never (SLVERR, nothing happens)
+CTRL write with neither bit     always (OKAY, nothing happens)
+==============================  =================================================
+
+A write to CONFIG, FA or the table while BUSY = 1 is refused with SLVERR and changes
+nothing, so the settings of a dwell stay fixed from START to its last report. Writes
+to IRQ_ENABLE and IRQ_STATUS are accepted at any time. A write to ID, STATUS or
+NOISE_SUM answers SLVERR and changes nothing. Writes honour ``wstrb`` byte by byte;
+a CTRL write whose byte 0 strobe is 0 carries no command.
+
+Where requests meet
+-------------------
+
+============================================  ===================================================
+Case                                          Outcome
+============================================  ===================================================
+AXI read and write waiting at the same edge   the bridge serves one access at a time and takes
+                                              the write first, so a read of the same register
+                                              returns the written value
+AW and W in different cycles                  the write starts when both have been taken
+hardware set and software clear of an         the set wins: the bit stays 1
+IRQ_STATUS bit in one cycle
+START or ABORT against the engine's own       decided on the state in the cycle that the core
+state change (warm-up lost, position 0,       sees the command; a START in the same cycle as a
+last bin write)                               drop is refused because WARM falls in that cycle;
+                                              an ABORT in the cycle of the last bin write of
+                                              DRAINING is accepted
+Table, CONFIG or FA write during a dwell      refused with SLVERR (BUSY = 1)
+Report backpressure across a dwell end        reports wait in the report buffer; the next START
+                                              is refused until the last report is taken, and
+                                              samples keep flowing through the first stage
+Drop while SEARCHING or REPORTING             the search and its reports complete; only the
+                                              warm-up restarts
+============================================  ===================================================
+
+AXI4-Lite behaviour
+-------------------
+
+The bridge accepts AW and W independently and serves one access at a time: while an
+access is in progress all three ready outputs are low. Responses are OKAY (``00``) or
+SLVERR (``10``); ``bvalid`` and ``rvalid`` stay high until ``bready`` or ``rready``. A
+read that answers SLVERR returns 0.
+
+Resets
+------
+
+Each reset pin is sampled on every rising edge of its clock, and the domain's logic is
+in reset in each cycle that follows an edge at which its pin was low. Each reset
+clears only its own domain.
+
+==============================================  =============================================
+Situation                                       Behaviour
+==============================================  =============================================
+ctrl reset                                      ``s_axil_*ready``, ``bvalid``, ``rvalid`` and
+                                                ``irq`` low; the core domain, its settings and
+                                                a running dwell are untouched; an access whose
+                                                request had already reached the core may have
+                                                taken effect, but its response is not sent
+core reset                                      every setting, the table and all status return
+                                                to reset values, the FIFO and the pipeline are
+                                                emptied, ``pk_valid`` is low, samples are not
+                                                taken, and the ready outputs are low from the
+                                                second ``ctrl_clk`` edge of the reset
+access in progress when a core reset starts     answered SLVERR (a read returns 0)
+through bus                                     keeps passing data during either reset
+==============================================  =============================================
+
+Minimum lengths: ``core_rst_n`` low for at least 4 ``core_clk`` cycles, ``ctrl_rst_n``
+low for at least 2 ``ctrl_clk`` cycles. After either reset ends the block accepts an
+AXI access at the first ``ctrl_clk`` edge at which the ready outputs are high, and
+takes a sample at the first edge at which ``core_rst_n`` is high.
+
+Scan
+----
+
+With ``scan_en`` high both clocks shift the eight chains from ``scan_in`` to
+``scan_out``. ``scan_en`` must be 0 in functional mode.

@@ -1,0 +1,309 @@
+Pinyon-PSCH design plan
+=======================
+
+Pinyon-PSCH finds UMTS slot timing during cell search. It correlates the incoming
+sample stream with the primary synchronization code, applies four frequency-error
+hypotheses, accumulates energy for every sample position of the slot over a dwell of
+1 to 60 slots, and reports the eight strongest peaks to the search controller. The
+block is one flat level, ``psch``, in IHP SG13G2 at 117.5 MHz, with 15 SRAMs and
+about 30,000 cells. It is delivered in two outlines, the base and the strip
+revision. This plan is the block's specification. What is seen at the ports and
+registers is specified in the interface document, *Pinyon-PSCH interface*.
+
+The code facts come from 3GPP TS 25.213, *Spreading and modulation (FDD)*, section
+5.2.3.1. The primary code is (1+j) times the chip sequence
+<a, a, a, -a, -a, a, -a, -a, a, a, a, -a, a, -a, a, a>, with
+a = <1, 1, 1, 1, 1, 1, -1, -1, 1, -1, 1, -1, 1, -1, -1, 1>. The outer signs are
+b = <1, 1, 1, -1, -1, 1, -1, -1, 1, 1, 1, -1, 1, -1, 1, 1>. The (1+j) factor is a
+constant phase and gain, so the design drops it. A slot is 2,560 chips, which is
+5,120 samples at two samples per chip.
+
+Names
+-----
+
+==========================================  ===============================================
+Item                                        Name
+==========================================  ===============================================
+Level, top module, sign-off configuration   ``psch``
+Revisions (configuration variable variant)  ``base``, ``strip``
+Clocks (SDC name equals port name)          ``core_clk`` 117.5 MHz (8.51 ns),
+                                            ``ctrl_clk`` 58.75 MHz (17.02 ns)
+Resets (active low, synchronous)            ``core_rst_n``, ``ctrl_rst_n``
+Modes                                       ``func``, ``shift``
+Sizing parameter                            ``LANES`` in ``psch_pkg``
+==========================================  ===============================================
+
+Data flow
+---------
+
+The engine takes one sample per *frame* of F = ceil(32 / LANES) core cycles (8 with
+four lanes, 11 with three, 6 with six). The line rate, 7.68 MS/s, allows 15.3 core
+cycles a sample, so the engine keeps up with margin and the input FIFO only absorbs
+the resampler's bursts.
+
+Slot position
+~~~~~~~~~~~~~
+
+Every valid sample at the input pins has a slot position ``pos``: the number of
+valid samples seen since the end of core reset, taken or dropped, modulo 5,120. The
+first sample after reset has position 0. The position is counted ahead of the FIFO
+and travels through the FIFO with its sample, so a dropped sample leaves a gap in the
+positions that the engine sees and never shifts later positions. The sample phase is
+``pos mod 32`` (5,120 is a multiple of 32), and the bin address, the first-slot,
+last-slot and last-position flags are all derived from the same ``pos``.
+
+Units and pipeline
+~~~~~~~~~~~~~~~~~~
+
+1. **Sample input** (``psch_sample_input``). Registers at the west pins, the position
+   counter, an 8-entry FIFO of {I, Q, pos} and the frame timer. The frame timer takes
+   the oldest waiting sample in the cycle after it was written, and then every F
+   cycles while samples wait. A sample that arrives while 8 samples wait and none is
+   taken in that cycle is dropped. A drop sets the sticky OVERFLOW bit, cancels a
+   dwell that has not finished accumulating (see *Dwell control*) and restarts the
+   warm-up.
+
+2. **First stage** (``psch_first_stage``). A 31-sample delay line of 8-bit I/Q and a
+   pipelined 16-tap sum with taps two samples apart,
+   p[n] = sum over i of a[i] x[n - 2(15 - i)], 12 bits per rail. The partial lies in
+   [-2042, 2038]. It is rounded to 9 bits per rail, r = (p + 4) >> 3 (arithmetic
+   shift, so round half up) saturated to [-256, 255], and stored as an 18-bit word
+   {Q[8:0], I[8:0]}.
+
+3. **Segment store** (``psch_segment_store``). Five RM_IHPSG13_1P_64x64 SRAMs. The word
+   address is the sample phase (address bit 5 is 0; words 32 to 63 are unused). Let
+   the partial of age g be p[n - 32g]. SRAM s holds ages 3s+1, 3s+2 and 3s+3 in bits
+   17:0, 35:18 and 53:36; bits 63:54 are written 0. In each frame every SRAM is read
+   once and written once at the same address, in fixed cycles of the frame, with the
+   word shifted by one age: the current partial goes into SRAM 0 bits 17:0, each age
+   moves up one slot, and age 15 is discarded. A read and a write never share a
+   cycle. The 270-bit read word and the current partial give the 16 segments:
+   segment k (k = 0 to 15) is the partial of age 15 - k, so segment 15 is the
+   current partial.
+
+4. **Warm-up**. A dwell can start only after 512 samples have been taken into the FIFO
+   since the end of core reset or the last drop. The oldest sample that a correlation
+   reaches is 510 samples back, so no stale or uninitialised store word reaches a bin.
+
+5. **Rotation lanes** (``psch_lanes``, ``psch_lane``). Per sample there are 32 lane
+   operations o = 0 to 31, with segment k = o / 2 (integer division) and magnitude
+   m = o mod 2. Lane l runs operations o = t * LANES + l in frame cycles t = 0 to
+   F - 1 (o < 32). An operation takes segment k with its outer sign applied,
+   s = b[k] * segment k, and the table entry (c, d) for (m, k), and forms both signs
+   of the frequency at once with four 9 x 12 signed multipliers:
+
+   ==============  ==========================  ==========================
+   Product         In-phase rail               Quadrature rail
+   ==============  ==========================  ==========================
+   s (c - jd)      sI c + sQ d                 sQ c - sI d
+   s (c + jd)      sI c - sQ d                 sQ c + sI d
+   ==============  ==========================  ==========================
+
+   For m = 0 the first row adds into hypothesis h2 (+1.5 kHz) and the second into h1
+   (-1.5 kHz). For m = 1 the first row adds into h3 (+4.5 kHz) and the second into h0
+   (-4.5 kHz). Each lane accumulates its four hypotheses, and an adder tree sums the
+   lanes once a frame to C_h, 26 bits per rail (the largest magnitude is 2^24, so no
+   sum can overflow). Multipliers have two pipeline stages. Each lane has its own
+   clock gate, open while a dwell sample is in the lane pipeline.
+
+6. **Rotation table**. 32 registers in the core domain, one per (m, k), at table index
+   16m + k: cos c and sin d as 12-bit signed values with 2048 = 1.0. The largest
+   entry is 2047, because 2048 does not fit, and software and the model clamp to it.
+   Software programs c = round(2048 cos theta) and d = round(2048 sin theta), each
+   clamped to [-2048, 2047], with theta = 2 pi f_m k T, f_0 = 1.5 kHz, f_1 = 4.5 kHz
+   and the segment period T = 16 chips = 4.1667 us. The hypotheses are h0 = -4.5,
+   h1 = -1.5, h2 = +1.5 and h3 = +4.5 kHz.
+
+7. **Energy** (``psch_energy``). Each rail of C_h is shifted right arithmetically by
+   CONFIG.SHIFT, saturated to 16-bit signed, squared and summed, and the sum is
+   saturated to 65,535: E_h = min(v_I^2 + v_Q^2, 65535). One squarer pair serves the
+   four hypotheses in turn.
+
+8. **Bin store** (``psch_bin_store``). Ten RM_IHPSG13_1P_512x64 SRAMs. The word of
+   position pos lies in bank pos / 512 at address pos mod 512 and holds the four
+   hypotheses, h in bits 16h+15:16h. For each dwell sample the bin store reads the
+   word of its position, adds the four energies with 16-bit saturation, and writes
+   it back, in fixed cycles relative to the energy. In the first slot of a dwell the
+   read value is replaced by 0. A position repeats only after 5,120 samples, so there
+   is no read-after-write hazard. Every SRAM input is driven by a register in its own
+   pair's channel, and every DOUT bit is captured by a register with no logic
+   between, enabled only for the active bank. The two banks of a pair (2p, 2p + 1)
+   are muxed in their channel, and one registered 64-bit bus per pair climbs a column
+   channel to the accumulator. The bin path has its own clock gate, open from START
+   until the search ends.
+
+9. **Dwell control** (``psch_dwell_control``). START is accepted only in the idle
+   state, with the block warm and DWELL_LEN in 1 to 60. The dwell is then armed, and
+   its first sample is the first sample with pos = 0 that the engine takes after
+   START was accepted. It runs for DWELL_LEN slots. Every sample carries first-slot,
+   last-slot and last-position flags down the pipeline, and accumulation ends with
+   the bin write of position 5,119 of the last slot. ABORT is accepted while the
+   dwell is armed or accumulating and ends it with no reports. A sample drop while
+   the dwell is armed or accumulating cancels it in the same way.
+
+10. **Peak search** (``psch_peak_search``). After the last bin write the search reads
+    the whole bin store up to eight times, one position a cycle. Each position gives
+    one candidate: its strongest hypothesis, the lowest h on a tie. The first pass
+    also sums all 20,480 bins into the 31-bit noise sum. Each pass takes the
+    strongest candidate whose position lies at least 2 from every peak already taken,
+    counted cyclically modulo 5,120 (so 5,119 and 0 are neighbours); on equal energy
+    the lowest position wins. A candidate becomes a peak if
+    E x 20,480 x 256 > sum x FA, with FA a 16-bit factor with 8 fraction bits (the
+    noise floor is the mean bin, sum / 20,480). The search stops after eight peaks,
+    or at the first pass whose best candidate fails the threshold. The peaks are
+    therefore the greedy choice of the strongest candidates at least two samples
+    apart, in descending energy. The bin clock stays on until the search ends.
+
+11. **Reports** (``psch_report``). Peaks leave in the order found as ``pk_data`` =
+    {last, h[1:0], pos[12:0], E[15:0]} under valid/ready. With no peak above the
+    threshold one report with last = 1 and all other fields 0 is sent. DONE is set
+    when the report with last = 1 is accepted.
+
+12. **Through bus** (``psch_through``). Two stages of 112 registers on core_clk, with
+    no reset and no clock gate, never merged or retimed: exactly two cycles from
+    ``thru_in`` to ``thru_out``. It runs during either reset.
+
+13. **Control** (``psch_axil_bridge`` on ctrl_clk, ``psch_registers`` on core_clk).
+    The AXI4-Lite slave bridges each access to the core-domain register file; every
+    setting, the rotation table and every status bit live in the core domain. The
+    ctrl domain holds only the bridge and the ``irq`` register.
+
+SRAMs and clock gates sit behind wrappers (``psch_sram_64x64``, ``psch_sram_512x64``,
+``psch_clock_gate``). The SRAM wrappers tie BIST_EN and the BIST inputs to 0, A_DLY to
+1 and the bit masks to all ones. The clock gate is sg13g2_slgcp_1 with its test enable
+on ``scan_en``.
+
+Dwell states
+~~~~~~~~~~~~
+
+===========  ===============================================================  =================
+State        Meaning                                                          Left by
+===========  ===============================================================  =================
+IDLE         no dwell; START may be accepted                                  START accepted
+ARMED        START accepted, waiting for the next pos = 0                     first dwell sample
+RUNNING      dwell samples enter the engine                                   last dwell sample
+DRAINING     the last samples pass the pipeline to their bin writes           last bin write
+SEARCHING    the peak search reads the bin store                              search ends
+REPORTING    reports wait for ``pk_ready``                                    last report taken
+===========  ===============================================================  =================
+
+ABORT or a drop returns ARMED, RUNNING and DRAINING to IDLE with no report and sets
+ABORTED. In SEARCHING and REPORTING the dwell's samples are all in the bins, so a drop
+only restarts the warm-up, and ABORT is refused. Once ``pk_valid`` is high it stays
+high, with the same data, until ``pk_ready``.
+
+Number formats
+~~~~~~~~~~~~~~
+
+==================  ============  ========================================================
+Quantity            Format        Range or rule
+==================  ============  ========================================================
+Sample I, Q         s8            [-128, 127]
+First-stage sum     s12           [-2042, 2038]
+Stored partial      s9 per rail   (p + 4) >> 3, saturated to [-256, 255]
+Table entry c, d    s12           2048 = 1.0, largest 2047
+Product             s21           9 x 12 signed
+C_h                 s26 per rail  at most 2^24 in magnitude
+Energy E_h          u16           min(v_I^2 + v_Q^2, 65535), v = sat16(C_h >> SHIFT)
+Bin                 u16           saturating sum over the dwell
+Noise sum           u31           sum of the 20,480 final bins
+FA                  u8.8          threshold E x 5,242,880 > sum x FA (47-bit compare)
+==================  ============  ========================================================
+
+Input bursts
+~~~~~~~~~~~~
+
+The resampler's burst contract: in any W consecutive core cycles it sends at most
+8 + ceil(W / F) samples. With F = 8 that allows a burst of 10 samples on consecutive
+cycles into an empty FIFO. An eleventh sample on the next cycle is dropped.
+
+Clocks and resets
+-----------------
+
+``ctrl_clk`` is divided by two from ``core_clk`` outside the block, and its rising
+edges coincide with every other rising edge of ``core_clk`` at the block's pins. The
+two are ports, so each AXI4-Lite port is timed on the clock that samples it. Paths
+between the domains are ordinary single-cycle paths of 8.51 ns, timed by STA in both
+directions. There is no synchronizer and no asynchronous input.
+
+The chip must deliver the two clock edges within 0.15 ns of each other at the pins,
+in either direction. That skew is added to the uncertainty of every path between the
+two clocks (setup 0.40 ns, hold 0.20 ns), and the integration notes carry it as a
+check of the chip's own timing run, because the block's timing views do not describe
+its internal paths between the clocks.
+
+Each AXI access crosses as a request toggle with its address and data held stable,
+and the core answers with an acknowledge toggle and its response (OKAY or SLVERR).
+The core alone decides whether a command or write is accepted, on its own state in
+the cycle that it sees the request, and the B or R response waits for that verdict. A
+toggle flips at most once per ctrl cycle. Events for ``irq`` cross as a level made
+from the core-domain sticky bits.
+
+Each reset clears only its own domain. Each is registered at the pin and fanned out
+as a synchronous reset. A toggle receiver loads the sender's current toggle value
+while either domain's registered reset is asserted, so a reset of one domain alone
+never creates a false command, acknowledge or event. A ctrl reset alone leaves a
+running dwell untouched, because its settings live in the core domain.
+
+Minimum reset lengths:
+
+==============  ====================  =========================================================
+Reset           Minimum length        Reason
+==============  ====================  =========================================================
+``core_rst_n``  4 core_clk cycles     the registered reset must reach a ctrl_clk edge after the
+                                      acknowledge toggle has been cleared (3 cycles), plus one
+                                      cycle of margin; the FIFO and pipeline valids clear in one
+``ctrl_rst_n``  2 ctrl_clk cycles     the core must see the registered ctrl reset after the
+                                      request toggle has been cleared
+==============  ====================  =========================================================
+
+Timing budget
+-------------
+
+At the slow corner with 5% OCV and 0.25 ns setup uncertainty a core stage has about
+7.8 ns. The 512x64 SRAM's clock-to-DOUT is 6.4 ns (6.7 ns derated), so its DOUT is
+registered next to the pin with no logic between. The 64x64's is 5.2 ns. The SRAMs
+also need about 1.05 ns of hold on A_DIN at the slow corner (0.41 ns at fast). Every
+SRAM clock pin is therefore driven 0.5 to 0.8 ns ahead of its channel registers,
+which serves both the read path and input hold. Hold repair that remains is budgeted
+at up to 2,000 delay cells. The ctrl tree's insertion delay is matched to the core
+tree's at the crossing registers within 0.2 ns. Sample input registers sit at the west
+pins (4.9 ns after the 3.4 ns budget), and report outputs leave from registers under
+the north pins (4.0 ns). The through bus has 4.5 ns from the west pins to stage 1, a
+full cycle from stage 1 to stage 2, and 4.5 ns from stage 2 to the east pins, so
+stage 1 is placed near 0.3 W and stage 2 near 0.7 W.
+
+Floorplan
+---------
+
+Macro area is 5 x 50,490 + 10 x 150,102 = 1,753,000 um2. Both revisions use the
+chip's frame, in which the north edge stays put: the base die is (0, 0) to (W, H) and
+the strip die (0, S) to (W, H), with S the multiple of the row height that brings
+utilization to 48%. From north to south:
+
+- **Logic band**: the AXI slave and the register file under the ``s_axil_*`` pins, and
+  below them the datapath in data-flow order from west to east. The through bus runs
+  straight across this band with no macro in its path.
+- **Macro field**: three columns 784 um wide with vertical channels of about 200 um.
+  Rows are paired face to face (the lower row MX), so both pin edges face one shared
+  horizontal channel of 160 um. The upper pair holds bin pairs 0 and 1 in the west and
+  centre columns and the segment store in the east column; the lower pair holds bin
+  pairs 2, 3 and 4. Only Metal5 crosses a macro, so every vertical bus uses the
+  column channels.
+- **Strip** (S): standard-cell rows only in the base, with no macro and no pin. West
+  and east pins lie at least 50 um above the strip line.
+
+Power
+-----
+
+Metal1 rails, horizontal Metal5 straps, and vertical TopMetal1 straps as the block's
+VDD and VSS pins. TopMetal2 belongs to the chip and is not drawn. Metal5 straps cross
+each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!) over each pin's extent.
+
+Test
+----
+
+Full scan. Every flop is a scan flop, the through bus and SRAM capture registers
+included. Eight chains, split between the two clock domains by flop count and never
+mixing clocks, are stitched by placement. Clock gates open on ``scan_en``. In shift
+mode both clocks run at 20 ns and the resets are held inactive.
