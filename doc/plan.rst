@@ -57,8 +57,8 @@ Units and pipeline
 
 1. **Sample input** (``psch_sample_input``). Registers at the west pins, the position
    counter, an 8-entry FIFO of {I, Q, pos} and the frame timer. The frame timer takes
-   the oldest waiting sample in the cycle after it was written, and then every F
-   cycles while samples wait. A sample that arrives while 8 samples wait and none is
+   the oldest waiting sample at the later of the cycle after it was written and F
+   cycles after the previous take. A sample that arrives while 8 samples wait and none is
    taken in that cycle is dropped. A drop sets the sticky OVERFLOW bit, cancels a
    dwell that has not finished accumulating (see *Dwell control*) and restarts the
    warm-up.
@@ -81,8 +81,9 @@ Units and pipeline
    segment k (k = 0 to 15) is the partial of age 15 - k, so segment 15 is the
    current partial.
 
-4. **Warm-up**. A dwell can start only after 512 samples have been taken into the FIFO
-   since the end of core reset or the last drop. The oldest sample that a correlation
+4. **Warm-up**. A dwell can start only after 512 samples have been written into the
+   FIFO since the end of core reset or the last drop (the dropped sample does not
+   count). The oldest sample that a correlation
    reaches is 510 samples back, so no stale or uninitialised store word reaches a bin.
 
 5. **Rotation lanes** (``psch_lanes``, ``psch_lane``). Per sample there are 32 lane
@@ -213,9 +214,13 @@ FA                  u8.8          threshold E x 5,242,880 > sum x FA (47-bit com
 Input bursts
 ~~~~~~~~~~~~
 
-The resampler's burst contract: in any W consecutive core cycles it sends at most
-8 + ceil(W / F) samples. With F = 8 that allows a burst of 10 samples on consecutive
-cycles into an empty FIFO. An eleventh sample on the next cycle is dropped.
+The frame timer takes a sample at the later of the cycle after it was written and F
+cycles after the previous take. The resampler's burst contract follows from that: in
+any W consecutive core cycles it sends at most 8 + ceil((W - 1) / F) samples. With
+F = 8 that allows a burst of 10 samples on consecutive cycles into an empty FIFO, and
+an eleventh sample on the next cycle is dropped. The looser bound 8 + ceil(W / F)
+does not hold: 11 samples in 17 cycles at F = 8 can meet it and still lose the last
+one.
 
 Clocks and resets
 -----------------
