@@ -1,0 +1,83 @@
+# Layout flow on laypnr
+#
+# Pictures come from openroad, which cannot read laypnr's databases, so they
+# are drawn from a DEF.
+
+LAYOUT_TOOL ?= /usr/local/bin/laypnr
+PICTURE_TOOL ?= $(shell command -v openroad)
+LAYOUT_CORES := 8
+LAYOUT_NETLIST ?= $(BUILD)/synth/psch.v
+LAYOUT_SDC ?= flow/psch_func.sdc
+FLOW_WORK ?= $(BUILD)/flow
+FLOW_VARIANT ?= base
+# Cell area of the outline in um2, or "netlist" for an estimate from the
+# synthesized netlist until the outline is frozen
+FLOORPLAN_CELL_AREA ?= netlist
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+FLOW_ROOT = $(abspath $(FLOW_WORK))
+FLOW_RESULTS = $(FLOW_ROOT)/results/ihp-sg13g2/psch/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_ROOT)/logs/ihp-sg13g2/psch/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_ROOT)/reports/ihp-sg13g2/psch/$(FLOW_VARIANT)
+
+# The netlist and SDC are staged as the flow's synthesis results; -o keeps
+# make from running synthesis again on account of them.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_ROOT) FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(LAYOUT_CORES) SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+LAYPNR = $(ORFS) OPENROAD_EXE=$(LAYOUT_TOOL)
+RUN_IN_FLOW = $(LAYPNR) run
+
+.PHONY: floorplan-data floorplan place grt-trial placed-def picture flow-ci flow-step
+
+# Stage the netlist and constraints
+$(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+# Derive the floorplan; a changed outline restarts the flow at the floorplan
+floorplan-data: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(PYTHON) flow/floorplan.py $(if $(filter netlist,$(FLOORPLAN_CELL_AREA)),,--cell-area $(FLOORPLAN_CELL_AREA)) \
+	  --netlist $(LAYOUT_NETLIST) --out $(FLOW_ROOT)
+	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_ROOT)/floorplan.tcl -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
+	  echo "floorplan changed: restarting at 2_1_floorplan"; rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
+
+floorplan: floorplan-data
+	$(LAYPNR) floorplan
+
+place: floorplan-data
+	$(LAYPNR) place
+
+# Run one stage again, e.g. make flow-step STEP=do-3_3_place_gp
+flow-step: floorplan-data
+	$(LAYPNR) $(STEP)
+
+# Route the placed design globally and record the overflow
+grt-trial: place
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/grt_trial.tcl RUN_LOG_NAME_STEM=grt_trial
+	@cat $(FLOW_REPORTS)/grt_trial.rpt
+
+placed-def: place
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=placed_def \
+	  LAYOUT_DB=3_place.odb LAYOUT_DEF=placed.def
+
+picture: placed-def
+	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE="$(PICTURE_TOOL) -gui" run \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture LAYOUT_DEF=placed.def PICTURE=placed.png
+	@echo "picture: $(FLOW_REPORTS)/placed.png"
+
+# Flow through global placement with checks that fail the run
+flow-ci: floorplan-data
+	$(LAYPNR) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed LAYOUT_DB=3_3_place_gp.odb
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=global_place_def \
+	  LAYOUT_DB=3_3_place_gp.odb LAYOUT_DEF=global_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/global_place.def \
+	  --floorplan $(FLOW_ROOT)/floorplan.json --config flow/config.mk
