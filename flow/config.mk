@@ -1,0 +1,68 @@
+# Pinyon-PSCH layout settings
+
+# Design
+export PLATFORM = ihp-sg13g2
+export DESIGN_NAME = psch
+export DESIGN_NICKNAME = psch
+export FLOW_VARIANT ?= base
+
+# Constraints
+export SDC_FILE ?= $(DESIGN_DIR)/psch_func.sdc
+
+# clock period of the first run (core_clk), which the SDC also sets
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# leave scan_en free wherever the flow reads the SDC
+export PLATFORM_TCL = $(DESIGN_DIR)/hooks/load.tcl
+
+# SRAMs
+PDK_ROOT ?= /opt/pdk
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+
+# Floorplan
+#
+# The outline comes from flow/floorplan.py, which writes floorplan.mk into the
+# flow's work folder.
+include $(WORK_HOME)/floorplan.mk
+export MAKE_TRACKS = $(DESIGN_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/hooks/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/hooks/floorplan.tcl
+
+# Power grid
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/hooks/post_pdn.tcl
+
+# Placement
+#
+# Timing-driven placement stays on, since the scan flops come from a script
+# and not from scan_replace.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 0.1
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Finishing
+#
+# Fill cells only: the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

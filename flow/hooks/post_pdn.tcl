@@ -1,0 +1,3 @@
+# Grid checks
+
+source $::env(DESIGN_DIR)/check_supply.tcl

@@ -1,0 +1,60 @@
+# Pinyon-PSCH scan shift mode
+
+# create clocks
+set shift_period 20.0
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name ctrl_clk -period $shift_period [get_ports ctrl_clk]
+
+# set uncertainty
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Widen the uncertainty between the two clocks by the chip-level skew budget of 0.15 ns
+# between their pins, which the tester's clocks see as well.
+set_clock_uncertainty -setup 0.40 -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -setup 0.40 -from [get_clocks ctrl_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 0.20 -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 0.20 -from [get_clocks ctrl_clk] -to [get_clocks core_clk]
+
+# Hold scan_en high, which selects the scan data pins and opens every clock gate.
+# A flow that sets ::psch_flow leaves scan_en free, as in the functional constraints.
+if {![info exists ::psch_flow]} {
+    set_case_analysis 1 [get_ports scan_en]
+}
+
+# Leave the resets free and timed, with no case analysis: they act synchronously behind their pin
+# registers, and while shifting every flip-flop loads its scan input, which no reset reaches.
+
+# set derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# set drivers, loads and fanout
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# reference ports to the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ctrl_outside [at_mean_arrival ctrl_clk]
+set port_max [expr {0.4 * $shift_period}]
+set input_min [expr {0.005 * $shift_period}]
+
+# core_clk: samples, through bus, peak reports, reset and scan
+set core_inputs [get_ports {smp_valid smp_i[*] smp_q[*] thru_in[*] pk_ready core_rst_n scan_en scan_in[*]}]
+set core_outputs [get_ports {thru_out[*] pk_valid pk_data[*] scan_out[*]}]
+set_input_delay {*}$core_outside -max $port_max $core_inputs
+set_input_delay {*}$core_outside -min $input_min $core_inputs
+set_output_delay {*}$core_outside -max $port_max $core_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# ctrl_clk: AXI4-Lite slave, interrupt and reset
+set ctrl_inputs [get_ports {s_axil_* ctrl_rst_n} -filter "direction == input"]
+set ctrl_outputs [get_ports {s_axil_* irq} -filter "direction == output"]
+set_input_delay {*}$ctrl_outside -max $port_max $ctrl_inputs
+set_input_delay {*}$ctrl_outside -min $input_min $ctrl_inputs
+set_output_delay {*}$ctrl_outside -max $port_max $ctrl_outputs
+set_output_delay {*}$ctrl_outside -min 0.0 $ctrl_outputs

@@ -1,0 +1,131 @@
+#!/usr/bin/env python3
+# Floorplan check against good and bad layouts
+
+import json
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "flow"))
+import floorplan  # noqa: E402
+
+ORIENT = {"R0": "N", "MX": "FS"}
+
+
+def port_bits():
+    bits = {}
+    for name, width in floorplan.PORTS:
+        bits[name] = [name] if width == 1 else [f"{name}[{index}]" for index in range(width - 1, -1, -1)]
+    return bits
+
+
+def write_def(plan, path, south_pin=None, plain_flop=False):
+    scale = 1000
+
+    def dbu(value):
+        return int(round(value * scale))
+
+    components = []
+    for macro in plan["macros"]:
+        group = "u_bins" if "u_bins" in macro["pattern"] else "u_segment"
+        name = f"{group}.g_bank\\[{macro['index']}\\].u_sram.u_macro"
+        components.append(f"- {name} {macro['master']} + FIXED ( {dbu(macro['x'])} {dbu(macro['y'])} ) {ORIENT[macro['orient']]} ;")
+    for region in plan["regions"]:
+        stage = region["name"].replace("thru_", "")
+        x0, y0, x1, y1 = region["box"]
+        for index in range(112):
+            master = "sg13g2_dfrbpq_1" if plain_flop and index == 0 else "sg13g2_sdfrbpq_1"
+            y = y0 + 3.78 * (index % int((y1 - y0) / 3.78))
+            components.append(f"- u_thru.{stage}\\[{index}\\]$_DFF_P_ {master} + PLACED ( {dbu((x0 + x1) / 2)} {dbu(y)} ) N ;")
+
+    bits = port_bits()
+    die = plan["die"]
+    pins = []
+    for group in plan["pin_groups"]:
+        position = group["start"]
+        for port in group["ports"]:
+            for bit in bits[port]:
+                if group["edge"] == "north":
+                    x, y, layer = position, die[3], "Metal2"
+                else:
+                    x, y, layer = group["fixed"], position, "Metal3"
+                if bit == south_pin:
+                    x, y, layer = position, die[1], "Metal2"
+                pins.append(f"- {bit} + NET {bit} + DIRECTION INPUT + USE SIGNAL\n"
+                            f"  + PORT + LAYER {layer} ( -105 -500 ) ( 105 500 ) + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
+                position += group["pitch"]
+    pins.append("- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n"
+                "  + PORT + LAYER TopMetal1 ( -2000 0 ) ( 2000 1000 ) + FIXED ( 30000 20000 ) N ;")
+
+    with open(path, "w") as handle:
+        handle.write("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"[]\" ;\nDESIGN psch ;\n"
+                     f"UNITS DISTANCE MICRONS {scale} ;\n"
+                     f"DIEAREA ( {dbu(die[0])} {dbu(die[1])} ) ( {dbu(die[2])} {dbu(die[3])} ) ;\n")
+        handle.write(f"COMPONENTS {len(components)} ;\n" + "\n".join(components) + "\nEND COMPONENTS\n")
+        handle.write(f"PINS {len(pins)} ;\n" + "\n".join(pins) + "\nEND PINS\n")
+        handle.write("SPECIALNETS 1 ;\n- VDD ( * VDD ) + USE POWER\n"
+                     "  + ROUTED TopMetal1 4000 + SHAPE STRIPE ( 30000 11340 ) ( 30000 1924020 ) ;\nEND SPECIALNETS\n")
+        handle.write("NETS 0 ;\nEND NETS\nEND DESIGN\n")
+
+
+def run_check(folder, def_file):
+    command = [sys.executable, os.path.join(ROOT, "scripts/check_floorplan.py"), "--def", def_file,
+               "--floorplan", os.path.join(folder, "floorplan.json"), "--config", os.path.join(ROOT, "flow/config.mk")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def make_plan(folder):
+    subprocess.run([sys.executable, os.path.join(ROOT, "flow/floorplan.py"), "--out", folder], check=True,
+                   capture_output=True)
+    with open(os.path.join(folder, "floorplan.json")) as handle:
+        return json.load(handle)
+
+
+def test_good_layout_passes():
+    with tempfile.TemporaryDirectory() as folder:
+        plan = make_plan(folder)
+        write_def(plan, os.path.join(folder, "good.def"))
+        code, output = run_check(folder, os.path.join(folder, "good.def"))
+        assert code == 0, output
+
+
+def test_pin_moved_south_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        plan = make_plan(folder)
+        write_def(plan, os.path.join(folder, "south.def"), south_pin="thru_in[0]")
+        code, output = run_check(folder, os.path.join(folder, "south.def"))
+        assert code != 0, output
+        assert "FAIL pin sides" in output and "thru_in[0] on the south edge" in output, output
+
+
+def test_plain_flop_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        plan = make_plan(folder)
+        write_def(plan, os.path.join(folder, "plain.def"), plain_flop=True)
+        code, output = run_check(folder, os.path.join(folder, "plain.def"))
+        assert code != 0, output
+        assert "FAIL scan flops" in output, output
+
+
+def test_missing_def_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        make_plan(folder)
+        code, output = run_check(folder, os.path.join(folder, "absent.def"))
+        assert code != 0 and "missing file" in output, output
+
+
+if __name__ == "__main__":
+    tests = [test_good_layout_passes, test_pin_moved_south_fails, test_plain_flop_fails, test_missing_def_fails]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+            print(f"PASS {test.__name__}", flush=True)
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {test.__name__}\n{error}", flush=True)
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
