@@ -1,0 +1,130 @@
+// Rotation lanes and adder tree
+
+module psch_lanes
+  import psch_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  start,
+  input  logic [15:0][17:0]     segment,
+  input  table_entry_t [31:0]   table_entry,
+  output logic                  sum_valid,
+  output logic [3:0][1:0][25:0] sum
+);
+
+  localparam int PAIRS = (LANES + 1) / 2;
+
+  logic [FRAME-1:0]                    step_q;
+  logic [5:0]                          drain_q;
+  logic [2*PAIRS-1:0][3:0][1:0][25:0]  lane_sum;
+  logic [PAIRS-1:0][3:0][1:0][25:0]    pair_q;
+  logic [3:0][1:0][25:0]               total;
+
+  // step through the frame cycles of a dwell sample, one-hot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_q <= '0;
+    end else if (start) begin
+      step_q <= FRAME'(1);
+    end else begin
+      step_q <= step_q << 1;
+    end
+  end
+
+  // lane l runs operation t * LANES + l in frame cycle t
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam int STEPS = (32 - l + LANES - 1) / LANES;
+
+    logic         op_magnitude;
+    logic         op_negate;
+    logic [17:0]  op_segment;
+    table_entry_t op_entry;
+
+    // select segment k = o / 2 and table entry 16 m + k
+    always_comb begin
+      op_negate = 1'b0;
+      op_segment = '0;
+      op_entry = '0;
+      for (int t = 0; t < STEPS; t++) begin
+        op_negate = op_negate | (step_q[t] & CODE_B_NEG[(t * LANES + l) / 2]);
+        op_segment = op_segment | ({18{step_q[t]}} & segment[(t * LANES + l) / 2]);
+        op_entry = op_entry | ({24{step_q[t]}} & table_entry[16 * ((t * LANES + l) % 2) + (t * LANES + l) / 2]);
+      end
+    end
+
+    // Tie the magnitude to l % 2 where the lane count is even, so that synthesis drops the two
+    // hypotheses that the lane never feeds.
+    if (LANES % 2 == 0) begin : g_fixed
+      assign op_magnitude = 1'(l % 2);
+    end else begin : g_alternate
+      always_comb begin
+        op_magnitude = 1'b0;
+        for (int t = 0; t < STEPS; t++) begin
+          op_magnitude = op_magnitude | (step_q[t] & 1'((t * LANES + l) % 2));
+        end
+      end
+    end
+
+    psch_lane u_lane (
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .op_valid     (|step_q[STEPS-1:0]),
+      .op_first     (step_q[0]),
+      .op_magnitude (op_magnitude),
+      .op_negate    (op_negate),
+      .op_segment   (op_segment),
+      .op_entry     (op_entry),
+      .sum          (lane_sum[l])
+    );
+  end
+
+  // pad an odd lane count with a zero lane
+  if (LANES % 2 == 1) begin : g_pad
+    assign lane_sum[LANES] = '0;
+  end
+
+  // time the tree from the last frame cycle, whose operation lane 0 always has
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_q <= '0;
+    end else begin
+      drain_q <= {drain_q[4:0], step_q[FRAME-1]};
+    end
+  end
+
+  // add lane pairs once the last operation has left the lanes
+  always_ff @(posedge clk) begin
+    if (drain_q[3]) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        for (int h = 0; h < 4; h++) begin
+          for (int r = 0; r < 2; r++) begin
+            pair_q[p][h][r] <= lane_sum[2 * p][h][r] + lane_sum[2 * p + 1][h][r];
+          end
+        end
+      end
+    end
+  end
+
+  // add the pairs into C_h
+  always_comb begin
+    for (int h = 0; h < 4; h++) begin
+      for (int r = 0; r < 2; r++) begin
+        total[h][r] = '0;
+        for (int p = 0; p < PAIRS; p++) begin
+          total[h][r] = total[h][r] + pair_q[p][h][r];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (drain_q[4]) begin
+      sum <= total;
+    end
+  end
+
+  assign sum_valid = drain_q[5];
+
+endmodule
