@@ -132,7 +132,7 @@ Request                         Accepted when
 ==============================  =================================================
 START                           state IDLE, WARM = 1 and DWELL_LEN in 1 to 60
 ABORT                           state ARMED, RUNNING or DRAINING
-START and ABORT in one write    never (SLVERR, nothing happens)
+START and ABORT in one write    never (SLVERR, REFUSED set)
 CTRL write with neither bit     always (OKAY, nothing happens)
 ==============================  =================================================
 

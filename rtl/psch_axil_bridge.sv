@@ -64,6 +64,8 @@ module psch_axil_bridge (
   logic channel_free;
   logic write_ready;
   logic read_ready;
+  logic write_seen;
+  logic read_seen;
   logic write_spoiled;
   logic read_spoiled;
   logic write_go;
@@ -100,11 +102,14 @@ module psch_axil_bridge (
   assign write_ready = channel_free & aw_in & w_in;
   assign read_ready = channel_free & ar_in & !aw_in & !w_in;
 
-  // Fail an access that a core reset overlaps before it was launched. Its channels may
-  // have been taken at or before an edge that saw the reset, and it is answered SLVERR
-  // here without a request, as an access in flight is.
-  assign write_spoiled = write_spoil | core_rst;
-  assign read_spoiled = read_spoil | core_rst;
+  // Fail an access that a core reset meets before it was launched, with its valid up or its
+  // channels taken at an edge that saw the reset. It is answered SLVERR here without a
+  // request, as an access in flight is, so that no access that overlaps the reset acts on
+  // the core after it.
+  assign write_seen = aw_in | w_in | s_axil_awvalid | s_axil_wvalid;
+  assign read_seen = ar_in | s_axil_arvalid;
+  assign write_spoiled = write_spoil | (core_rst & write_seen);
+  assign read_spoiled = read_spoil | (core_rst & read_seen);
   assign write_go = write_ready & !write_spoiled;
   assign read_go = read_ready & !read_spoiled;
   assign write_fail = write_ready & write_spoiled;
@@ -142,8 +147,8 @@ module psch_axil_bridge (
       w_have <= w_have_next;
       ar_have <= ar_have_next;
       waiting <= waiting_next;
-      write_spoil <= (aw_have_next | w_have_next) & write_spoiled;
-      read_spoil <= ar_have_next & read_spoiled;
+      write_spoil <= write_spoiled & !write_ready;
+      read_spoil <= read_spoiled & !read_ready;
     end
   end
 
