@@ -10,7 +10,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import psch_model as model
 
-LANES = 4
+LANES = model.package_lanes()
 FRAME = model.frame_cycles(LANES)
 SLOT = model.SLOT
 SAMPLE_RATE = 7.68e6
@@ -188,9 +188,10 @@ class Case:
             return contract_traffic(self.count(), self.seed)
         gaps = full_rate(self.count())
         if self.traffic == "overflow":
-            # eleven samples on consecutive cycles, then slower traffic drains the FIFO
-            gaps[BURST_AT + 1:BURST_AT + 11] = [0] * 10
-            gaps[BURST_AT + 11:BURST_AT + 27] = [2 * FRAME - 1] * 16
+            # one sample more than the longest burst that fits, then slower traffic drains the FIFO
+            burst = model.longest_burst(FRAME) + 1
+            gaps[BURST_AT + 1:BURST_AT + burst] = [0] * (burst - 1)
+            gaps[BURST_AT + burst:BURST_AT + burst + 16] = [2 * FRAME - 1] * 16
         return gaps
 
     def writes(self):
@@ -310,7 +311,7 @@ def check_slope(case, result):
 
 def check_table_clamp(case, result):
     samples, gaps = case.samples(), case.gaps()
-    other = model.run(samples, gaps, case.writes(), case.starts(), table=unclamped_table()).dwells[0]
+    other = model.run(samples, gaps, case.writes(), case.starts(), LANES, table=unclamped_table()).dwells[0]
     dwell = result.dwells[0]
     changed = [(f"{a:08x}", f"{b:08x}") for a, b in zip(dwell.reports, other.reports) if a != b]
     assert other.noise_sum != dwell.noise_sum and changed
@@ -318,15 +319,15 @@ def check_table_clamp(case, result):
           f" reports {changed}")
 
     single = model.run(samples, gaps, model.register_writes(1, case.shift, case.fa, model.standard_table()),
-                       case.starts()).dwells[0]
+                       case.starts(), LANES).dwells[0]
     pos = case.cells[0].pos
     assert max(single.bins[pos]) < 65535 and max(dwell.bins[pos]) == 65535
     print(f"  bin {pos} saturates: first slot {single.bins[pos]}, dwell {dwell.bins[pos]}")
 
 
 def check_drop(case, result):
-    assert result.drops == [BURST_AT + 10]
-    other = model.run(case.samples(), case.gaps(), case.writes(), case.starts(), count_dropped=False)
+    assert result.drops == [BURST_AT + model.longest_burst(FRAME)]
+    other = model.run(case.samples(), case.gaps(), case.writes(), case.starts(), LANES, count_dropped=False)
     reported = [p for p, _, _ in result.dwells[0].peaks]
     shifted = [p for p, _, _ in other.dwells[0].peaks]
     assert reported == [c.pos for c in case.cells] and shifted == [p - 1 for p in reported]

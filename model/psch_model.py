@@ -1,5 +1,7 @@
 # Pinyon-PSCH datapath model
 
+import os
+import re
 import math
 from collections import deque
 from dataclasses import dataclass, field
@@ -29,6 +31,26 @@ PIPE_CYCLES = 64
 ADDR_CONFIG = 0x008
 ADDR_FA = 0x00C
 ADDR_TABLE = 0x100
+
+
+def package_lanes(path=None):
+    """LANES as the RTL package sets it."""
+    path = path or os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "psch_pkg.sv")
+    with open(path) as package:
+        found = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", package.read())
+    if not found:
+        raise ValueError(f"no LANES in {path}")
+    return int(found.group(1))
+
+
+def longest_burst(frame, depth=FIFO_DEPTH):
+    """The longest run of samples on consecutive cycles into an empty FIFO that drops none."""
+    length = 1
+    while True:
+        _, takes = run_fifo([frame - 1] + [0] * length, frame, depth)
+        if None in takes:
+            return length
+        length += 1
 
 
 def frame_cycles(lanes):

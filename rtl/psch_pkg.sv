@@ -3,7 +3,7 @@
 package psch_pkg;
 
   // engine size
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int FRAME = (32 + LANES - 1) / LANES;
   localparam int SLOT = 5120;
 
