@@ -16,3 +16,16 @@ all: place
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# checks on the globally placed design that CI runs after flow-ci
+PLACED_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/psch/$(or $(FLOW_VARIANT),base)
+
+.PHONY: eqcheck-placed early check-floorplan-fault
+eqcheck-placed: placed-netlist
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_RESULTS)/global_place.v EQ_DIR=$(BUILD)/eqcheck-placed
+
+early:
+	signoff run signoff/psch.toml --early $(PLACED_RESULTS)/global_place.def --out $(BUILD)/signoff-early
+
+check-floorplan-fault:
+	python3 tests/test_check_floorplan.py

@@ -278,6 +278,52 @@ the north pins (4.0 ns). The through bus has 4.5 ns from the west pins to stage 
 full cycle from stage 1 to stage 2, and 4.5 ns from stage 2 to the east pins, so
 stage 1 is placed near 0.3 W and stage 2 near 0.7 W.
 
+Sizing
+------
+
+The first synthesis of the whole block counted the cells for each value of
+``LANES`` (flat netlist at the slow corner, buffers and tie cells included):
+
+=====  ======  =========  ==========================
+LANES  Cells   Registers  Sample interval (cycles)
+=====  ======  =========  ==========================
+3      41,366  7,069      11
+4      46,440  7,530      8
+5      53,198  8,203      7
+6      58,847  8,683      6
+=====  ======  =========  ==========================
+
+No value comes near the planned 30,000 cells, so the function stays whole and
+``LANES`` is 3, the nearest. With three lanes the count by unit is as follows
+(cells without buffers and tie cells, from the synthesis with every module kept):
+
+====================  ======  =========  ===========
+Unit                  Cells   Registers  Area (um2)
+====================  ======  =========  ===========
+Rotation lanes        17,565  2,042      250,806
+First stage           2,827   602        49,679
+Energy                1,293   173        18,912
+Segment store         857     299        19,546
+Engine control        245     84         5,416
+Bin store             5,705   1,535      112,004
+Register file         3,798   915        69,855
+Peak search           3,121   503        49,311
+Sample input          1,129   318        23,037
+Reports               1,004   255        19,218
+Through bus           224     224        10,974
+AXI4-Lite bridge      402     103        7,508
+Dwell control         100     14         1,504
+Top                   116     2          882
+Total                 38,386  7,069      638,650
+====================  ======  =========  ===========
+
+The flat netlist has 41,473 cells in all, 3,070 of them buffers. The lanes hold
+most of the logic: each holds four 9 x 12 multipliers with two pipeline stages, the
+accumulators of the four hypotheses and the selection of 11 segments and table
+entries. The plan's estimate of 0.6 to 0.8 mm2 of cell area after the tree and
+repair becomes about 0.95 mm2 (667,000 um2 at synthesis, plus scan and 20% for the
+tree and repair), and the outline follows from that figure.
+
 Floorplan
 ---------
 
