@@ -81,3 +81,13 @@ flow-ci: floorplan-data
 	  LAYOUT_DB=3_3_place_gp.odb LAYOUT_DEF=global_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/global_place.def \
 	  --floorplan $(FLOW_ROOT)/floorplan.json --config flow/config.mk
+
+# Netlist of the globally placed design, for the equivalence check
+placed-netlist:
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=global_place_netlist \
+	  LAYOUT_DB=3_3_place_gp.odb LAYOUT_NETLIST_OUT=global_place.v
+
+# Slack of the placed design at each corner
+slack: place
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_slack.tcl RUN_LOG_NAME_STEM=slack LAYOUT_DB=3_place.odb
+	@grep '^slack ' $(FLOW_LOGS)/slack.log
