@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# CI steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failed_names=()
+
+# Run one named step, log it and count the result
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "== $name: PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failed_names+=("$name")
+        echo "== $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 30 "$log"
+    fi
+}
+
+step model python3 model/test_model.py
+step bench signoff run signoff/psch.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-bench
+step synth make synth
+step place make flow-ci
+step eqcheck make eqcheck-placed
+step early make early
+
+step floorplan_fault make check-floorplan-fault
+
+echo "failed steps: ${failed_names[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
