@@ -84,14 +84,14 @@ First review
        registers on 784 um against 190 usable tracks.
      - 80 um for each pin edge (160 um shared channel); a global-route trial of the
        macro field at the first placement.
-     - Global-route trial (runs/)
+     - Global-route trial in the run record *Sizing and first placement*: overflow 6
    * - R10
      - medium
      - 120 um column channels carry about 600 tracks against about 1,030 vertical
        nets.
      - Each pair's banks are muxed in their channel, so one 64-bit bus per pair
        climbs; column channels are about 200 um.
-     - Global-route trial (runs/)
+     - Global-route trial in the run record *Sizing and first placement*: overflow 6
    * - R11
      - medium
      - The 512x64 needs 1.05 ns of hold on A_DIN at the slow corner; about 1,000 pins
@@ -111,7 +111,7 @@ First review
      - The 64x64's VDDARRAY! spans only 45.5 to 64.4 um of the macro; a strap pitch
        that misses it leaves the array supply open.
      - The macro grid places Metal5 straps across every supply pin's extent.
-     - Floorplan check (every SRAM supply pin connected) and signoff's grid check
+     - The grid check after the power grid stage (every SRAM supply shape reaches a Metal5 strap), and signoff's grid check once routed
 
 Second review
 -------------

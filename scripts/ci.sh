@@ -27,7 +27,7 @@ step() {
 }
 
 step model python3 model/test_model.py
-step bench signoff run signoff/psch.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff-bench
+step bench signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-bench
 step synth make synth
 step place make flow-ci
 step eqcheck make eqcheck-placed

@@ -64,7 +64,7 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the model's self-test; `signoff run
-signoff/psch.toml --only lock,design,bench,mutants`, which ends OPEN while the mutant miss stands in `signoff/pending`; synthesis; the flow through global
+signoff/psch.toml --only lock,design,bench,coverage,mutants`, which ends OPEN while the mutant miss stands in `signoff/pending`; synthesis; the flow through global
 placement, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply, and then holds the placed
 design to the floorplan and scan targets; the equivalence check of the placed
