@@ -56,15 +56,18 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": null,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=regmap",
       "+test=commands",
+      "+test=commands +seed=2",
       "+test=overflow",
       "+test=backpressure",
       "+test=reset_core",
+      "+test=reset_core +seed=2 +case=slope",
       "+test=reset_ctrl",
+      "+test=reset_ctrl +seed=4 +case=table_clamp",
       "+test=reset_both +seed=3 +verilator+rand+reset+2",
       "+test=peaks"
     ]

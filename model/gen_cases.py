@@ -254,6 +254,12 @@ def threshold_none():
                 dwell_slots=[1], slots=2)
 
 
+def loud():
+    cells = [Cell(4000, 14, -4500.0, 0.9, 0.1)]
+    return Case("loud", cells, sigma=16, seed=81, dwell_len=1, shift=9, fa=2 * 256,
+                dwell_slots=[1], slots=2)
+
+
 # checks
 
 def check_starts(case, result):
@@ -335,6 +341,13 @@ def check_drop(case, result):
           f" would report {shifted}")
 
 
+def check_loud(case, result):
+    # a noise sum between 2^29 and 2^30 sets the top bits of the NOISE_SUM register
+    dwell = result.dwells[0]
+    assert 1 << 29 <= dwell.noise_sum < 1 << 30, dwell.noise_sum
+    print(f"  noise sum {dwell.noise_sum} sets bit 29")
+
+
 def check_threshold_none(case, result):
     dwell = result.dwells[0]
     assert dwell.reports == [0x80000000]
@@ -343,7 +356,7 @@ def check_threshold_none(case, result):
     print(f"  best candidate {best} fails, it would pass with FA up to {limit}")
 
 
-CASES = (workload, wrap, slope, table_clamp, drop, threshold_none)
+CASES = (workload, wrap, slope, table_clamp, drop, threshold_none, loud)
 
 
 def main():

@@ -1,9 +1,6 @@
 #!/usr/bin/env bash
 # Testbench runs side by side
-#
-# Usage: scripts/bench_runs.sh LOG_DIR JOBS COMMAND...
-# Runs COMMAND once for each plusargs entry of design.json's bench, with +period_ns of the first
-# clock appended, and judges each run by its output: BENCH PASS last, no BENCH FAIL and no error.
+# usage: scripts/bench_runs.sh LOG_DIR JOBS COMMAND...
 
 set -u
 log_dir=$1
@@ -14,6 +11,7 @@ period=$(jq -r '.clocks[0].period_ns' design.json)
 jq -r '.bench.plusargs[]' design.json > "$log_dir/list"
 echo "bench: $(wc -l < "$log_dir/list") runs, core_clk $period ns, $jobs at a time"
 
+# Run COMMAND with one entry's plusargs and the first clock's period, and judge it by its log
 one_run() {
     local plusargs=$1
     local name log start code seconds last

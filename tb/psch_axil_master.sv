@@ -26,13 +26,13 @@ module psch_axil_master (
   output logic        rready
 );
 
-  // Delays in clk cycles before each channel, set by the caller for the next access
+  // Delays in clk cycles before each channel, set by the caller
   int aw_delay = 0;
   int w_delay = 0;
   int resp_delay = 0;
   int timeout = 200;
 
-  // Counts of accesses, read by the testbench
+  // access counts
   int unsigned accesses = 0;
   int unsigned timeouts = 0;
 
@@ -65,7 +65,7 @@ module psch_axil_master (
     do @(negedge sample_clk); while (clk !== 1'b0);
   endtask
 
-  // Write; done is 0 if a reset on rst_n ended the access or it timed out
+  // Write. done stays 0 if a reset on rst_n ends the access or it times out.
   task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                        output logic [1:0] resp, output bit done);
     int cycle;
@@ -84,7 +84,7 @@ module psch_axil_master (
     accesses++;
     @(posedge clk);
 
-    // Start the address and data channels independently
+    // start the address and data channels independently
     cycle = 0;
     while (!(aw_taken && w_taken)) begin
       if (cycle == aw_delay && !aw_taken) begin
@@ -122,7 +122,7 @@ module psch_axil_master (
       end
     end
 
-    // Take the response after resp_delay cycles of bready low
+    // take the response after resp_delay cycles
     cycle = 0;
     b_now = 1'b0;
     while (!b_now) begin
@@ -148,7 +148,7 @@ module psch_axil_master (
     done = 1'b1;
   endtask
 
-  // Read; done is 0 if a reset on rst_n ended the access or it timed out
+  // Read. done stays 0 if a reset on rst_n ends the access or it times out.
   task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
                       output bit done);
     int cycle;

@@ -250,8 +250,7 @@ module psch_tb;
   end
 
   // ---------------------------------------------------------------------------------------------
-  // Through bus: random every cycle, out equals in from exactly two core cycles earlier, in and out
-  // of either reset
+  // Through bus, random in every cycle and checked in and out of either reset
 
   logic [111:0] thru_seen_1 = '0;
   logic [111:0] thru_seen_2 = '0;
@@ -404,7 +403,7 @@ module psch_tb;
           fail("a read was taken ahead of a waiting write");
       end
 
-      // update the access state
+      // follow the accesses
       if (!ctrl_rst_n) begin
         axi_aw_taken = 1'b0;
         axi_w_taken = 1'b0;
@@ -446,7 +445,7 @@ module psch_tb;
     accesses_since_ctrl_reset++;
   endtask
 
-  // Write and check the response; returns 0 if no response came
+  // Write and check the response
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data,
                            input logic [1:0] expect_resp = OKAY, input logic [3:0] strb = 4'hF,
                            input string what = "");
@@ -493,7 +492,7 @@ module psch_tb;
     endcase
   endfunction
 
-  // Issue a command; returns its response
+  // Issue a command and return its response
   task automatic command(input logic [31:0] cmd, output logic [1:0] resp, input logic [3:0] strb = 4'hF);
     bit done;
     axi_acquire();
@@ -513,7 +512,7 @@ module psch_tb;
       fail($sformatf("%s (%s) answered %b, expected %b", cmd_name(cmd), what, resp, expect_resp));
   endtask
 
-  // Wait deadline irq reaches level within three ctrl cycles, then see it hold
+  // Wait until irq reaches level within three ctrl cycles, then see it hold
   task automatic expect_irq(input bit level, input string what);
     for (int n = 0; n < 4; n++) begin
       ctrl_sample();
@@ -529,8 +528,8 @@ module psch_tb;
     end
   endtask
 
-  // Read IRQ_STATUS and IRQ_ENABLE, check both and the irq level, and clear what was set; bits in
-  // optional may read either way
+  // Check IRQ_STATUS and the irq level, then clear what was set. Bits in optional may read either
+  // way.
   logic [31:0] events_seen = '0;
 
   task automatic expect_events(input logic [31:0] expected, input string what, input bit clear = 1'b1,
@@ -640,7 +639,7 @@ module psch_tb;
     for (int n = 0; n < count; n++) present(8'($urandom), 8'($urandom));
   endtask
 
-  // Random samples at the full rate deadline smp_stop
+  // Random samples at the full rate until smp_stop
   task automatic filler();
     driver_busy = 1'b1;
     while (!smp_stop) begin
@@ -728,7 +727,7 @@ module psch_tb;
       fail($sformatf("FRAME is %0d, expected ceil(32 / %0d)", FRAME, psch_pkg::LANES));
     at++;
 
-    // register writes
+    // read the register writes
     case_nw = int'(case_word(at));
     at++;
     case_write_at = at;
@@ -745,7 +744,7 @@ module psch_tb;
     end
     case_dwell_len = int'(case_config[5:0]);
 
-    // dwells
+    // read the dwells
     case_nd = int'(case_word(at));
     at++;
     case_dwell_start.delete();
@@ -769,7 +768,7 @@ module psch_tb;
       at++;
     end
 
-    // samples
+    // read the samples
     case_ns = int'(case_word(at));
     at++;
     case_smp_at = at;
@@ -833,7 +832,7 @@ module psch_tb;
     if (smp_case_index < index) fail($sformatf("the case stream ended before sample %0d", index));
   endtask
 
-  // Wait deadline dwells_done reaches target
+  // Wait until dwells_done reaches target
   task automatic wait_dwells(int unsigned target, longint unsigned limit, input string what);
     longint unsigned deadline;
     deadline = cycle + limit;
@@ -858,7 +857,7 @@ module psch_tb;
     end
   endfunction
 
-  // After the last report of a dwell: NOISE_SUM, DONE and the threshold rule
+  // Check NOISE_SUM, DONE and the threshold after the last report of a dwell
   task automatic finish_dwell(int d, input bit compare_noise, input logic [31:0] other_events = 0);
     logic [31:0] noise;
     reg_read(ADDR_NOISE_SUM, noise, OKAY, "NOISE_SUM");
@@ -913,7 +912,7 @@ module psch_tb;
         if (d != case_nd - 1) expect_status(ST_WARM | ST_RUNNING | ST_BUSY, "after a ctrl reset in a running dwell");
       end
 
-      // Backpressure across the dwell end: reports wait, START is refused, pk_valid holds
+      // Hold pk_ready low across the dwell end and well past the search
       if (flow == FLOW_BACKPRESSURE && d == 0) begin
         wait_case_index(last);
         while (pk_valid !== 1'b1) core_sample();
@@ -1010,7 +1009,8 @@ module psch_tb;
     string names[$];
     bit found;
     if (case_arg != "") names.push_back(case_arg);
-    else names = '{"wrap", "slope", "threshold_none", "table_clamp"};
+    // the loud case's noise sum reaches bit 29 of NOISE_SUM
+    else names = '{"wrap", "slope", "threshold_none", "table_clamp", "loud"};
     foreach (names[n]) begin
       initial_reset();
       reports_taken = 0;
@@ -1032,12 +1032,15 @@ module psch_tb;
             fail("case threshold_none expects a peak");
       end
 
-      // R3: the clamp case programs the table, whose entries are clamped to 2047
+      // R3: the clamp case programs a table entry of 2047, the clamped 1.0, where 0x800 would read -1.0
       if (names[n] == "table_clamp") begin
         found = 1'b0;
         for (int w = 0; w < case_nw; w++)
-          if (case_mem[case_write_at + 2 * w][11:0] >= ADDR_TABLE) found = 1'b1;
-        if (!found) fail("case table_clamp writes no table entry");
+          if (case_mem[case_write_at + 2 * w][11:0] >= ADDR_TABLE &&
+              (case_mem[case_write_at + 2 * w + 1][11:0] == 12'h7FF ||
+               case_mem[case_write_at + 2 * w + 1][27:16] == 12'h7FF))
+            found = 1'b1;
+        if (!found) fail("case table_clamp writes no table entry of 2047");
       end
     end
   endtask
@@ -1168,7 +1171,7 @@ module psch_tb;
     expect_irq(1'b0, "clearing REFUSED");
     reg_expect(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after clearing REFUSED");
 
-    // each event sets its own bit and nothing else
+    // set each event alone
     reg_write(ADDR_IRQ_ENABLE, IRQ_OVERFLOW);
     wait_core(4 * FRAME);
     burst(burst_limit() + 1);
@@ -1347,7 +1350,7 @@ module psch_tb;
     reg_write(ADDR_FA, 32'h0000_0100, SLVERR, 4'hF, "FA while searching");
     expect_events(IRQ_REFUSED, "ABORT while searching");
 
-    // R8: an ABORT right after pk_valid rose is refused, and pk_valid holds deadline pk_ready
+    // R8: an ABORT right after pk_valid rose is refused, and pk_valid holds until pk_ready
     while (pk_valid !== 1'b1) core_sample();
     command_expect(CMD_ABORT, SLVERR, "just after pk_valid rose");
     reg_read(ADDR_STATUS, status, OKAY, "STATUS with a report waiting");
@@ -1416,7 +1419,7 @@ module psch_tb;
     for (int align = 0; align < 2; align++) begin
       wait_core(4 * FRAME);
       @(posedge core_drive);
-      // edge now + limit + 1 takes the first dropped sample
+      // align the first dropped sample, taken at edge now + limit + 1
       drop_at_ctrl = ctrl_clk ^ ((limit + 1) % 2 == 1);
       if (drop_at_ctrl != (align == 0)) @(posedge core_drive);
       burst(limit + 2);
@@ -1580,6 +1583,21 @@ module psch_tb;
     wait_core(2 * SLOT);
     if (pk_rises != 0) fail("reports came after a core reset in a running dwell");
 
+    // reset the core with a report waiting
+    note("core reset with a report waiting");
+    while (smp_sent < WARM_SAMPLES + 16 || smp_sent % SLOT > SLOT - 1500) @(posedge core_drive);
+    compare_reports = 1'b0;
+    pk_ready_mode = 0;
+    command_expect(CMD_START, OKAY, "dwell to be reset while reporting");
+    while (pk_valid !== 1'b1) core_sample();
+    wait_core(int'($urandom_range(0, 2 * SLOT)));
+    pulse_resets(DOMAIN_CORE, 4 + int'($urandom_range(0, 8)));
+    pk_ready_mode = 1;
+    compare_reports = 1'b1;
+    reg_expect(ADDR_IRQ_STATUS, 0, "IRQ_STATUS after a core reset with a report waiting");
+    expect_status(0, "after a core reset with a report waiting");
+    wait_core(2 * SLOT);
+
     // the case's first sample comes at the first edge after the reset, so its reports show that
     // no sample was taken during the reset
     note("core reset with a read in flight, then the case from the start");
@@ -1609,7 +1627,7 @@ module psch_tb;
       expect_events(IRQ_ABORTED, "ABORT after the ctrl reset");
     end
 
-    // a ctrl reset leaves the settings and the irq level alone
+    // check that a ctrl reset keeps the settings and the irq level
     reg_write(ADDR_IRQ_ENABLE, IRQ_REFUSED);
     command_expect(CMD_ABORT, SLVERR, "idle");
     expect_irq(1'b1, "a refused ABORT");
@@ -1660,7 +1678,7 @@ module psch_tb;
     axi_lock = 1'b0;
     if (domain == DOMAIN_CTRL) accesses_since_ctrl_reset = 0;
 
-    // the access itself: a response that came is a correct one
+    // check a response that came before the reset
     if (done && domain == DOMAIN_CTRL) begin
       if (resp !== (kind == 1 ? SLVERR : OKAY))
         fail($sformatf("access %0d before a ctrl reset answered %b", kind, resp));
@@ -1700,7 +1718,7 @@ module psch_tb;
     string name;
     name = case_arg != "" ? case_arg : "threshold_none";
 
-    // start from whatever state the design woke up in, then both resets at their minimum lengths
+    // leave the design in its start state, then pulse both resets at their minimum lengths
     core_rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
     wait_ctrl(4);
@@ -1719,7 +1737,7 @@ module psch_tb;
     expect_status(0, "after reset");
     expect_irq(1'b0, "reset");
 
-    // the length of one write, in core cycles
+    // measure one write in core cycles
     @(posedge ctrl_drive);
     started = cycle;
     reg_write(ADDR_FA, 32'h0000_0F0F);
