@@ -11,3 +11,19 @@ bench-poppy: design.json
 	    | tee $(BENCH_BUILD)/poppy/summary
 	@echo "bench-poppy: $$(grep -c '^PASS' $(BENCH_BUILD)/poppy/summary) passed, $$(grep -c '^FAIL' $(BENCH_BUILD)/poppy/summary) failed"
 	@! grep -q '^FAIL' $(BENCH_BUILD)/poppy/summary
+
+# Control outputs after reset, four-state
+FOUR_STATE_BUILD := $(BUILD)/four-state
+FOUR_STATE_TOP := psch_reset_known_tb
+FOUR_STATE_SEED ?= 1
+FOUR_STATE_CYCLES ?= 400
+
+.PHONY: four-state
+
+four-state: design.json
+	mkdir -p $(FOUR_STATE_BUILD)
+	printf '%s\n' -DFUNCTIONAL +incdir+rtl $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) tb/$(FOUR_STATE_TOP).sv \
+	    > $(FOUR_STATE_BUILD)/files.f
+	poppy sim -f $(FOUR_STATE_BUILD)/files.f --top $(FOUR_STATE_TOP) --timescale 1ns/1ps \
+	    --seed $(FOUR_STATE_SEED) --cache $(FOUR_STATE_BUILD)/cache \
+	    +period_ns=$$(jq -r '.clocks[0].period_ns' design.json) +cycles=$(FOUR_STATE_CYCLES)
