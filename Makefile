@@ -12,6 +12,7 @@ all: place
 -include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
+-include scripts/checks.mk
 
 .PHONY: ci
 ci:
@@ -20,9 +21,13 @@ ci:
 # checks on the globally placed design that CI runs after flow-ci
 PLACED_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/psch/$(or $(FLOW_VARIANT),base)
 
-.PHONY: eqcheck-placed early check-floorplan-fault
+.PHONY: eqcheck-placed scan-flush early check-floorplan-fault
 eqcheck-placed: placed-netlist
 	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_RESULTS)/global_place.v EQ_DIR=$(BUILD)/eqcheck-placed
+
+scan-flush: placed-netlist
+	python3 scripts/scan_flush.py --netlist $(PLACED_RESULTS)/global_place.v \
+	  --chains $(PLACED_RESULTS)/scan_chains.txt --work $(BUILD)/scan-flush
 
 early:
 	signoff run signoff/psch.toml --early $(PLACED_RESULTS)/global_place.def --out $(BUILD)/signoff-early

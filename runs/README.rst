@@ -68,7 +68,7 @@ becomes 11 cycles, and the workload run of the testbench printed
 Both placements used the outline that the floorplan script derives from the
 netlist (cells plus 15 um2 a flop for scan and 20% for the tree and repair, with
 the macros, at 42% and 1.6 : 1). At LANES 3 the die is 3216.96 x 2022.30 um, and
-the strip is 67 rows (253.26 um). Detailed placement reported 40.8% utilization.
+the strip is 66 rows (249.48 um). Detailed placement reported 40.8% utilization.
 
 Slack at placement (``make slack``), LANES 3::
 

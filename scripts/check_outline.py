@@ -1,0 +1,212 @@
+#!/usr/bin/env python3
+# Outline check of the base and strip revisions
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_floorplan as floorplan  # noqa: E402
+from check_floorplan import check, read_text  # noqa: E402
+
+PIN_CLEARANCE = 50.0
+KEPT_SIDES = ("north", "west", "east")
+
+
+def read_site(paths, name="CoreSite"):
+    for path in paths:
+        if not os.path.isfile(path):
+            continue
+        with open(path) as handle:
+            found = re.search(rf"^SITE\s+{name}\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read(), re.S | re.M)
+        if found:
+            return float(found.group(1)), float(found.group(2))
+    return None
+
+
+def read_rows(text, scale, site):
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                      text, re.M)
+    if not rows:
+        return None
+    boxes = []
+    for x, y, across, up, step_x, step_y in rows:
+        x, y = int(x) / scale, int(y) / scale
+        across, up = int(across), int(up)
+        width = (across - 1) * int(step_x) / scale + site[0]
+        height = (up - 1) * int(step_y) / scale + site[1]
+        boxes.append((x, y, x + width, y + height))
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def read_pin_shapes(text, scale):
+    pins = {}
+    match = re.search(r"^PINS\s+\d+\s*;(.*?)^END\s+PINS", text, re.S | re.M)
+    if not match:
+        return pins
+    for statement in match.group(1).split(";"):
+        statement = statement.strip()
+        if not statement.startswith("-"):
+            continue
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        if not layer or not place:
+            pins[name] = None
+            continue
+        x0, y0, x1, y1 = (int(value) for value in layer.groups()[1:])
+        x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        x0, y0, x1, y1 = {
+            "N": (x0, y0, x1, y1), "S": (-x1, -y1, -x0, -y0), "FN": (-x1, y0, -x0, y1), "FS": (x0, -y1, x1, -y0),
+            "E": (-y1, x0, -y0, x1), "W": (y0, -x1, y1, -x0), "FE": (-y1, -x1, -y0, -x0), "FW": (y0, x0, y1, x1),
+        }[orient]
+        pins[name] = {"layer": layer.group(1), "x": x, "y": y,
+                      "box": ((x + x0) / scale, (y + y0) / scale, (x + x1) / scale, (y + y1) / scale)}
+    return pins
+
+
+def read_design(path, label, cells, site):
+    print(f"check_outline: reading the {label} revision from {path}", flush=True)
+    text = read_text(path, f"{label} DEF")
+    if text is None:
+        return None
+    design = floorplan.parse_def(text)
+    if design is None:
+        return None
+    scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    design["core"] = read_rows(text, scale, site)
+    design["shapes"] = read_pin_shapes(text, scale)
+    if design["core"] is None:
+        check(f"parse {label} DEF", False, "no ROW statements")
+        return None
+    check(f"parse {label} DEF", True, f"{len(design['components'])} components, {len(design['pins'])} pins, "
+          f"core {design['core'][0]:.2f} {design['core'][1]:.2f} {design['core'][2]:.2f} {design['core'][3]:.2f}")
+    return design
+
+
+def utilization(label, design, cells, limit):
+    cell_area = 0.0
+    macro_area = 0.0
+    unknown = set()
+    for component in design["components"]:
+        cell = cells.get(component["master"])
+        if cell is None or cell["size"] is None:
+            unknown.add(component["master"])
+            continue
+        area = cell["size"][0] * cell["size"][1]
+        if cell["class"] == "BLOCK":
+            macro_area += area
+        elif not re.match(r"sg13g2_(fill|decap)", component["master"]):
+            cell_area += area
+    core = design["core"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    share = (cell_area + macro_area) / core_area
+    check(f"{label} masters known", not unknown,
+          f"{len(unknown)} masters without a LEF" + (f": {' '.join(sorted(unknown)[:5])}" if unknown else ""))
+    check(f"{label} utilization", share <= limit,
+          f"{100 * share:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+          f"core {core_area:.0f} um2), limit {100 * limit:.0f}%")
+
+
+def side_of(pin, die):
+    distances = {"west": pin["x"] - die[0], "east": die[2] - pin["x"],
+                 "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
+    return min(distances, key=distances.get)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the base and strip revisions of the placed block")
+    parser.add_argument("--base", required=True, help="DEF of the base revision")
+    parser.add_argument("--strip", required=True, help="DEF of the strip revision")
+    parser.add_argument("--lef", nargs="+", default=[floorplan.CELL_LEF] + [
+        os.path.join(floorplan.SRAM_LEF, name + ".lef")
+        for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist")])
+    args = parser.parse_args()
+
+    cells = floorplan.read_lef(args.lef)
+    site = read_site(args.lef)
+    check("read LEF", bool(cells) and site is not None,
+          f"{len(cells)} masters, site " + (f"{site[0]} x {site[1]} um" if site else "CoreSite missing"))
+    base = strip = None
+    if cells and site:
+        base = read_design(args.base, "base", cells, site)
+        strip = read_design(args.strip, "strip", cells, site)
+    if base is None or strip is None:
+        failed = floorplan.results.count(False)
+        print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
+        return 1
+
+    # compare the outlines; the north edge stays put and the strip is whole rows
+    die = base["die"]
+    strip_die = strip["die"]
+    strip_line = strip_die[1]
+    rows = (strip_line - die[1]) / site[1]
+    check("outlines", strip_die[0] == die[0] and strip_die[2] == die[2] and strip_die[3] == die[3]
+          and strip_line > die[1] and abs(rows - round(rows)) < 1e-6,
+          f"base {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, strip revision "
+          f"{strip_die[2] - strip_die[0]:.2f} x {strip_die[3] - strip_die[1]:.2f} um, "
+          f"strip {strip_line - die[1]:.2f} um ({rows:.2f} rows)")
+
+    # measure the utilization of each core
+    utilization("base", base, cells, floorplan.UTILIZATION_LIMIT)
+    utilization("strip", strip, cells, floorplan.STRIP_UTILIZATION_LIMIT)
+
+    # check the side, strip and clearance of the base's signal pins
+    faults = []
+    kept = {}
+    sides = {"north": 0, "south": 0, "east": 0, "west": 0}
+    lowest = float("inf")
+    for pin in base["pins"]:
+        name = pin["name"]
+        if pin["supply"]:
+            continue
+        shape = base["shapes"].get(name)
+        if shape is None:
+            faults.append(f"{name} has no placed shape")
+            continue
+        side = side_of(pin, die)
+        sides[side] += 1
+        if side not in KEPT_SIDES:
+            faults.append(f"{name} on the {side} edge")
+        else:
+            kept[name] = shape
+        if shape["box"][1] < strip_line:
+            faults.append(f"{name} reaches {shape['box'][1]:.2f} um, in the strip")
+        elif side in ("west", "east"):
+            height = shape["box"][1] - strip_line
+            lowest = min(lowest, height)
+            if height < PIN_CLEARANCE:
+                faults.append(f"{name} at {shape['box'][1]:.2f} um, {height:.2f} um above the strip line")
+    supply = sum(1 for pin in base["pins"] if pin["supply"])
+    check("base pins", bool(kept) and not faults,
+          ", ".join(f"{count} {side}" for side, count in sides.items())
+          + f", {supply} supply pins left out; lowest west or east pin {lowest:.2f} um above the strip line "
+          f"at {strip_line:.2f} um, limit {PIN_CLEARANCE:.0f} um" + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+
+    # compare them with the strip revision's pins
+    faults = []
+    strip_signals = {pin["name"] for pin in strip["pins"] if not pin["supply"]}
+    base_signals = {pin["name"] for pin in base["pins"] if not pin["supply"]}
+    for name in sorted(strip_signals - base_signals):
+        faults.append(f"{name} only in the strip revision")
+    for name, shape in sorted(kept.items()):
+        other = strip["shapes"].get(name)
+        if name not in strip_signals or other is None:
+            faults.append(f"{name} missing")
+        elif other["layer"] != shape["layer"]:
+            faults.append(f"{name} on {other['layer']}, base {shape['layer']}")
+        elif other["box"] != shape["box"]:
+            faults.append(f"{name} at {other['box'][0]:.3f} {other['box'][1]:.3f}, "
+                          f"base {shape['box'][0]:.3f} {shape['box'][1]:.3f}")
+    check("pins kept", not faults, f"{len(kept)} north, west and east pins compared in position, shape and layer"
+          + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+
+    failed = floorplan.results.count(False)
+    print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+# Outline check against good and bad revision pairs
+
+import os
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.abspath(__file__)) + "/.."
+SCALE = 1000
+WIDTH = 400.0
+HEIGHT = 300.0
+STRIP = 37.8
+
+LEF = """VERSION 5.8 ;
+SITE CoreSite
+  CLASS CORE ;
+  SIZE 0.48 BY 3.78 ;
+END CoreSite
+MACRO cell_a
+  CLASS CORE ;
+  SIZE 4.8 BY 3.78 ;
+END cell_a
+MACRO sram_a
+  CLASS BLOCK ;
+  SIZE 100 BY 100 ;
+END sram_a
+END LIBRARY
+"""
+
+PINS = [("north_0", 100.0, HEIGHT, "Metal2"), ("north_1", 200.0, HEIGHT, "Metal2"),
+        ("west_0", 0.0, 150.0, "Metal3"), ("east_0", WIDTH, 160.0, "Metal3")]
+
+
+def dbu(value):
+    return int(round(value * SCALE))
+
+
+def write_def(path, bottom, pins, macros=1, cells=200):
+    core = (10.08, bottom + 11.34, WIDTH - 10.08, HEIGHT - 11.34)
+    rows = int((core[3] - core[1]) / 3.78)
+    sites = int((core[2] - core[0]) / 0.48)
+    components = [f"- sram_{index} sram_a + FIXED ( {dbu(20 + 70 * index)} {dbu(60 + 40 * index)} ) N ;" for index in range(macros)]
+    components += [f"- cell_{index} cell_a + PLACED ( {dbu(20 + 4.8 * (index % 50))} {dbu(core[1] + 3.78 * (index // 50))} ) N ;"
+                   for index in range(cells)]
+    lines = ["VERSION 5.8 ;", "DESIGN psch ;", f"UNITS DISTANCE MICRONS {SCALE} ;",
+             f"DIEAREA ( 0 {dbu(bottom)} ) ( {dbu(WIDTH)} {dbu(HEIGHT)} ) ;"]
+    lines += [f"ROW ROW_{index} CoreSite {dbu(core[0])} {dbu(core[1] + 3.78 * index)} N DO {sites} BY 1 STEP 480 0 ;"
+              for index in range(rows)]
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += components
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(pins) + 1} ;")
+    for name, x, y, layer in pins:
+        lines.append(f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
+                     f"  + PORT + LAYER {layer} ( -150 -150 ) ( 150 150 ) + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
+    lines.append("- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n"
+                 f"  + PORT + LAYER TopMetal1 ( -2000 0 ) ( 2000 {dbu(HEIGHT - bottom)} ) + FIXED ( 300000 {dbu(bottom)} ) N ;")
+    lines += ["END PINS", "SPECIALNETS 0 ;", "END SPECIALNETS", "NETS 0 ;", "END NETS", "END DESIGN", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def write_pair(folder, base_pins=PINS, strip_pins=PINS, strip_macros=1, write_strip=True):
+    with open(os.path.join(folder, "cells.lef"), "w") as handle:
+        handle.write(LEF)
+    write_def(os.path.join(folder, "base.def"), 0.0, base_pins)
+    if write_strip:
+        write_def(os.path.join(folder, "strip.def"), STRIP, strip_pins, macros=strip_macros)
+
+
+def run_check(folder, **pair):
+    write_pair(folder, **pair)
+    return run_only(folder)
+
+
+def run_only(folder):
+    command = [sys.executable, os.path.join(ROOT, "scripts/check_outline.py"), "--base", os.path.join(folder, "base.def"),
+               "--strip", os.path.join(folder, "strip.def"), "--lef", os.path.join(folder, "cells.lef")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def moved(name, dx=0.0, dy=0.0, layer=None):
+    return [(pin, x + dx, y + dy, layer or old) if pin == name else (pin, x, y, old) for pin, x, y, old in PINS]
+
+
+def test_good_pair_passes():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder)
+        assert code == 0 and "0 failed" in output, output
+
+
+def test_moved_pin_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, strip_pins=moved("west_0", dy=0.48))
+        assert code != 0 and "FAIL pins kept" in output and "west_0 at" in output, output
+
+
+def test_changed_layer_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, strip_pins=moved("north_1", layer="Metal4"))
+        assert code != 0 and "north_1 on Metal4" in output, output
+
+
+def test_pin_near_strip_fails():
+    low = moved("east_0", dy=STRIP + 40.0 - 160.0)
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, base_pins=low, strip_pins=low)
+        assert code != 0 and "FAIL base pins" in output and "east_0 at" in output, output
+
+
+def test_pin_in_strip_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, base_pins=PINS + [("west_1", 0.0, 20.0, "Metal3")])
+        assert code != 0 and "west_1 reaches" in output and "west_1 missing" in output, output
+
+
+def test_full_strip_core_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, strip_macros=5)
+        assert code != 0 and "FAIL strip utilization" in output, output
+
+
+def test_missing_strip_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, write_strip=False)
+        assert code != 0 and "missing file" in output, output
+
+
+def test_unparsed_def_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        write_pair(folder)
+        path = os.path.join(folder, "strip.def")
+        with open(path) as handle:
+            text = handle.read()
+        with open(path, "w") as handle:
+            handle.write(text.replace(f"PINS {len(PINS) + 1} ;", f"PINS {len(PINS) + 2} ;"))
+        code, output = run_only(folder)
+        assert code != 0 and "FAIL parse DEF" in output, output
+
+
+if __name__ == "__main__":
+    tests = [test_good_pair_passes, test_moved_pin_fails, test_changed_layer_fails, test_pin_near_strip_fails,
+             test_pin_in_strip_fails, test_full_strip_core_fails, test_missing_strip_fails, test_unparsed_def_fails]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+            print(f"PASS {test.__name__}", flush=True)
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {test.__name__}\n{error}", flush=True)
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)

@@ -30,11 +30,13 @@ otherwise; runs/ has the records.
 | Cells | about 30,000 (ceiling 60,000) | 41,473 at synthesis (LANES 3) | Sizing and first placement |
 | Utilization, base | 42% | 40.8% at placement | Placement, LANES 3 |
 | Outline | about 1.6 : 1 | 3216.96 × 2022.30 um (1.59 : 1) | Placement, LANES 3 |
-| Strip | 48% after the strip | 67 rows (253.26 um), about 46% at placement | Placement, LANES 3 |
+| Strip | 48% after the strip | 66 rows (249.48 um), 46.2% at placement | Placement, LANES 3 |
 | Macro-field global route | no overflow | overflow 6 at placement | Placement, LANES 3 |
 | Signal layers | Metal1 to Metal5 | Metal5 top routing layer in the flow | not routed yet |
 | Static IR drop | 3% per rail | not measured | not run |
-| Sign-off | SIGNOFF PASS | lock, design and bench pass; no whole run | CI |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), 75% (15 of 20) | `signoff --only mutants` |
+| Sign-off | SIGNOFF PASS | lock, design, bench and coverage pass; no whole run | CI |
 
 What stays open is listed in `signoff/pending`, with its figure.
 
