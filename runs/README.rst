@@ -37,6 +37,15 @@ table give the reports and the diagnosis.
      - 6
      - not run
      - 829,280
+   * - Scan chains and first clock tree
+     - not committed
+     - clock tree and repair
+     - 0.00
+     - 0
+     - +0.10
+     - not run
+     - not run
+     - 876,994
 
 Hold is not repaired before the clock tree, so the hold figures show what the tree
 and repair must cover (mostly SRAM data inputs). No run has reached routing, so
@@ -95,3 +104,60 @@ the pin channels open into the column channels. With the blockages the overflow
 was 1 at LANES 4 and 6 at LANES 3, in single tiles; the 160 um pin channels and
 200 um column channels of the plan hold the bank and segment buses. The remaining
 overflow is left to the router and is to be checked at detailed routing.
+
+Scan chains and first clock tree
+--------------------------------
+
+The chains are stitched at the end of global placement. The 104 ctrl_clk flops (the
+AXI4-Lite bridge and the interrupt registers) form chain 7, and the 6,965 core_clk
+flops are cut into seven strips of 995 from west to east. Each strip is ordered from
+its scan_in pin by always taking the nearest flop left, which gave 147 mm of chain
+wire against 173 mm for bands walked east and west in turn. No chain ends on a flop
+fed straight from the other clock (46 such flops exist)::
+
+    Scan flops: 6965 on core_clk, 104 on ctrl_clk
+    Chain 0 (core_clk): 995 flops, 21080 um from scan_in to scan_out
+    Chain 7 (ctrl_clk): 104 flops, 3383 um from scan_in to scan_out
+    Stitched 8 chains, 146716 um in all
+
+The equivalence check of the stitched netlist passed, and ``make scan-flush`` shifted
+a marker and 0011 through all eight chains in 88 s, each arriving after exactly its
+length. With the scan inputs of two neighbouring flops of chain 3 swapped by hand, the
+flush failed on chain 3 (marker after 994 cycles, 34 of 76 bits wrong).
+
+The tree was built with CTS_CLUSTER_SIZE 8 and CTS_BUF_DISTANCE 100 (the builder
+raised it to 151.2 um), and timing was repaired after it with placement parasitics.
+The insertion delays at the slow corner (``make clock-insertion``)::
+
+    insertion sram leads 0.533 to 0.953 ns, 10 of 15 SRAMs within 0.5 to 0.8 ns
+    insertion crossing ctrl_clk to core_clk: 45 pairs, ctrl minus core -2.894 to -2.832 ns
+    insertion tree core_clk: 6965 registers, 3.470 to 3.601 ns
+    insertion tree ctrl_clk: 104 registers, 0.685 to 0.698 ns
+
+The SRAM clocks already come out early, but banks 1, 3 and 4 of the bin store and
+segment banks 0 and 4 lead by more than 0.8 ns. The ctrl_clk tree is 2.9 ns shorter
+than the core_clk tree, against the 0.2 ns that the plan allows, so it must be
+lengthened before routing. Neither has been closed, and the clock tree has not been
+global-routed.
+
+
+Mutants
+-------
+
+The first mutant run (``signoff run --only mutants``) caught 25 of 30 mutants over
+all modules, one short of the bar of 85%, and 15 of 20 in control logic (bar 70%).
+One survivor held bit 29 of the read data at 0, which no case could show because
+every noise sum stayed under 2^29. The model's loud case (SHIFT 9, noise sum
+590,243,865) went into the peak run, and the second run caught 26 of 30 (86.7%)
+and 15 of 20 (75%).
+
+These survivors remain, and no test at the ports can see them: a bin pair's
+address register loaded for another pair's write while the bank's own enables stay
+right; the bin clock gate's enable while armed; a lane clock gate's test enable;
+the core-side guard against a ctrl reset, behind the bridge's own clearing of the
+request's write flag; the arbitration term that keeps ``wready`` low for a lone
+read; a lane gate's enable held on; the peak search's take condition; the bin
+store's sample register loaded in every cycle (its inputs hold between samples);
+and the reset of the bin read pipeline, whose stale entries reach an idle search.
+The testbench shows the guard against a ctrl reset only together with the bridge's
+own protection.

@@ -35,8 +35,8 @@ otherwise; runs/ has the records.
 | Signal layers | Metal1 to Metal5 | Metal5 top routing layer in the flow | not routed yet |
 | Static IR drop | 3% per rail | not measured | not run |
 | Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 83% (25 of 30), 75% (15 of 20) | `signoff --only mutants` |
-| Sign-off | SIGNOFF PASS | lock, design, bench and coverage pass; no whole run | CI |
+| Mutants | 85% of 30, 70% of 20 in control | 87% (26 of 30), 75% (15 of 20) | `signoff --only mutants` |
+| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; no whole run | CI |
 
 What stays open is listed in `signoff/pending`, with its figure.
 
@@ -66,7 +66,7 @@ The test command is
     make ci
 
 which `.ci/run` calls. It runs the model's self-test; `signoff run
-signoff/psch.toml --only lock,design,bench,coverage,mutants`, which ends OPEN while the mutant miss stands in `signoff/pending`; synthesis; the flow through global
+signoff/psch.toml --only lock,design,bench,coverage,mutants`; synthesis; the flow through global
 placement, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply, and then holds the placed
 design to the floorplan and scan targets; the equivalence check of the placed
