@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYPNR = $(ORFS) OPENROAD_EXE=$(LAYOUT_TOOL)
 RUN_IN_FLOW = $(LAYPNR) run
 
-.PHONY: floorplan-data floorplan place grt-trial placed-def picture flow-ci flow-step
+.PHONY: floorplan-data floorplan place cts clock-insertion grt-trial placed-def picture flow-ci flow-step
 
 # Stage the netlist and constraints
 $(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
@@ -42,18 +42,30 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-# Derive the floorplan; a changed outline restarts the flow at the floorplan
+# Derive the floorplan; a changed outline restarts the flow at the floorplan,
+# and changed scan stitching at global placement
 floorplan-data: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(PYTHON) flow/floorplan.py $(if $(filter netlist,$(FLOORPLAN_CELL_AREA)),,--cell-area $(FLOORPLAN_CELL_AREA)) \
 	  --netlist $(LAYOUT_NETLIST) --out $(FLOW_ROOT)
 	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_ROOT)/floorplan.tcl -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
 	  echo "floorplan changed: restarting at 2_1_floorplan"; rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
+	@if [ -f $(FLOW_RESULTS)/3_3_place_gp.odb ] && { [ ! -f $(FLOW_RESULTS)/scan_chains.txt ] || \
+	  [ flow/hooks/scan_stitch.tcl -nt $(FLOW_RESULTS)/scan_chains.txt ]; }; then \
+	  echo "scan chains out of date: restarting at 3_3_place_gp"; rm -f $(FLOW_RESULTS)/3_3_place_gp.odb; fi
 
 floorplan: floorplan-data
 	$(LAYPNR) floorplan
 
 place: floorplan-data
 	$(LAYPNR) place
+
+cts: floorplan-data
+	$(LAYPNR) cts
+
+# Insertion delays of the built trees against the plan
+clock-insertion: cts
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion LAYOUT_DB=4_cts.odb
+	@grep '^insertion ' $(FLOW_LOGS)/clock_insertion.log
 
 # Run one stage again, e.g. make flow-step STEP=do-3_3_place_gp
 flow-step: floorplan-data
