@@ -51,9 +51,19 @@ export POST_PDN_TCL = $(DESIGN_DIR)/hooks/post_pdn.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/hooks/scan_stitch.tcl
 
 # Clock tree
+#
+# Liberty's fanout limit of 8 binds the tree too, so leaves take 8 sinks at most
+# and the root is buffered every 100 um. Repair runs in POST_CTS_TCL instead, once
+# the SDC has been read again with the tree's latencies (the flow has unset
+# SDC_FILE by then, so its path is passed as PSCH_SDC_FILE).
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/hooks/post_cts.tcl
+export PSCH_SDC_FILE := $(SDC_FILE)
 
 # Timing repair
 export HOLD_SLACK_MARGIN = 0.1

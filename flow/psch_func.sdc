@@ -76,8 +76,8 @@ set_input_delay {*}$core_outside -min [expr {0.01 * $core_period}] [get_ports co
 set_input_delay {*}$ctrl_outside -max [expr {0.5 * $ctrl_period}] [get_ports ctrl_rst_n]
 set_input_delay {*}$ctrl_outside -min [expr {0.01 * $ctrl_period}] [get_ports ctrl_rst_n]
 
-# Time the scan ports on core_clk, the faster clock, since the chains are split between the
-# two clocks only when they are stitched.
+# Time the scan ports on core_clk, the faster clock. Chain 7 holds the ctrl_clk flops, so its
+# scan_in[7] and scan_out[7] are timed as crossings of 8.51 ns, which is the stricter budget.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min [expr {0.01 * $core_period}] $scan_inputs

@@ -43,17 +43,19 @@ set ctrl_outside [at_mean_arrival ctrl_clk]
 set port_max [expr {0.4 * $shift_period}]
 set input_min [expr {0.005 * $shift_period}]
 
-# core_clk: samples, through bus, peak reports, reset and scan
-set core_inputs [get_ports {smp_valid smp_i[*] smp_q[*] thru_in[*] pk_ready core_rst_n scan_en scan_in[*]}]
-set core_outputs [get_ports {thru_out[*] pk_valid pk_data[*] scan_out[*]}]
+# core_clk: samples, through bus, peak reports, reset, scan enable and chains 0 to 6
+set core_inputs [get_ports {smp_valid smp_i[*] smp_q[*] thru_in[*] pk_ready core_rst_n scan_en scan_in[0] scan_in[1]
+    scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {thru_out[*] pk_valid pk_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+    scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max $port_max $core_inputs
 set_input_delay {*}$core_outside -min $input_min $core_inputs
 set_output_delay {*}$core_outside -max $port_max $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
 
-# ctrl_clk: AXI4-Lite slave, interrupt and reset
-set ctrl_inputs [get_ports {s_axil_* ctrl_rst_n} -filter "direction == input"]
-set ctrl_outputs [get_ports {s_axil_* irq} -filter "direction == output"]
+# ctrl_clk: AXI4-Lite slave, interrupt, reset and chain 7, which holds the ctrl_clk flops
+set ctrl_inputs [get_ports {s_axil_* ctrl_rst_n scan_in[7]} -filter "direction == input"]
+set ctrl_outputs [get_ports {s_axil_* irq scan_out[7]} -filter "direction == output"]
 set_input_delay {*}$ctrl_outside -max $port_max $ctrl_inputs
 set_input_delay {*}$ctrl_outside -min $input_min $ctrl_inputs
 set_output_delay {*}$ctrl_outside -max $port_max $ctrl_outputs

@@ -31,9 +31,12 @@ step bench signoff run signoff/psch.toml --only lock,design,bench,coverage,mutan
 step synth make synth
 step place make flow-ci
 step eqcheck make eqcheck-placed
+step scan_flush make scan-flush
 step early make early
 
 step floorplan_fault make check-floorplan-fault
+step checks_selftest make checks-selftest
+step four_state make four-state
 
 echo "failed steps: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
