@@ -38,7 +38,7 @@ table give the reports and the diagnosis.
      - not run
      - 829,280
    * - Scan chains and first clock tree
-     - not committed
+     - 629a8c2
      - clock tree and repair
      - 0.00
      - 0
