@@ -17,8 +17,10 @@ and the empty strip in the south.
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the model, the
-constraints and the flow through placement are in place; clock trees, scan
-stitching, routing, GDS and a whole sign-off run are not done yet. The figures
+constraints, the flow through placement, the scan chains (stitched by location,
+with a flush simulation) and a first clock tree are in place. The clock trees do
+not meet their skew targets yet, and routing, GDS and a whole sign-off run are not
+done. The figures
 below come from commit 2b970e5 (placement and bench) unless a row says
 otherwise; runs/ has the records.
 
@@ -36,6 +38,9 @@ otherwise; runs/ has the records.
 | Static IR drop | 3% per rail | not measured | not run |
 | Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 87% (26 of 30), 75% (15 of 20) | `signoff --only mutants` |
+| SRAM clock lead | 0.5 to 0.8 ns | 0.53 to 0.95 ns, 10 of 15 SRAMs within | Scan chains and first clock tree |
+| ctrl tree against core tree | within 0.2 ns | ctrl 2.83 to 2.89 ns earlier | Scan chains and first clock tree |
+| Scan | 8 chains, every flop | 7 x 995 core_clk + 104 ctrl_clk, flush passes | Scan chains and first clock tree |
 | Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; no whole run | CI |
 
 What stays open is listed in `signoff/pending`, with its figure.
