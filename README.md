@@ -75,8 +75,9 @@ signoff/psch.toml --only lock,design,bench,coverage,mutants`; synthesis; the flo
 placement, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply, and then holds the placed
 design to the floorplan and scan targets; the equivalence check of the placed
-netlist against the RTL; `signoff run --early` on the placed DEF; and the
-floorplan check on deliberately bad inputs. It ends with a line
+and stitched netlist against the RTL; the scan flush through all eight chains;
+`signoff run --early` on the placed DEF; the floorplan, TopMetal2 and outline
+checks on deliberately bad inputs; and the four-state reset simulation. It ends with a line
 `N passed, N failed`.
 
 Other targets: `make cases` (test cases from the model), `make bench`
