@@ -1,0 +1,85 @@
+# Clock balance after the tree, ahead of timing repair
+#
+# The plan asks for two things the tree builder does not aim at:
+# - the ctrl tree's insertion matched to the core tree's at the crossing
+#   registers within 0.2 ns (design review R12): a chain of buffers delays
+#   the ctrl tree at its root, next to the ctrl_clk pin;
+# - each SRAM clock pin 0.5 to 0.8 ns ahead of its channel registers (R11):
+#   an SRAM whose lead is over the aim gets buffers in front of A_CLK. An SRAM
+#   whose lead is under 0.5 ns cannot be mended here and is reported.
+# Both are judged at the slow corner on placement parasitics. The inserted
+# buffers are dont_touch, so that repair keeps them.
+
+source $::env(DESIGN_DIR)/clock_lib.tcl
+
+proc psch_estimate {} {
+  estimate_parasitics -placement
+}
+
+# Mean ctrl minus core arrival over the crossing pairs
+proc psch_crossing_offset {pairs scene} {
+  set all {}
+  dict for {direction values} [crossing_differences $pairs $scene] {
+    lappend all {*}$values
+  }
+  if {[llength $all] == 0} {
+    utl::error FLW 951 "clock balance: no crossing registers found"
+  }
+  return [mean $all]
+}
+
+proc psch_balance_clocks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set scene slow
+  set ctrl_aim 0.05
+  set lead_aim 0.70
+
+  # The tree is built of inverters; its delay chains are of one buffer cell of
+  # like strength
+  set cell sg13g2_buf_4
+  set port [$block findBTerm ctrl_clk]
+  set box [$port getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set py [expr {[$box yMin] / double($dbu) - 30.0}]
+
+  psch_estimate
+  set pairs [crossing_pairs]
+  set offset [psch_crossing_offset $pairs $scene]
+  puts [format "clock balance: ctrl minus core %.3f ns at the crossings before, with %s" $offset $cell]
+  set count 0
+  while {$offset < -$ctrl_aim && $count < 80} {
+    set buffer [insert_buffer -buffer_cell $cell -net [[$port getNet] getName] \
+      -location [list $px [expr {$py - 4.0 * ($count % 10)}]] -buffer_name psch_ctrl_delay -net_name psch_ctrl_delay]
+    set_dont_touch $buffer
+    incr count
+    psch_estimate
+    set offset [psch_crossing_offset $pairs $scene]
+  }
+  puts [format "clock balance: %d buffers at the ctrl_clk root, ctrl minus core %.3f ns" $count $offset]
+  if {$offset < -0.2 || $offset > 0.2} {
+    utl::warn FLW 953 [format "clock balance: ctrl minus core %.3f ns is over 0.2 ns" $offset]
+  }
+
+  foreach sram [psch_srams] {
+    set name [$sram getName]
+    set lead [lindex [sram_lead $sram $scene] 0]
+    if {$lead eq ""} {
+      utl::warn FLW 954 "clock balance: no lead found for $name"
+      continue
+    }
+    set added 0
+    while {$lead > $lead_aim && $added < 10} {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins "$name/A_CLK"] \
+        -buffer_name psch_sram_delay -net_name psch_sram_delay]
+      set_dont_touch $buffer
+      incr added
+      psch_estimate
+      set lead [lindex [sram_lead $sram $scene] 0]
+    }
+    puts [format "clock balance: %-48s %d buffers, lead %+.3f ns" $name $added $lead]
+    if {$lead < 0.5 || $lead > 0.8} {
+      utl::warn FLW 955 [format "clock balance: %s lead %.3f ns is outside 0.5 to 0.8 ns" $name $lead]
+    }
+  }
+}
