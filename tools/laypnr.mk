@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYPNR = $(ORFS) OPENROAD_EXE=$(LAYOUT_TOOL)
 RUN_IN_FLOW = $(LAYPNR) run
 
-.PHONY: floorplan-data floorplan place cts clock-insertion grt-trial placed-def picture flow-ci flow-step
+.PHONY: floorplan-data floorplan place final cts clock-insertion grt-trial placed-def picture flow-ci flow-step
 
 # Stage the netlist and constraints
 $(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
@@ -59,13 +59,23 @@ floorplan: floorplan-data
 place: floorplan-data
 	$(LAYPNR) place
 
+# Through clock tree, routing, fill and GDS to 6_final (odb, def, gds, v, spef)
+final: floorplan-data
+	$(LAYPNR) finish
+
 cts: floorplan-data
 	$(LAYPNR) cts
 
-# Insertion delays of the built trees against the plan
-clock-insertion: cts
-	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion LAYOUT_DB=4_cts.odb
-	@grep '^insertion ' $(FLOW_LOGS)/clock_insertion.log
+# Insertion delays of the built trees against the plan (R11, R12), as a check
+# on a saved stage: 4_cts on placement estimates by default, or the final
+# layout with INSERTION_STAGE=6_final PARASITICS=extract
+INSERTION_STAGE ?= 4_cts
+PARASITICS ?= placement
+clock-insertion:
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_insertion.tcl RUN_LOG_NAME_STEM=clock_insertion_$(INSERTION_STAGE) \
+	  LAYOUT_DB=$(INSERTION_STAGE).odb LAYOUT_SDC=$(INSERTION_STAGE).sdc PARASITICS=$(PARASITICS) \
+	  || { grep '^insertion ' $(FLOW_LOGS)/clock_insertion_$(INSERTION_STAGE).log; exit 1; }
+	@grep '^insertion ' $(FLOW_LOGS)/clock_insertion_$(INSERTION_STAGE).log
 
 # Run one stage again, e.g. make flow-step STEP=do-3_3_place_gp
 flow-step: floorplan-data
