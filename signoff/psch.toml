@@ -9,8 +9,8 @@ variant = "base"
 
 [files]
 synth = "build/synth/psch.v"
-def = "build/flow/$variant/final.def"
-gds = "build/flow/$variant/final.gds"
+def = "build/flow/results/ihp-sg13g2/psch/$variant/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/psch/$variant/6_final.gds"
 
 # modes
 [[mode]]
