@@ -13,16 +13,16 @@ import sys
 # Outline. The core holds the cells and the 15 SRAMs at 42% utilization, so
 # its area is (cell area + macro area) / 0.42, its width sqrt(1.6 * area) and
 # its height area / width, each rounded up to whole sites (0.48 um) and rows
-# (3.78 um). The margins are 10.08 um (x) and 11.34 um (y). The first
-# synthesis has 735,400 um2 of cells and 7,530 flops. With 15 um2 a flop for
-# scan and 20% for the tree and repair that is 1.018 mm2, which with the
-# SRAMs' 1.753 mm2 gives a core of 3249.60 x 2033.64 um and a die of
-# 3269.76 x 2056.32 um (41.9%). The plan's estimate of 0.70 mm2 gave a die of
-# 3077.76 x 1935.36 um.
+# (3.78 um). The margins are 10.08 um (x) and 11.34 um (y). The frozen outline
+# takes the routed cell area of the first full pass, 884,261 um2 (the flow
+# passes it as --cell-area), which with the SRAMs' 1,753,470 um2 gives a core
+# of 3170.40 x 1984.50 um and a die of 3190.56 x 2007.18 um (41.9%). Without
+# --cell-area the estimate is the netlist's cell area with 15 um2 a flop for
+# scan and 20% for the tree and repair.
 #
 # Strip. The strip revision takes the whole number of rows off the south that
 # brings its utilization nearest 48% without passing it:
-# S = floor((H - total / (0.48 * W)) / 3.78) rows, now 67 rows or 253.26 um
+# S = floor((H - total / (0.48 * W)) / 3.78) rows, now 66 rows or 249.48 um
 # (47.9%). West and east pins keep 50 um above that line.
 #
 # Macro field. Three columns of 784.48 um, 200 um apart, are centred in the

@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of a layout
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -7,8 +7,16 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/$::env(LAYOUT_DEF)
 
-# Draw cells and macros without the layers, which hide them at this scale
-gui::set_display_controls "Layers/*" visible false
+# Draw cells and macros without the layers, which hide them at this scale,
+# unless the picture is of the routing
+if {[info exists ::env(PICTURE_LAYERS)] && $::env(PICTURE_LAYERS) ne ""} {
+  gui::set_display_controls "Layers/*" visible false
+  foreach layer $::env(PICTURE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+} else {
+  gui::set_display_controls "Layers/*" visible false
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Save the whole die; without -area the offscreen view has no size

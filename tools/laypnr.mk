@@ -10,9 +10,9 @@ LAYOUT_NETLIST ?= $(BUILD)/synth/psch.v
 LAYOUT_SDC ?= flow/psch_func.sdc
 FLOW_WORK ?= $(BUILD)/flow
 FLOW_VARIANT ?= base
-# Cell area of the outline in um2, or "netlist" for an estimate from the
-# synthesized netlist until the outline is frozen
-FLOORPLAN_CELL_AREA ?= netlist
+# Cell area of the outline in um2, frozen at the routed cell area of the first
+# full pass, or "netlist" for an estimate from the synthesized netlist
+FLOORPLAN_CELL_AREA ?= 884261
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 FLOW_ROOT = $(abspath $(FLOW_WORK))
@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYPNR = $(ORFS) OPENROAD_EXE=$(LAYOUT_TOOL)
 RUN_IN_FLOW = $(LAYPNR) run
 
-.PHONY: floorplan-data floorplan place final cts clock-insertion grt-trial placed-def picture flow-ci flow-step
+.PHONY: floorplan-data floorplan place final cts clock-insertion grt-trial placed-def picture picture-final flow-ci flow-step
 
 # Stage the netlist and constraints
 $(FLOW_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
@@ -94,6 +94,13 @@ picture: placed-def
 	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE="$(PICTURE_TOOL) -gui" run \
 	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture LAYOUT_DEF=placed.def PICTURE=placed.png
 	@echo "picture: $(FLOW_REPORTS)/placed.png"
+
+# Picture of the routed layout
+picture-final:
+	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE="$(PICTURE_TOOL) -gui" run \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture_final LAYOUT_DEF=6_final.def PICTURE=final.png \
+	  PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5 TopMetal1"
+	@echo "picture: $(FLOW_REPORTS)/final.png"
 
 # Flow through global placement with checks that fail the run
 flow-ci: floorplan-data
