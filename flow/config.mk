@@ -72,6 +72,9 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# ECO on the routed design, with the router's result kept as 5_2_route_pre_eco.odb
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/hooks/eco.tcl
+
 # Finishing
 #
 # Fill cells only: the decap cells break rule M1.b.
