@@ -14,9 +14,13 @@ all: place
 -include tb/bench.mk
 -include scripts/checks.mk
 
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+# Layout from the RTL, the sign-off command and the own checks of one revision
+signoff:
+	scripts/signoff.sh $(or $(FLOW_VARIANT),base)
 
 # checks on the globally placed design that CI runs after flow-ci
 PLACED_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/psch/$(or $(FLOW_VARIANT),base)

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Sign-off of one revision from the RTL
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+variant=${1:-base}
+results=build/flow/results/ihp-sg13g2/psch/$variant
+logs=build/signoff-steps/$variant
+mkdir -p "$logs"
+passed=0
+failed=0
+failed_names=()
+
+# Run one named step, log it and count the result
+step() {
+    local name=$1
+    shift
+    local log=$logs/$name.log
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "== $name: PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failed_names+=("$name")
+        echo "== $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 30 "$log"
+    fi
+}
+
+# Build the layout
+step synth make synth
+step layout make final FLOW_VARIANT="$variant"
+
+# Sign off with the installed command; SIGNOFF OPEN exits 0 with every failure pending
+step signoff signoff run signoff/psch.toml -D variant="$variant" --out "build/signoff/psch-$variant"
+grep -h '^SIGNOFF' "$logs/signoff.log" || echo "== signoff: no verdict line"
+
+# Check what the command does not measure
+step floorplan python3 scripts/check_floorplan.py --def "$results/6_final.def" \
+    --floorplan build/flow/floorplan.json --config flow/config.mk
+step clock_insertion make clock-insertion FLOW_VARIANT="$variant" INSERTION_STAGE=6_final PARASITICS=extract
+step topmetal2 make check-tm2 GDS="$results/6_final.gds"
+step scan_flush python3 scripts/scan_flush.py --netlist "$results/6_final.v" \
+    --chains "$results/scan_chains.txt" --work "build/scan-flush-$variant"
+step four_state make four-state
+step outline make check-outline
+
+echo "failed steps: ${failed_names[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
