@@ -5,8 +5,9 @@
 #   registers within 0.2 ns (design review R12): a chain of buffers delays
 #   the ctrl tree at its root, next to the ctrl_clk pin;
 # - each SRAM clock pin 0.5 to 0.8 ns ahead of its channel registers (R11):
-#   an SRAM whose lead is over the aim gets buffers in front of A_CLK. An SRAM
-#   whose lead is under 0.5 ns cannot be mended here and is reported.
+#   an SRAM whose lead is over the aim gets buffers in front of A_CLK, and
+#   one whose lead is under 0.5 ns is first moved to an earlier net of its
+#   tree.
 # Both are judged at the slow corner on placement parasitics. The inserted
 # buffers are dont_touch, so that repair keeps them.
 
@@ -26,6 +27,43 @@ proc psch_crossing_offset {pairs scene} {
     utl::error FLW 951 "clock balance: no crossing registers found"
   }
   return [mean $all]
+}
+
+# Move an SRAM's clock pin up its tree, to the first net of the same
+# polarity that is early by at least the given time and has room under the
+# fanout limit of 8, and return the new lead
+proc psch_advance_sram_clock {sram scene early} {
+  set name [$sram getName]
+  set iterm [$sram findITerm A_CLK]
+  set net [$iterm getNet]
+  set start [clock_arrival "$name/A_CLK" $scene]
+  set inversions 0
+  for {set level 0} {$level < 12} {incr level} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(inv|buf)_} [[$driver getMaster] getName] -> kind]} {
+      break
+    }
+    if {$kind eq "inv"} {
+      incr inversions
+    }
+    set net [[$driver findITerm A] getNet]
+    set arrival [clock_arrival "[$driver getName]/A" $scene]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$inversions % 2 == 0 && $arrival ne "" && $start - $arrival >= $early && $loads < 8} {
+      $iterm disconnect
+      $iterm connect $net
+      psch_estimate
+      puts [format "clock balance: %s clock moved %d levels up to %s (%.3f ns earlier)" \
+        $name [expr {$level + 1}] [$net getName] [expr {$start - $arrival}]]
+      break
+    }
+  }
+  return [lindex [sram_lead $sram $scene] 0]
 }
 
 proc psch_balance_clocks {} {
@@ -67,6 +105,9 @@ proc psch_balance_clocks {} {
     if {$lead eq ""} {
       utl::warn FLW 954 "clock balance: no lead found for $name"
       continue
+    }
+    if {$lead < 0.5} {
+      set lead [psch_advance_sram_clock $sram $scene [expr {$lead_aim - $lead}]]
     }
     set added 0
     while {$lead > $lead_aim && $added < 10} {
