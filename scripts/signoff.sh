@@ -34,7 +34,7 @@ step synth make synth
 step layout make final FLOW_VARIANT="$variant"
 
 # Sign off with the installed command; SIGNOFF OPEN exits 0 with every failure pending
-step signoff signoff run signoff/psch.toml -D variant="$variant" --out "build/signoff/psch-$variant"
+step signoff signoff run signoff/psch.toml -D variant="$variant" --out "build/signoff/psch-$variant" ${SIGNOFF_ARGS:-}
 grep -h '^SIGNOFF' "$logs/signoff.log" || echo "== signoff: no verdict line"
 
 # Check what the command does not measure
