@@ -4,6 +4,10 @@ name = "psch-$variant"
 design = "design.json"
 patience = 3
 
+# ctrl_clk is core_clk divided by two outside the block, with rising edges
+# together at the pins, so the pair keeps a fixed phase
+related_clocks = [["core_clk", "ctrl_clk"]]
+
 [vars]
 variant = "base"
 
@@ -34,3 +38,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "s_axil_awprot", "s_axil_arprot",
+         "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "accesses are whole words, the protection attributes are ignored, and no register has a bit above 27"
