@@ -98,17 +98,19 @@ First review
        would each need 0.7 ns of delay cells.
      - Each SRAM clock pin is driven 0.5 to 0.8 ns ahead of its channel registers;
        remaining hold repair is budgeted at 2,000 delay cells.
-     - Open: the first clock tree gave SRAM clocks 0.53 to 0.95 ns ahead, 10 of 15
-       within the range (run record *Scan chains and first clock tree*)
+     - Closed: after the tree the flow trims each SRAM clock into range, moving a
+       late one up its tree first; ``make clock-insertion`` on the routed base gives
+       leads of 0.550 to 0.728 ns at slow, 15 of 15 (run record *Frozen outline*)
    * - R12
      - medium
      - The core tree reaches the farthest SRAM with about 3.4 ns of insertion against
        1.1 ns on the ctrl tree, so every crossing needs 1 ns of hold delay.
      - The ctrl domain holds only the bridge; the ctrl tree's insertion is matched to
        the core tree's at the crossing registers within 0.2 ns.
-     - Open: ``make clock-insertion`` measures it; the first tree's ctrl insertion
-       is 2.83 to 2.89 ns under the core tree's (run record *Scan chains and first
-       clock tree*)
+     - Closed: a buffer chain at the ``ctrl_clk`` root delays the ctrl tree;
+       ``make clock-insertion`` on the routed base gives a worst difference of
+       0.128 ns at slow and 0.049 ns at fast over 46 pairs (run record *Frozen
+       outline*)
    * - R13
      - medium
      - The 64x64's VDDARRAY! spans only 45.5 to 64.4 um of the macro; a strap pitch

@@ -16,6 +16,12 @@ hold 0.20 ns), and its timing views describe only port timing, so the chip's
 timing run must check the skew between the two pins itself. Nothing inside the
 block synchronizes between the clocks.
 
+Both clock trees inside the block have about the same insertion delay, so that the
+crossings see no skew of the block's own. On the routed base at the slow corner
+the ``core_clk`` registers are clocked 3.14 to 3.45 ns after the pin and the
+``ctrl_clk`` registers 3.32 ns after it (run record *Frozen outline*). The chip's
+tree must deliver the two pins within the 0.15 ns above, not the registers.
+
 Resets
 ------
 
@@ -32,8 +38,9 @@ ports are on the north edge. The south edge has no signal pin. Signal pins are o
 Metal2 (north) and Metal3 (west and east).
 
 The base die is (0, 0) to (W, H) and the strip revision's die is (0, S) to (W, H)
-in the same frame, so every pin keeps its coordinates and layer. The figures of
-the current outline are in runs/. The outline is fixed at RTL freeze.
+in the same frame, so every pin keeps its coordinates and layer. The outline is
+frozen at W = 3190.56 um and H = 2007.18 um, with S = 249.48 um (66 rows), as the
+specification's *Outline* section derives.
 
 Power
 -----

@@ -278,6 +278,16 @@ the north pins (4.0 ns). The through bus has 4.5 ns from the west pins to stage 
 full cycle from stage 1 to stage 2, and 4.5 ns from stage 2 to the east pins, so
 stage 1 is placed near 0.3 W and stage 2 near 0.7 W.
 
+The tree builder aims at neither of the clock targets, so the flow sets both after
+the tree and ahead of timing repair. A chain of ``sg13g2_buf_4`` next to the
+``ctrl_clk`` pin delays the whole ctrl tree until it arrives within 0.05 ns of the
+core tree at the crossing registers, and an SRAM whose clock leads its channel
+registers by more than 0.7 ns gets one buffer at a time in front of ``A_CLK``. Both
+are judged at the slow corner. ``make clock-insertion`` checks both targets again on
+any saved stage, at both corners for the crossings, and fails on a miss. The SDC
+sets no slew limit on clock paths, so the libraries' limits apply there as on every
+other net and no separate clock-slew check is needed.
+
 Sizing
 ------
 
@@ -344,6 +354,33 @@ utilization to 48%. From north to south:
 - **Strip** (S): standard-cell rows only in the base, with no macro and no pin. West
   and east pins lie at least 50 um above the strip line.
 
+Outline
+-------
+
+The outline is frozen at the routed cell area of the first full pass of the base
+(run "First full pass" in the run records), set in the flow as
+``FLOORPLAN_CELL_AREA``:
+
+=====================================  =========================================
+Quantity                               Value
+=====================================  =========================================
+Standard cells, routed (no fillers)    884,261 um2
+SRAMs                                  1,753,470 um2
+Total                                  2,637,731 um2
+Core at 42%                            2,637,731 / 0.42 = 6,280,312 um2
+Core width at 1.6 : 1                  sqrt(1.6 x 6,280,312) = 3169.9 um
+Core, rounded up to sites and rows     3170.40 x 1984.50 um (6,605 sites, 525 rows)
+Die, with margins of 10.08 and 11.34   3190.56 x 2007.18 um (1.59 : 1)
+Utilization of the base                41.9%
+=====================================  =========================================
+
+The strip takes whole rows off the south edge. The core height that gives exactly
+48% is 2,637,731 / (0.48 x 3170.40) = 1733.3 um, so the strip may remove up to
+1984.50 - 1733.3 = 251.2 um, which is 66.4 rows. The strip is therefore 66 rows,
+S = 249.48 um, and the strip revision's core of 3170.40 x 1735.02 um is at 47.9%.
+West and east pins lie at least 50 um above the strip line. The routed base at this
+outline measured 41.9% and, over the strip revision's core, 47.9%.
+
 Power
 -----
 
@@ -358,3 +395,18 @@ Full scan. Every flop is a scan flop, the through bus and SRAM capture registers
 included. Eight chains, split between the two clock domains by flop count and never
 mixing clocks, are stitched by placement. Clock gates open on ``scan_en``. In shift
 mode both clocks run at 20 ns and the resets are held inactive.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2b970e5, the last change to ``rtl/``. The first full
+pass to GDS and a whole sign-off run of the base called for no RTL change. From here
+an RTL change needs a reason from a report, a review finding or a failing test, and
+that reason goes into its commit message and the run records.
+
+Sign-off scope
+--------------
+
+The block is one flat level with no hardened partition inside it, so timing across
+a hierarchy does not apply. Every path, the crossings between ``core_clk`` and
+``ctrl_clk`` included, is timed flat by the sign-off run on the extracted layout.
