@@ -1,11 +1,15 @@
 Pinyon-PSCH runs
 ================
 
-Each row is a run that decided something. Slack is at the slow corner
-(1.08 V, 125 C) with 5% OCV and the specification's uncertainty, with ideal
-clocks and placement parasitics, since no clock tree is built yet. Area is the
-standard-cell area of the placed design without the macros. The records below the
-table give the reports and the diagnosis.
+Each row is a run that decided something. Up to the first clock tree, slack is at
+the slow corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty,
+on placement parasitics, and hold is before the tree and repair. From the first
+full pass on, the figures are those of the whole sign-off run on the extracted
+layout: setup is the worst of every mode and corner (slow, functional mode), hold
+the worst at the fast corner. Overflow is that of the flow's last global route,
+and DRC counts the router's violations and then the sign-off decks'. Area is the
+standard-cell area without the macros and fill cells. The records below the table
+give the reports and the diagnosis.
 
 .. list-table::
    :header-rows: 1
@@ -46,10 +50,24 @@ table give the reports and the diagnosis.
      - not run
      - not run
      - 876,994
-
-Hold is not repaired before the clock tree, so the hold figures show what the tree
-and repair must cover (mostly SRAM data inputs). No run has reached routing, so
-there is no DRC count yet.
+   * - First full pass
+     - 3e2acee
+     - GDS, whole sign-off run
+     - +1.044
+     - 0
+     - +0.041
+     - 12
+     - 0 and 0
+     - 884,261
+   * - Frozen outline
+     - 7617d19
+     - GDS, whole sign-off run
+     - +0.794
+     - 0
+     - +0.075
+     - 8
+     - 0 and 0
+     - 882,771
 
 Sizing and first placement
 --------------------------
@@ -137,8 +155,7 @@ The insertion delays at the slow corner (``make clock-insertion``)::
 The SRAM clocks already come out early, but banks 1, 3 and 4 of the bin store and
 segment banks 0 and 4 lead by more than 0.8 ns. The ctrl_clk tree is 2.9 ns shorter
 than the core_clk tree, against the 0.2 ns that the plan allows, so it must be
-lengthened before routing. Neither has been closed, and the clock tree has not been
-global-routed.
+lengthened before routing. Both are closed in the next run.
 
 
 Mutants
@@ -161,3 +178,103 @@ store's sample register loaded in every cycle (its inputs hold between samples);
 and the reset of the bin read pipeline, whose stale entries reach an idle search.
 The testbench shows the guard against a ctrl reset only together with the bridge's
 own protection.
+
+First full pass
+---------------
+
+The base went from the stitched netlist to GDS with ``make final`` (83 s on 8
+threads) and through a whole ``signoff run`` (58 minutes), at the outline that the
+floorplan script still took from the netlist estimate (3216.96 x 2022.30 um).
+
+Two clock targets were closed after the tree and ahead of repair
+(``flow/clock_balance.tcl``). The ctrl tree had arrived 2.86 ns before the core
+tree at the crossings, so 22 ``sg13g2_buf_4`` were chained at the ``ctrl_clk``
+root. Nine SRAMs led their channel registers by more than 0.7 ns and took one or
+two buffers in front of ``A_CLK``. On placement parasitics
+(``make clock-insertion``)::
+
+    clock balance: ctrl minus core -2.860 ns at the crossings before, with sg13g2_buf_4
+    clock balance: 22 buffers at the ctrl_clk root, ctrl minus core 0.011 ns
+    insertion slow sram leads 0.535 to 0.698 ns, 15 of 15 SRAMs within 0.5 to 0.8 ns
+    insertion fast crossing ctrl_clk to core_clk: 45 pairs, ctrl minus core -0.077 to -0.054 ns
+    insertion verdict PASS
+
+The same check on the unbalanced tree of the earlier trial failed with five
+misses, as it should. With the ctrl tree late, the setup misses of the first trial
+on the ctrl-side scan enables went away: repair after the tree started from
++0.978 ns instead of -1.585 ns, and added 1,231 hold buffers. Global routing ended
+with an overflow of 12 in single tiles, and the router finished with no violation.
+
+The sign-off run passed every measured check: setup 1.044 ns (slow, functional),
+hold 0.041 ns (fast), electrical 19 of 19, IR, power, antenna, routing, DRC and LVS
+(the SRAMs as the kit's black boxes). It failed on configuration alone::
+
+    FAIL  structure    5 of 6 items passed, 29 s
+            fail unread_input: 14 unread inputs not listed under [[allow]] what = "unread_input": s_axil_araddr[0], ...
+    FAIL  crossings    1 of 2 items passed, 72 s
+            fail unlisted/func: 144 crossings with no [[crossing]] entry: ...
+            note: if core_clk and ctrl_clk keep a fixed phase, say so: related_clocks = [["core_clk", "ctrl_clk"]]
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL psch-base (not signed off): 15 passed; failed: gatesim, equiv, rtl, structure, crossings, routing,
+      antenna, power, ir, drc, lvs, parasitics, slack, clocks, record
+
+Every other failure was a pending row under which nothing failed. The two clocks
+keep a fixed phase by specification, so they are now related clocks. The 14 unread
+inputs are address bits 1:0, the protection attributes and write-data bits 31:28,
+which no register holds, and are listed as allowed with that reason. The pending
+list is empty. The check lines of this run are kept in
+``runs/psch-base-first-signoff.txt``.
+
+Frozen outline
+--------------
+
+The outline was then frozen at the routed cell area of the first full pass,
+884,261 um2, which gives a die of 3190.56 x 2007.18 um at 41.9% and a strip of 66
+rows (derivation in the specification's *Outline* section). At this outline the
+tree gave bin banks 8 and 9 a clock only 0.18 ns ahead of their channel registers,
+which no buffer in front of the SRAM can mend. The balance now moves such a clock
+pin up its tree to the first net of the same polarity that is early enough and
+below the fanout limit, and then trims it::
+
+    clock balance: u_bins.g_bank\[8\].u_sram.u_macro clock moved 4 levels up to clknet_30_17_0_core_clk (0.544 ns earlier)
+    clock balance: u_bins.g_bank\[8\].u_sram.u_macro                0 buffers, lead +0.693 ns
+    clock balance: u_bins.g_bank\[9\].u_sram.u_macro clock moved 5 levels up to clknet_29_17_0_core_clk (0.738 ns earlier)
+    clock balance: u_bins.g_bank\[9\].u_sram.u_macro                1 buffers, lead +0.610 ns
+
+On the routed and extracted layout (``make clock-insertion INSERTION_STAGE=6_final
+PARASITICS=extract``)::
+
+    insertion slow sram leads 0.550 to 0.728 ns, 15 of 15 SRAMs within 0.5 to 0.8 ns
+    insertion slow crossing ctrl_clk to core_clk: 45 pairs, ctrl minus core 0.002 to 0.128 ns, worst 0.128 ns against 0.2 ns
+    insertion fast crossing ctrl_clk to core_clk: 45 pairs, ctrl minus core -0.049 to -0.006 ns, worst 0.049 ns against 0.2 ns
+    insertion slow tree core_clk: 6965 registers, 3.136 to 3.446 ns
+    insertion verdict PASS
+
+Before this change the routed layout at the frozen outline had 13 of 15 leads in
+range (0.260 ns for banks 8 and 9). The flow's ECO stage on the routed design
+found setup at +1.080 ns and hold at +0.087 ns on its own extraction and changed
+nothing; with a hold margin of 0.1 ns it had added 2,113 buffers and taken the core
+to 42.6%, so its margin is 0.03 ns. Two builds of the layout from empty folders,
+on 6 and 8 threads, wrote identical DEFs.
+
+The whole sign-off run of this layout (``make signoff SIGNOFF_ARGS=--record``,
+53 minutes, 50 of them in the DRC decks) passed, and so did every own check::
+
+    PASS  slack        30 of 30 items passed, 138 s
+    PASS  clocks       16 of 16 items passed, 237 s
+    PASS  ir           2 of 2 items passed, 627 s
+    PASS  lvs          11 of 11 items passed, 886 s
+    PASS  drc          3 of 3 items passed, 3078 s
+    figures: ... setup_slack_ns=0.79419 hold_slack_ns=0.074682 timed_endpoints=30820 ...
+    SIGNOFF PASS psch-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    9 passed, 0 failed
+
+The worst setup path is in the energy unit (0.794 ns at slow), and the worst hold
+is at a segment-store data input (0.075 ns at fast). Static IR drop is 0.048% on VDD
+and 0.065% on VSS, with ideal supplies on each of the 32 TopMetal1 pin shapes of
+each rail; the chip's TopMetal2 feed points are not modelled, so the figure is a
+lower bound. The DRC decks ran without a density check, and the SRAMs are the
+kit's black boxes in DRC and LVS. The rtl check's equivalence rests on 20,000
+random cycles for 125 of 25,624 compare points (lane accumulator bits), which it
+notes as not a full proof. The run wrote ``runs/signoff.csv``, and the check lines
+are kept in ``runs/psch-base-signoff.txt``.

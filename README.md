@@ -8,42 +8,53 @@ of a slot over a dwell of 1 to 60 slots, and reports the eight strongest peaks
 over a valid/ready stream. Software controls it over an AXI4-Lite slave. The
 block is one flat level, `psch`, in IHP SG13G2 at 117.5 MHz, with 15 SRAMs.
 
-![Placed base outline](runs/psch-base-placed.png)
+![Routed base outline](runs/psch-base-routed.png)
 
-The picture shows the placed base outline at LANES 3: the logic band in the
-north, the ten bin banks and the five segment-store SRAMs in the macro field,
-and the empty strip in the south.
+The picture shows the routed base (Metal2 to Metal5 and the TopMetal1 supply
+straps): the logic band in the north, the ten bin banks and the five
+segment-store SRAMs in the macro field, and the empty strip in the south.
+`runs/psch-base-placed.png` shows the placed cells of an earlier outline.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the model, the
-constraints, the flow through placement, the scan chains (stitched by location,
-with a flush simulation) and a first clock tree are in place. The clock trees do
-not meet their skew targets yet, and routing, GDS and a whole sign-off run are not
-done. The figures
-below come from commit 2b970e5 (placement and bench) unless a row says
-otherwise; runs/ has the records.
+The base outline is **signed off**: `make signoff` at commit 7617d19 ended
+with `SIGNOFF PASS psch-base` (29 checks passed, 5 not applicable) and 9 of 9
+own checks passed. The strip revision is not built or signed off yet.
+
+The RTL is frozen at commit 2b970e5. The outline is frozen at a die of
+3190.56 × 2007.18 um, with a strip of 66 rows (249.48 um); the specification
+derives both. The figures below come from commit 7617d19 (the run record
+*Frozen outline* and its sign-off run) unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.51 ns | setup WNS +0.83 ns at slow, placed, ideal clocks | Placement, LANES 3 |
-| Hold, slow and fast | ≥ 0 | −0.71 ns slow, −0.30 ns fast, before tree and repair | Placement, LANES 3 |
-| Throughput | ≤ 15.29 cycles a sample | 11 cycles a sample | testbench workload run |
-| Cells | about 30,000 (ceiling 60,000) | 41,473 at synthesis (LANES 3) | Sizing and first placement |
-| Utilization, base | 42% | 40.8% at placement | Placement, LANES 3 |
-| Outline | about 1.6 : 1 | 3216.96 × 2022.30 um (1.59 : 1) | Placement, LANES 3 |
-| Strip | 48% after the strip | 66 rows (249.48 um), 46.2% at placement | Placement, LANES 3 |
-| Macro-field global route | no overflow | overflow 6 at placement | Placement, LANES 3 |
-| Signal layers | Metal1 to Metal5 | Metal5 top routing layer in the flow | not routed yet |
-| Static IR drop | 3% per rail | not measured | not run |
-| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 87% (26 of 30), 75% (15 of 20) | `signoff --only mutants` |
-| SRAM clock lead | 0.5 to 0.8 ns | 0.53 to 0.95 ns, 10 of 15 SRAMs within | Scan chains and first clock tree |
-| ctrl tree against core tree | within 0.2 ns | ctrl 2.83 to 2.89 ns earlier | Scan chains and first clock tree |
-| Scan | 8 chains, every flop | 7 x 995 core_clk + 104 ctrl_clk, flush passes | Scan chains and first clock tree |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; no whole run | CI |
+| Core clock | 8.51 ns | setup WNS +0.794 ns (slow, functional mode), TNS 0 | sign-off run |
+| Hold, every corner | ≥ 0 | +0.075 ns worst (fast) | sign-off run |
+| Throughput | ≤ 15.29 cycles a sample | 11 cycles a sample | sign-off bench |
+| Cells | about 30,000 (ceiling 60,000) | 41,458 at synthesis, 38,386 without buffers and ties | sign-off size |
+| Utilization, base | 42% | 41.9% (routed, cells and macros over the core) | `make signoff` floorplan check |
+| Outline | about 1.6 : 1 | 3190.56 × 2007.18 um (1.59 : 1) | Frozen outline |
+| Strip | 48% after the strip | 66 rows (249.48 um), 47.9% | `make signoff` floorplan check |
+| Global-route overflow | none left to the router | 8, in single tiles; router finished with 0 violations | Frozen outline |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 used, nothing on TopMetal2 | sign-off routing, TopMetal2 check |
+| Static IR drop | 3% per rail | 0.048% VDD, 0.065% VSS, ideal supplies on the TopMetal1 pins | sign-off ir |
+| DRC and LVS | clean, no waiver | 0 DRC markers (862 rules, no density check), LVS clean; SRAMs as black boxes | sign-off drc, lvs |
+| Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | sign-off coverage (CI) |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 75% (15 of 20) | sign-off mutants (CI) |
+| SRAM clock lead | 0.5 to 0.8 ns | 0.550 to 0.728 ns at slow, 15 of 15 | `make clock-insertion` on the extracted layout |
+| ctrl tree against core tree | within 0.2 ns | 0.128 ns worst at slow, 0.049 ns at fast | `make clock-insertion` on the extracted layout |
+| Scan | 8 chains, every flop | 7 × 995 core_clk + 104 ctrl_clk; flush passes on the routed netlist | `make signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (base) | `make signoff` |
 
-What stays open is listed in `signoff/pending`, with its figure.
+The block is one flat level with no partition, so flat timing across a
+hierarchy does not apply; the sign-off run times every path flat. The SDC sets
+no slew limit on clock paths, so no separate clock-slew check is run. The strip
+revision has not been built to GDS yet. `signoff/pending` is empty.
+The IR figure is a lower bound, since the chip's TopMetal2 feed points are not
+modelled. Cells are 41,458 against the planned 30,000 (ceiling 60,000); the
+function is whole at LANES 3, as the run records explain. The sign-off command
+reads the specification's cell figure of 60,000 as the planned count and checks
+against 90,000; the block is under 60,000 either way.
 
 ## Documents
 
@@ -80,8 +91,17 @@ and stitched netlist against the RTL; the scan flush through all eight chains;
 checks on deliberately bad inputs; and the four-state reset simulation. It ends with a line
 `N passed, N failed`.
 
+`make signoff` rebuilds the base from the RTL to GDS (about two minutes),
+runs `signoff run signoff/psch.toml` on it (about an hour), and then the
+project's own checks of what the command does not measure: utilization, pin
+sides and macro placement on the routed DEF, the clock-insertion targets on the
+extracted layout, TopMetal2 spacing on the GDS, the scan flush on the routed
+netlist, the four-state reset simulation and the pin comparison of both
+outlines. `FLOW_VARIANT=strip` selects the other revision.
+
 Other targets: `make cases` (test cases from the model), `make bench`
 (the testbench runs), `make synth-report` (cells by unit), `make place`,
-`make grt-trial`, `make slack` and `make picture`.
+`make final`, `make clock-insertion`, `make grt-trial`, `make slack`,
+`make picture` and `make picture-final`.
 
 Build results go to `build/`, which may be a link to a cache folder.
