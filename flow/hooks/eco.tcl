@@ -3,6 +3,41 @@
 # Keep the routed design as it came from the router
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 
+# Buffer every signal port that meets logic directly
+#
+# buffer_ports runs before the scan chains exist, so a scan_in port gets its
+# buffer only if hold repair happens to put one there.
+set block [ord::get_db_block]
+follow_edits
+set added 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk ctrl_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$port getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer]
+  set_dont_touch $buffer
+  puts "eco: buffered port [$port getName]"
+  incr added
+}
+set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]
+global_route -end_incremental
+puts "eco: $added ports buffered, $result"
+
 # Repair setup, hold and limits on extracted wires
 #
 # Each round resizes or adds cells, routes the touched nets again and
