@@ -68,6 +68,24 @@ give the reports and the diagnosis.
      - 8
      - 0 and 0
      - 882,771
+   * - Strip trial
+     - 58d93db
+     - GDS, whole sign-off run (strip)
+     - +0.376
+     - 0
+     - +0.057
+     - 364
+     - 0 and 0
+     - 877,221
+   * - Port-buffer ECO
+     - 2835936
+     - GDS, whole sign-off run
+     - +0.794
+     - 0
+     - +0.075
+     - 8
+     - 0 and 0
+     - 882,764
 
 Sizing and first placement
 --------------------------
@@ -278,3 +296,43 @@ kit's black boxes in DRC and LVS. The rtl check's equivalence rests on 20,000
 random cycles for 125 of 25,624 compare points (lane accumulator bits), which it
 notes as not a full proof. The run wrote ``runs/signoff.csv``, and the check lines
 are kept in ``runs/psch-base-signoff.txt``.
+
+Strip trial and port buffers
+----------------------------
+
+The strip revision was built from the same netlist with ``make final
+FLOW_VARIANT=strip`` and signed off once as a trial. It reached 47.8% (the
+derivation gave 47.9%), the last global route left an overflow of 364 tracks
+against the adjusted capacity (every edge with free tracks, 306 of the edges on
+Metal2), and the router finished with no violation. The sign-off run failed on one
+item besides the missing record row::
+
+    FAIL  electrical   18 of 19 items passed, 108 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[6]
+    figures: ... setup_slack_ns=0.37566 hold_slack_ns=0.056841 ...
+    SIGNOFF FAIL psch-strip (not signed off): 28 passed; failed: electrical, record
+
+The flow buffers its ports before the scan chains are stitched, when the
+``scan_in`` ports still have no load, so a chain's first flop met its pin directly
+unless hold repair happened to put a buffer there. In the signed-off base a hold
+buffer (``hold23086``) stood on ``scan_in[6]``, so the base passed by chance. A
+buffer inserted at stitching moved the chaotic hold repair enough to take the base
+to 42.004%, over the 42% of the floorplan check, so the mend went into the ECO
+stage on the routed design instead: every signal port whose net meets anything but
+a buffer, delay or antenna cell gets an ``sg13g2_buf_1`` at its pin, placed and
+routed by ``follow_edits``. On both revisions it buffered ``scan_in[6]`` alone::
+
+    eco: buffered port scan_in[6]
+    eco: 1 ports buffered, overflow 0.0 edges 0 violations 0 setup 1.079310302734375 hold 0.028458923339843747 tns 0.0
+    eco slow setup wns   1.080 tns     0.000  hold wns   0.203 tns     0.000
+    eco fast setup wns   2.799 tns     0.000  hold wns   0.087 tns     0.000
+
+The base is 41.9% with it. The strip trial's check lines are kept in
+``runs/psch-strip-trial-signoff.txt``; its worst setup path is in the lanes (0.376 ns
+at slow), and the strip revision is not signed off.
+
+The base was then signed off again with the ECO (``make signoff
+SIGNOFF_ARGS=--record`` at 2835936, 58 minutes): ``SIGNOFF PASS psch-base``, 29
+checks passed, and 9 of 9 own checks. Its figures match the run before within the
+record's tolerance (setup 0.794 ns, hold 0.075 ns, cell area 882,764 um2), and its
+check lines replace the earlier ones in ``runs/psch-base-signoff.txt``.

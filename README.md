@@ -17,14 +17,16 @@ segment-store SRAMs in the macro field, and the empty strip in the south.
 
 ## Status
 
-The base outline is **signed off**: `make signoff` at commit 7617d19 ended
+The base outline is **signed off**: `make signoff` at commit 2835936 ended
 with `SIGNOFF PASS psch-base` (29 checks passed, 5 not applicable) and 9 of 9
-own checks passed. The strip revision is not built or signed off yet.
+own checks passed. The strip revision has had one sign-off trial, which failed
+on a port buffer that the ECO stage now adds; it is not signed off yet.
 
 The RTL is frozen at commit 2b970e5. The outline is frozen at a die of
 3190.56 × 2007.18 um, with a strip of 66 rows (249.48 um); the specification
-derives both. The figures below come from commit 7617d19 (the run record
-*Frozen outline* and its sign-off run) unless a row says otherwise.
+derives both. The figures below come from commit 2835936 (the run records
+*Frozen outline* and *Strip trial and port buffers*, and the sign-off run of
+that commit) unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,8 +50,8 @@ derives both. The figures below come from commit 7617d19 (the run record
 
 The block is one flat level with no partition, so flat timing across a
 hierarchy does not apply; the sign-off run times every path flat. The SDC sets
-no slew limit on clock paths, so no separate clock-slew check is run. The strip
-revision has not been built to GDS yet. `signoff/pending` is empty.
+no slew limit on clock paths, so no separate clock-slew check is run.
+`signoff/pending` is empty.
 The IR figure is a lower bound, since the chip's TopMetal2 feed points are not
 modelled. Cells are 41,458 against the planned 30,000 (ceiling 60,000); the
 function is whole at LANES 3, as the run records explain. The sign-off command
