@@ -86,6 +86,15 @@ give the reports and the diagnosis.
      - 8
      - 0 and 0
      - 882,764
+   * - Strip with the ECO
+     - 5772b5f
+     - GDS, whole sign-off run (strip)
+     - +0.376
+     - 0
+     - +0.057
+     - 364
+     - 0 and 0
+     - 877,228
 
 Sizing and first placement
 --------------------------
@@ -336,3 +345,12 @@ SIGNOFF_ARGS=--record`` at 2835936, 58 minutes): ``SIGNOFF PASS psch-base``, 29
 checks passed, and 9 of 9 own checks. Its figures match the run before within the
 record's tolerance (setup 0.794 ns, hold 0.075 ns, cell area 882,764 um2), and its
 check lines replace the earlier ones in ``runs/psch-base-signoff.txt``.
+
+The strip revision with the ECO (``make signoff FLOW_VARIANT=strip
+SIGNOFF_ARGS=--record`` at 5772b5f, 49 minutes) then passed: ``SIGNOFF PASS
+psch-strip``, 29 checks passed, and 9 of 9 own checks. Setup is 0.376 ns at slow
+(a lane input register), hold 0.057 ns at fast (a bin-store data input), static IR
+drop 0.073% on VSS, utilization 47.8%, SRAM leads 0.585 to 0.730 ns and the
+crossings within 0.092 ns. The overflow of 364 tracks at global route is against
+the adjusted capacity only, and the router left no violation. The check lines are
+in ``runs/psch-strip-signoff.txt``.

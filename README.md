@@ -17,10 +17,14 @@ segment-store SRAMs in the macro field, and the empty strip in the south.
 
 ## Status
 
-The base outline is **signed off**: `make signoff` at commit 2835936 ended
-with `SIGNOFF PASS psch-base` (29 checks passed, 5 not applicable) and 9 of 9
-own checks passed. The strip revision has had one sign-off trial, which failed
-on a port buffer that the ECO stage now adds; it is not signed off yet.
+Both outlines pass sign-off. `make signoff` ended with `SIGNOFF PASS
+psch-base` at commit 2835936 and `SIGNOFF PASS psch-strip` at commit 5772b5f
+(29 checks passed, 5 not applicable, in each), and with 9 of 9 own checks
+passed in each. The layout is the same at both commits. Abstract and timing
+views for the top level have not been written yet, and the strip revision's
+equivalence to the base netlist rests on both being built from the same
+synthesized netlist, which signoff proves against the RTL; no separate
+comparison of the two routed netlists has been run.
 
 The RTL is frozen at commit 2b970e5. The outline is frozen at a die of
 3190.56 × 2007.18 um, with a strip of 66 rows (249.48 um); the specification
@@ -47,6 +51,7 @@ that commit) unless a row says otherwise.
 | ctrl tree against core tree | within 0.2 ns | 0.128 ns worst at slow, 0.049 ns at fast | `make clock-insertion` on the extracted layout |
 | Scan | 8 chains, every flop | 7 × 995 core_clk + 104 ctrl_clk; flush passes on the routed netlist | `make signoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (base) | `make signoff` |
+| Strip revision | every target above | SIGNOFF PASS; setup +0.376 ns, hold +0.057 ns, 47.8%, leads 0.585 to 0.730 ns, crossings within 0.092 ns | `make signoff FLOW_VARIANT=strip` at 5772b5f |
 
 The block is one flat level with no partition, so flat timing across a
 hierarchy does not apply; the sign-off run times every path flat. The SDC sets
