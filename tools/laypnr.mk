@@ -120,3 +120,31 @@ placed-netlist:
 slack: place
 	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_slack.tcl RUN_LOG_NAME_STEM=slack LAYOUT_DB=3_place.odb
 	@grep '^slack ' $(FLOW_LOGS)/slack.log
+
+# Timing and abstract views of the routed revision, from 6_final: an abstract
+# LEF, netlists, SPEF for each corner, SDC for each mode and Liberty for each
+# mode and corner. Each Liberty view is written in a session of its own, with
+# one corner loaded.
+VIEW_DIR = $(abspath $(BUILD)/handoff/$(FLOW_VARIANT))
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+RUN_VIEW = $(RUN_IN_FLOW) VIEW_DIR=$(VIEW_DIR)
+
+.PHONY: views views-extract views-timing
+views-extract:
+	@test -f $(FLOW_RESULTS)/6_final.odb || { echo "views: no routed $(FLOW_VARIANT) layout, run make final first"; exit 1; }
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	$(RUN_VIEW) RUN_SCRIPT=$(CURDIR)/flow/views/extract.tcl RUN_LOG_NAME_STEM=views_extract
+	$(PYTHON) scripts/handoff.py spef --dir $(VIEW_DIR)
+
+views-timing: views-extract
+	@pids=""; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(RUN_VIEW) CORNERS=$$corner VIEW_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/views/timing.tcl \
+	    RUN_LOG_NAME_STEM=views_$${mode}_$$corner >/dev/null 2>&1 & pids="$$pids $$!"; done; done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  grep -H -m1 -i "error" $(FLOW_LOGS)/views_*_*.log; exit $$status
+
+views: views-timing
+	for mode in $(VIEW_MODES); do \
+	  $(RUN_VIEW) VIEW_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; done
