@@ -1,5 +1,5 @@
 # Pinyon-PSCH sign-off, both revisions
-include = "signoff/psch.limits.toml"
+include = ["signoff/psch.limits.toml", "signoff/psch.power.toml"]
 name = "psch-$variant"
 design = "design.json"
 patience = 3
