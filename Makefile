@@ -22,6 +22,16 @@ ci:
 signoff:
 	scripts/signoff.sh $(or $(FLOW_VARIANT),base)
 
+# Hand-off of one routed revision: the views, the GDS, a check of the set and,
+# for the strip revision, the pin comparison against the base
+.PHONY: handoff
+handoff: views
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/psch.gds
+	python3 scripts/handoff.py check --dir $(VIEW_DIR) --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
+	set -o pipefail; if [ "$(FLOW_VARIANT)" != base ]; then \
+	  $(CHECK_PYTHON) scripts/check_outline.py --base $(OUTLINE_RESULTS)/base/6_final.def \
+	    --strip $(FLOW_RESULTS)/6_final.def | tee $(VIEW_DIR)/pins_against_base.txt; fi
+
 # checks on the globally placed design that CI runs after flow-ci
 PLACED_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/psch/$(or $(FLOW_VARIANT),base)
 

@@ -31,7 +31,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # set drivers, loads and fanout
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view for the top leaves the driving cell out, since the view would count it into every arc.
+if {![info exists ::psch_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
