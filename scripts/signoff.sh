@@ -47,6 +47,9 @@ step scan_flush python3 scripts/scan_flush.py --netlist "$results/6_final.v" \
 step four_state make four-state
 step outline make check-outline
 
+# Write the hand-off views and check the set
+step handoff make handoff FLOW_VARIANT="$variant"
+
 echo "failed steps: ${failed_names[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
