@@ -387,6 +387,9 @@ Power
 Metal1 rails, horizontal Metal5 straps, and vertical TopMetal1 straps as the block's
 VDD and VSS pins. TopMetal2 belongs to the chip and is not drawn. Metal5 straps cross
 each SRAM's Metal4 supply pins (VDD!, VDDARRAY!, VSS!) over each pin's extent.
+The chip feeds the TopMetal1 pins from horizontal TopMetal2 straps at most 200 um
+apart (*Pinyon-PSCH integration notes*, section *Power*), and the sign-off's IR-drop
+analysis feeds the block only at those crossings.
 
 Test
 ----
