@@ -95,6 +95,15 @@ give the reports and the diagnosis.
      - 364
      - 0 and 0
      - 877,228
+   * - Feed points and hand-off views
+     - d615c96
+     - GDS, whole sign-off run, hand-off views
+     - +0.794
+     - 0
+     - +0.075
+     - 8
+     - 0 and 0
+     - 882,764
 
 Sizing and first placement
 --------------------------
@@ -354,3 +363,54 @@ drop 0.073% on VSS, utilization 47.8%, SRAM leads 0.585 to 0.730 ns and the
 crossings within 0.092 ns. The overflow of 364 tracks at global route is against
 the adjusted capacity only, and the router left no violation. The check lines are
 in ``runs/psch-strip-signoff.txt``.
+
+Feed points and hand-off views
+------------------------------
+
+Until this run the IR-drop analysis fed each rail over the whole length of its
+TopMetal1 pins, which leaves their resistance out. The chip feeds the pins from
+TopMetal2 straps, so ``scripts/power_sources.py`` now writes a feed point wherever a
+row of straps crosses a pin: rows 200 um apart, the first 100 um below the north
+edge, and only inside the strip revision's die, so that one list serves both
+revisions (288 points on VDD, 279 on VSS). The sign-off run notes::
+
+    PASS  ir           2 of 2 items passed, 756 s
+            note: static, with ideal supplies: VDD at the 288 points of power.sources; VSS at the 279 points of power.sources
+
+=============================================  =======  =======
+Feed (base, same layout)                       VDD      VSS
+=============================================  =======  =======
+Whole TopMetal1 pins (sign-off at 2835936)     0.048%   0.065%
+Strap crossings 200 um apart (--only ir run)   0.054%   0.071%
+Strap crossings 200 um apart (sign-off run)    0.054%   0.071%
+=============================================  =======  =======
+
+The pins add 0.006 percentage points, so nearly all of the block's drop lies below
+TopMetal1, and the chip may space its straps wider at little cost to the block.
+
+``make handoff`` then wrote the views of each revision from its routed layout
+(about 15 s): the GDS, laypnr's abstract LEF, which carries antenna areas on every
+pin, netlists with and without supply pins, SPEF for slow, typ and fast, the SDC of
+each mode as read, and a Liberty model for each mode and corner, each written in a
+session with one corner loaded. The constraints gained a switch that leaves the
+port driving cell out for the views only. ``scripts/handoff.py`` checks the set;
+``tests/test_handoff.py`` shows it failing on a fast view that carries the slow
+delays, on a view without a port, on a LEF without pins, and on an empty or a
+missing file (6 of 6 cases as expected). On the base::
+
+    handoff: LEF 3190.56 x 2007.18 um, 409 signal pins, as in the netlist
+    handoff: func slow: worst clock-to-output 6.531 ns, worst setup 1.104 ns
+    handoff: func typ: worst clock-to-output 4.071 ns, worst setup 0.695 ns
+    handoff: func fast: worst clock-to-output 2.739 ns, worst setup 0.386 ns
+
+These are the largest entries of the tables, at the largest load and slew. At no
+load, ``pk_valid`` leaves 4.07 ns after ``core_clk`` at slow and 1.69 ns at fast,
+and ``smp_valid`` needs 2.79 ns of hold at slow and 1.20 ns at fast, since the arcs
+include the block's clock insertion. The integration notes ask the chip's tree to
+allow for it.
+
+The base was signed off again with both changes (``make signoff
+SIGNOFF_ARGS=--record`` at d615c96, 57 minutes): ``SIGNOFF PASS psch-base``, 29
+checks passed, and 10 of 10 own steps, the hand-off included. Setup (0.794 ns),
+hold (0.075 ns), cell area and the clock-insertion figures equal the run at
+2835936. The check lines replace the earlier ones in ``runs/psch-base-signoff.txt``.
