@@ -27,7 +27,9 @@ signoff:
 .PHONY: handoff
 handoff: views
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/psch.gds
-	python3 scripts/handoff.py check --dir $(VIEW_DIR) --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
+	python3 scripts/handoff.py lef --dir $(VIEW_DIR) --def $(FLOW_RESULTS)/6_final.def
+	python3 scripts/handoff.py check --dir $(VIEW_DIR) --def $(FLOW_RESULTS)/6_final.def \
+	  --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
 	set -o pipefail; if [ "$(FLOW_VARIANT)" != base ]; then \
 	  test -f $(OUTLINE_RESULTS)/base/6_final.def || { echo "handoff: route the base first (make final)"; exit 1; }; \
 	  $(CHECK_PYTHON) scripts/check_outline.py --base $(OUTLINE_RESULTS)/base/6_final.def \

@@ -31,14 +31,46 @@ def write_corner_spefs(folder):
     os.remove(nominal)
 
 
+def def_die(path):
+    """Die corners of a DEF in um."""
+    with open(path) as handle:
+        head = handle.read(1 << 20)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", head, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", head, re.M)
+    if not (units and die):
+        fail(f"{path}: no UNITS or DIEAREA")
+    return [int(value) / int(units.group(1)) for value in die.groups()]
+
+
+def outline_lef(folder, def_path):
+    """Give the abstract the die's size and an ORIGIN at the die's lower-left corner."""
+    x0, y0, x1, y1 = def_die(def_path)
+    origin_x, origin_y = -x0 + 0.0, -y0 + 0.0
+    path = os.path.join(folder, "psch.lef")
+    with open(path) as handle:
+        text = handle.read()
+    size = re.search(r"^(\s*)SIZE \S+ BY \S+ ;\n", text, re.M)
+    if not size or re.search(r"^\s*ORIGIN ", text, re.M):
+        fail(f"{path}: no SIZE, or an ORIGIN already")
+    # The abstract keeps the die's coordinates, so a die that starts above 0 needs an ORIGIN
+    # that takes the shapes back to the corner.
+    indent = size.group(1)
+    lines = f"{indent}ORIGIN {origin_x:g} {origin_y:g} ;\n{indent}SIZE {x1 - x0:g} BY {y1 - y0:g} ;\n"
+    with open(path, "w") as handle:
+        handle.write(text[:size.start()] + lines + text[size.end():])
+    print(f"handoff: abstract outline {x1 - x0:g} x {y1 - y0:g} um, origin {origin_x:g} {origin_y:g}")
+
+
 def lef_pins(path):
     with open(path) as handle:
         text = handle.read()
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M)
+    origin = re.search(r"^\s*ORIGIN (-?[\d.]+) (-?[\d.]+) ;", text, re.M)
     if not size:
         fail(f"{path}: no SIZE")
     pins = re.findall(r"^\s*PIN (\S+)\s*$", text, re.M)
-    return (float(size.group(1)), float(size.group(2))), pins
+    shift = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+    return (float(size.group(1)), float(size.group(2))), shift, pins
 
 
 def netlist_ports(path):
@@ -98,7 +130,7 @@ def liberty_figures(path):
     return pins, max(output_delays), max(setups)
 
 
-def check(folder, modes, corners):
+def check(folder, modes, corners, def_path):
     """Check that the set is whole and that each corner has its own delays."""
     needed = ["psch.gds", "psch.lef", "psch.v", "psch_pg.v"]
     needed += [f"psch_{corner}.spef" for corner in corners]
@@ -109,12 +141,18 @@ def check(folder, modes, corners):
     if missing:
         fail(f"missing or empty: {' '.join(missing)}")
 
-    size, pins = lef_pins(os.path.join(folder, "psch.lef"))
+    size, shift, pins = lef_pins(os.path.join(folder, "psch.lef"))
+    x0, y0, x1, y1 = def_die(def_path)
+    if abs(size[0] - (x1 - x0)) > 1e-3 or abs(size[1] - (y1 - y0)) > 1e-3 \
+            or abs(shift[0] + x0) > 1e-3 or abs(shift[1] + y0) > 1e-3:
+        fail(f"LEF outline {size[0]:g} x {size[1]:g} um at origin {shift[0]:g} {shift[1]:g}, "
+             f"die {x1 - x0:g} x {y1 - y0:g} um from ({x0:g}, {y0:g})")
     signal_pins = sorted(pin for pin in pins if pin not in ("VDD", "VSS"))
     ports = sorted(netlist_ports(os.path.join(folder, "psch.v")))
     if signal_pins != ports:
         fail(f"LEF pins and netlist ports differ: {sorted(set(signal_pins) ^ set(ports))[:10]}")
-    print(f"handoff: LEF {size[0]:g} x {size[1]:g} um, {len(signal_pins)} signal pins, as in the netlist")
+    print(f"handoff: LEF {size[0]:g} x {size[1]:g} um at origin {shift[0]:g} {shift[1]:g}, as the die; "
+          f"{len(signal_pins)} signal pins, as in the netlist")
 
     failures = []
     for mode in modes:
@@ -144,15 +182,20 @@ def check(folder, modes, corners):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("step", choices=["spef", "check"])
+    parser.add_argument("step", choices=["spef", "lef", "check"])
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--def", dest="def_path", help="routed DEF, for the outline")
     parser.add_argument("--modes", default="func shift")
     parser.add_argument("--corners", default="slow typ fast")
     args = parser.parse_args()
+    if args.step != "spef" and not args.def_path:
+        fail(f"{args.step} needs --def")
     if args.step == "spef":
         write_corner_spefs(args.dir)
+    elif args.step == "lef":
+        outline_lef(args.dir, args.def_path)
     else:
-        check(args.dir, args.modes.split(), args.corners.split())
+        check(args.dir, args.modes.split(), args.corners.split(), args.def_path)
 
 
 if __name__ == "__main__":

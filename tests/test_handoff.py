@@ -34,9 +34,16 @@ def liberty(name, delay, setup, pins):
     return "\n".join(lines) + "\n"
 
 
+def write_def(folder, south):
+    write(os.path.join(folder, "psch.def"),
+          f"VERSION 5.8 ;\nDESIGN psch ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 {south} ) ( 100000 50000 ) ;\nEND DESIGN\n")
+
+
 def good_set(folder):
+    write_def(folder, 0)
     pins = "".join(f"  PIN {pin}\n    DIRECTION INPUT ;\n  END {pin}\n" for pin in PORTS)
-    write(os.path.join(folder, "psch.lef"), f"MACRO psch\n  SIZE 100 BY 50 ;\n{pins}  PIN VDD\n  END VDD\nEND psch\n")
+    write(os.path.join(folder, "psch.lef"),
+          f"MACRO psch\n  ORIGIN 0 0 ;\n  SIZE 100 BY 50 ;\n{pins}  PIN VDD\n  END VDD\nEND psch\n")
     netlist = ("module psch (clk, data_in, data_out);\n input clk;\n input [1:0] data_in;\n"
                " output data_out;\nendmodule\n")
     write(os.path.join(folder, "psch.v"), netlist)
@@ -51,11 +58,26 @@ def good_set(folder):
                   liberty(f"psch_{mode}_{corner}", *DELAYS[corner], PORTS))
 
 
-def run(folder):
-    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts/handoff.py"), "check", "--dir", folder,
-                             "--modes", " ".join(MODES), "--corners", " ".join(CORNERS)],
-                            capture_output=True, text=True)
+def run(folder, step="check"):
+    command = [sys.executable, os.path.join(ROOT, "scripts/handoff.py"), step, "--dir", folder,
+               "--def", os.path.join(folder, "psch.def")]
+    if step == "check":
+        command += ["--modes", " ".join(MODES), "--corners", " ".join(CORNERS)]
+    result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
+
+
+def strip_abstract(folder, fixed):
+    """A die that starts 20 um up, with the abstract as written, and then as the lef step mends it."""
+    write_def(folder, 20000)
+    path = os.path.join(folder, "psch.lef")
+    with open(path) as handle:
+        text = handle.read().replace("  ORIGIN 0 0 ;\n", "")
+    write(path, text)
+    if fixed:
+        code, output = run(folder, "lef")
+        if code:
+            print(output)
 
 
 def main():
@@ -74,6 +96,8 @@ def main():
                               liberty("psch_func_typ", *DELAYS["typ"], PORTS[:-1])))
     case("LEF pin missing", False,
          lambda folder: write(os.path.join(folder, "psch.lef"), "MACRO psch\n  SIZE 100 BY 50 ;\nEND psch\n"))
+    case("strip die, abstract as written", False, lambda folder: strip_abstract(folder, False))
+    case("strip die, abstract mended by the lef step", True, lambda folder: strip_abstract(folder, True))
     case("empty SPEF", False, lambda folder: write(os.path.join(folder, "psch_slow.spef"), ""))
     case("missing SDC", False, lambda folder: os.remove(os.path.join(folder, "psch_func.sdc")))
 
