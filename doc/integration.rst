@@ -83,7 +83,9 @@ File                       Content
 ``psch.gds``               Layout, with the SRAMs' layout merged in
 ``psch.lef``               Abstract, with every used layer up to TopMetal1 blocked
                            over the die, the supply pins on TopMetal1, and antenna
-                           gate, diffusion and partial metal areas on every pin
+                           gate, diffusion and partial metal areas on every pin.
+                           Its shapes keep the die's coordinates, so the strip
+                           revision's has ``ORIGIN 0 -249.48``
 ``psch.v``, ``psch_pg.v``  Netlist without fill cells, without and with supply pins
 ``psch_CORNER.spef``       Parasitics for slow, typ and fast
 ``psch_MODE.sdc``          Constraints of the ``func`` and ``shift`` modes as read on
@@ -101,7 +103,8 @@ driver's delay, with the clock source latency at zero and each corner in a sessi
 of its own. Their clock-to-output arcs and input checks include the block's clock
 insertion delay. The set is checked by ``scripts/handoff.py``, which fails when a
 file is missing or empty, when the LEF pins differ from the netlist's ports, when a
-view lacks a port, or when a faster corner's view does not show shorter
+view lacks a port, when the abstract's size and origin differ from the die's, or
+when a faster corner's view does not show shorter
 clock-to-output and setup times than a slower one's.
 
 The strip revision's views are written from its own routed layout, placed and

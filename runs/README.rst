@@ -104,6 +104,15 @@ give the reports and the diagnosis.
      - 8
      - 0 and 0
      - 882,764
+   * - Strip with feed points and hand-off views
+     - 6fef9cb
+     - GDS, whole sign-off run (strip), hand-off views
+     - +0.376
+     - 0
+     - +0.057
+     - 364
+     - 0 and 0
+     - 877,228
 
 Sizing and first placement
 --------------------------
@@ -414,3 +423,24 @@ SIGNOFF_ARGS=--record`` at d615c96, 57 minutes): ``SIGNOFF PASS psch-base``, 29
 checks passed, and 10 of 10 own steps, the hand-off included. Setup (0.794 ns),
 hold (0.075 ns), cell area and the clock-insertion figures equal the run at
 2835936. The check lines replace the earlier ones in ``runs/psch-base-signoff.txt``.
+
+The strip revision followed (``make signoff FLOW_VARIANT=strip SIGNOFF_ARGS=--record``
+at 6fef9cb, 53 minutes): ``SIGNOFF PASS psch-strip``, 29 checks passed, and 10 of 10
+own steps. Setup (0.376 ns), hold (0.057 ns), cell area, utilization (47.8%) and the
+clock-insertion figures equal the run at 5772b5f. Static IR drop with the same feed
+points is 0.043% on VDD and 0.079% on VSS, against 0.073% on VSS with whole pins.
+Its pins are all in the base's places (409 of 409, compared on the routed DEFs).
+The commit added only the open row ``lock_cells`` to ``signoff/pending``, and the
+verdict stayed PASS with it. The check lines are in ``runs/psch-strip-signoff.txt``.
+
+Reading the strip revision's views afterwards showed that laypnr had written its
+abstract with the base's height (``SIZE 3190.56 BY 2007.18``) and the shapes from
+y = 249.48 um, so that a placer at the top would have reserved the strip too. The
+check compared only pins and ports and passed it. ``make handoff`` now sets the
+abstract's size to the die's and adds an ``ORIGIN`` at the die's lower-left corner
+(``ORIGIN 0 -249.48`` and ``SIZE 3190.56 BY 1757.7`` for the strip revision, which
+OpenROAD reads as a 3190.56 x 1757.7 um master with its pins where the DEF has them),
+and the check fails unless both match the routed DEF. ``tests/test_handoff.py``
+shows it failing on the abstract as first written (8 of 8 cases as expected). The
+views were written again for both revisions at 64ac072 and passed the check; the
+sign-off runs do not read them.
