@@ -68,6 +68,13 @@ records explain. The sign-off command reads the specification's cell figure of
 lists as the one open row (`lock_cells`); the block is under 45,000, the ceiling
 that 30,000 planned cells would give, either way.
 
+What the runs leave unchecked: the DRC decks ran without a density check, and
+the SRAMs are the kit's black boxes in DRC and LVS. The sign-off's RTL check
+rests on 20,000 random cycles for 125 of 25,624 compare points (lane accumulator
+bits), which it notes as not a full proof; the equivalence check in CI proves
+the placed netlist equal to the RTL with `scan_en` at 0. The mutants that survive, and why no test at the
+ports can see them, are listed in the run records.
+
 ## Documents
 
 - `doc/plan.rst`: the specification, with the data flow, number formats,
