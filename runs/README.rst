@@ -444,3 +444,10 @@ and the check fails unless both match the routed DEF. ``tests/test_handoff.py``
 shows it failing on the abstract as first written (8 of 8 cases as expected). The
 views were written again for both revisions at 64ac072 and passed the check; the
 sign-off runs do not read them.
+
+Last, both revisions were run with the release bars (``signoff run
+signoff/psch.toml --release``, with ``-D variant=strip`` for the strip revision) at
+a2b3a18 and 2a7c7a8, which differ only in the README, on the same layouts and with the open row ``lock_cells`` in
+``signoff/pending``: ``SIGNOFF PASS psch-base: 30 passed`` in 16 minutes and
+``SIGNOFF PASS psch-strip: 30 passed``, the record check included, which compared
+the figures with ``runs/signoff.csv``.

@@ -21,7 +21,9 @@ Both outlines pass sign-off. `make signoff` ended with `SIGNOFF PASS
 psch-base` at commit d615c96 and `SIGNOFF PASS psch-strip` at commit 6fef9cb
 (29 checks passed, 5 not applicable, in each), and with 10 of 10 own steps
 passed in each, the hand-off views included. The layout is the same at both
-commits, and the later one only adds the open row `lock_cells` described below. `make handoff` writes the GDS, an abstract LEF,
+commits, and the later one only adds the open row `lock_cells` described below.
+Runs with the release bars (`--release`) on the same layouts, at commits a2b3a18
+(base) and 2a7c7a8 (strip), passed too. `make handoff` writes the GDS, an abstract LEF,
 netlists, SPEF for three corners, SDC for both modes and a Liberty model for
 each mode and corner, and checks the set; the integration notes describe them.
 The views of both revisions were last written at commit 64ac072, which gave the
