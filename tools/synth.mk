@@ -4,7 +4,7 @@ DESIGN_JSON ?= design.json
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_SDC ?= flow/psch_func.sdc
 EQ_NETLIST ?= $(SYNTH_DIR)/psch.v
-EQ_DIR ?= $(BUILD)/eqcheck
+EQ_DIR ?= $(BUILD)/equivalence
 
 # read sources, include folders and defines from the design description
 design_words = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
@@ -20,7 +20,7 @@ SYNTH_LIB := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTH_MACRO_LIBS := $(foreach macro,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
     $(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-.PHONY: synth synth-units synth-report eqcheck
+.PHONY: synth synth-units synth-report equivalence
 
 synth: $(SYNTH_DIR)/psch.v
 
@@ -46,5 +46,5 @@ synth-report: $(SYNTH_DIR)/psch.v $(SYNTH_DIR)/units/psch_units.v
 	    --flat $(SYNTH_DIR)/psch.v --units $(SYNTH_DIR)/units/psch_units.v --depth $(or $(UNIT_DEPTH),1) \
 	    | tee $(SYNTH_DIR)/units.txt
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	tools/eqcheck/run.sh $(EQ_NETLIST) $(EQ_DIR) $(SYNTH_DIR)/stages $(SYNTH_WORDS)
