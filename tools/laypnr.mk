@@ -24,7 +24,7 @@ FLOW_REPORTS = $(FLOW_ROOT)/reports/ihp-sg13g2/psch/$(FLOW_VARIANT)
 # make from running synthesis again on account of them.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_ROOT) FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(LAYOUT_CORES) SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+	NUM_CORES=$(LAYOUT_CORES) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/eco.tcl SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 LAYPNR = $(ORFS) OPENROAD_EXE=$(LAYOUT_TOOL)
 RUN_IN_FLOW = $(LAYPNR) run

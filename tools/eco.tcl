@@ -1,0 +1,70 @@
+# Timing ECO on the routed design
+
+# Keep the routed design as it came from the router
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+
+# Buffer every signal port that meets logic directly
+#
+# buffer_ports runs before the scan chains exist, so a scan_in port gets its
+# buffer only if hold repair happens to put one there.
+set block [ord::get_db_block]
+follow_edits
+set added 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in {core_clk ctrl_clk}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$port getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_buffer]
+  set_dont_touch $buffer
+  puts "eco: buffered port [$port getName]"
+  incr added
+}
+set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]
+global_route -end_incremental
+puts "eco: $added ports buffered, $result"
+
+# Repair setup, hold and limits on extracted wires
+#
+# Each round resizes or adds cells, routes the touched nets again and
+# extracts, and a round that loses is taken back. A hold margin of 0.1 ns here
+# added 2,113 buffers and took the core past 42%, so the ECO keeps 0.03 ns.
+#
+# This step's worst setup read 0.29 ns (base) and 0.53 ns (strip revision)
+# better than sign-off's; one difference is that the rules file is nominal,
+# while sign-off's slow corner takes maximum RC (the capacitance times 1.12),
+# which weighs most on wire-heavy paths. With a setup margin of 0.05 ns the ECO left the strip
+# revision's worst path, which this step read at +0.90 ns, at +0.38 ns by
+# sign-off's reading. A margin of 1.1 ns, just above this step's worst reading
+# of the base (1.08 ns), has it work on the worst paths of both revisions.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -rounds 3 -setup_margin 1.1 -hold_margin 0.03 \
+  -extract_args [list -ext_model_file $rules]
+
+# Report the result on extracted wires
+extract_parasitics -for_timing -ext_model_file $rules
+foreach corner {slow fast} {
+  puts [format "eco %-4s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+
+# Stop on open or broken wires
+set faults [check_wiring]
+if {$faults > 0} {
+  utl::error FLW 961 "ECO left $faults wiring faults"
+}
