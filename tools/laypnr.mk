@@ -59,9 +59,11 @@ floorplan: floorplan-data
 place: floorplan-data
 	$(LAYPNR) place
 
-# Through clock tree, routing, fill and GDS to 6_final (odb, def, gds, v, spef)
+# Through clock tree, routing, fill and GDS to 6_final (odb, def, gds, v, spef);
+# the GDS merge stamps the time of writing, so the GDS then gets fixed dates
 final: floorplan-data
 	$(LAYPNR) finish
+	$(PYTHON) scripts/gds_dates.py $(FLOW_RESULTS)/6_final.gds
 
 cts: floorplan-data
 	$(LAYPNR) cts
