@@ -7,8 +7,7 @@ NPROC ?= 8
 .PHONY: all
 all: place
 
--include tools/synth.mk
--include tools/laypnr.mk
+-include $(sort $(wildcard tools/*.mk))
 -include flow/flow.mk
 -include model/model.mk
 -include tb/bench.mk
@@ -38,9 +37,9 @@ handoff: views
 # checks on the globally placed design that CI runs after flow-ci
 PLACED_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/psch/$(or $(FLOW_VARIANT),base)
 
-.PHONY: eqcheck-placed scan-flush early check-floorplan-fault
-eqcheck-placed: placed-netlist
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACED_RESULTS)/global_place.v EQ_DIR=$(BUILD)/eqcheck-placed
+.PHONY: equivalence-placed scan-flush early check-floorplan-fault
+equivalence-placed: placed-netlist
+	$(MAKE) equivalence EQ_NETLIST=$(PLACED_RESULTS)/global_place.v EQ_DIR=$(BUILD)/equivalence-placed
 
 scan-flush: placed-netlist
 	python3 scripts/scan_flush.py --netlist $(PLACED_RESULTS)/global_place.v \

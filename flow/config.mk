@@ -72,8 +72,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# ECO on the routed design, with the router's result kept as 5_2_route_pre_eco.odb
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/hooks/eco.tcl
+# The ECO on the routed design uses the router's own repair commands, so the
+# make include of the layout tool names it as POST_DETAIL_ROUTE_TCL.
 
 # Finishing
 #

@@ -18,7 +18,10 @@ read_sdc $::env(RESULTS_DIR)/$::env(LAYOUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extract"} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef $::env(RESULTS_DIR)/clock_insertion_[file rootname $::env(LAYOUT_DB)].spef
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -398,7 +398,7 @@ The pins add 0.006 percentage points, so nearly all of the block's drop lies bel
 TopMetal1, and the chip may space its straps wider at little cost to the block.
 
 ``make handoff`` then wrote the views of each revision from its routed layout
-(about 15 s): the GDS, laypnr's abstract LEF, which carries antenna areas on every
+(about 15 s): the GDS, the router's abstract LEF, which carries antenna areas on every
 pin, netlists with and without supply pins, SPEF for slow, typ and fast, the SDC of
 each mode as read, and a Liberty model for each mode and corner, each written in a
 session with one corner loaded. The constraints gained a switch that leaves the
@@ -433,7 +433,7 @@ Its pins are all in the base's places (409 of 409, compared on the routed DEFs).
 The commit added only the open row ``lock_cells`` to ``signoff/pending``, and the
 verdict stayed PASS with it. The check lines are in ``runs/psch-strip-signoff.txt``.
 
-Reading the strip revision's views afterwards showed that laypnr had written its
+Reading the strip revision's views afterwards showed that the router had written its
 abstract with the base's height (``SIZE 3190.56 BY 2007.18``) and the shapes from
 y = 249.48 um, so that a placer at the top would have reserved the strip too. The
 check compared only pins and ports and passed it. ``make handoff`` now sets the

@@ -30,7 +30,7 @@ step model python3 model/test_model.py
 step bench signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-bench
 step synth make synth
 step place make flow-ci
-step eqcheck make eqcheck-placed
+step placed_equivalence make equivalence-placed
 step scan_flush make scan-flush
 step early make early
 

@@ -34,4 +34,3 @@ bench: bench-build
 	@echo "bench: $$(grep -c '^PASS' $(BENCH_BUILD)/runs/summary) passed, $$(grep -c '^FAIL' $(BENCH_BUILD)/runs/summary) failed"
 	@! grep -q '^FAIL' $(BENCH_BUILD)/runs/summary
 
--include tools/sim.mk
