@@ -16,11 +16,10 @@ set_clock_uncertainty -setup 0.40 -from [get_clocks ctrl_clk] -to [get_clocks co
 set_clock_uncertainty -hold 0.20 -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
 set_clock_uncertainty -hold 0.20 -from [get_clocks ctrl_clk] -to [get_clocks core_clk]
 
-# Hold scan_en high, which selects the scan data pins and opens every clock gate.
-# A flow that sets ::psch_flow leaves scan_en free, as in the functional constraints.
-if {![info exists ::psch_flow]} {
-    set_case_analysis 1 [get_ports scan_en]
-}
+# Leave scan_en free and time it as a core_clk input with the shift budget, like the scan data:
+# its tree to every flop's scan enable and every clock gate's test enable is then timed at the
+# shift period, and with it the change from shift to capture and back. The flip-flops' functional
+# paths are timed at the shift period too, since either value of scan_en can stand.
 
 # Leave the resets free and timed, with no case analysis: they act synchronously behind their pin
 # registers, and while shifting every flip-flop loads its scan input, which no reset reaches.
