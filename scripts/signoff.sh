@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 variant=${1:-base}
+config=signoff/psch.toml
+[ "$variant" = base ] || config=signoff/psch-$variant.toml
 results=build/flow/results/ihp-sg13g2/psch/$variant
 logs=build/signoff-steps/$variant
 mkdir -p "$logs"
@@ -29,12 +31,16 @@ step() {
     fi
 }
 
-# Build the layout
+# Build the layout. The strip revision's frozen pins start from the base's routed layout of
+# the same build folder, so the base is built first when it is missing.
 step synth make synth
+if [ "$variant" != base ] && [ ! -f build/flow/results/ihp-sg13g2/psch/base/6_final.def ]; then
+    step layout_base make final FLOW_VARIANT=base
+fi
 step layout make final FLOW_VARIANT="$variant"
 
 # Sign off with the installed command; SIGNOFF OPEN exits 0 with every failure pending
-step signoff signoff run signoff/psch.toml -D variant="$variant" --out "build/signoff/psch-$variant" ${SIGNOFF_ARGS:-}
+step signoff signoff run "$config" --out "build/signoff/psch-$variant" ${SIGNOFF_ARGS:-}
 grep -h '^SIGNOFF' "$logs/signoff.log" || echo "== signoff: no verdict line"
 
 # Check what the command does not measure

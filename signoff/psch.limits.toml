@@ -90,3 +90,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 15.29
+
+# outline: the base die at 42% utilization of the frozen design, 3190.56 x 2007.18 um;
+# the strip revision only moves the south edge north, so it stays under this too
+[[goal]]
+figure = "die_area_um2"
+max = 6404100
