@@ -21,11 +21,12 @@ ci:
 signoff:
 	scripts/signoff.sh $(or $(FLOW_VARIANT),base)
 
-# Hand-off of one routed revision: the views, the GDS, a check of the set and,
+# Hand-off of one routed revision: the views, the GDS, the scan chain order, a check of the set and,
 # for the strip revision, the pin comparison against the base
 .PHONY: handoff
 handoff: views
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/psch.gds
+	cp $(FLOW_RESULTS)/scan_chains.txt $(VIEW_DIR)/scan_chains.txt
 	python3 scripts/handoff.py lef --dir $(VIEW_DIR) --def $(FLOW_RESULTS)/6_final.def
 	python3 scripts/handoff.py check --dir $(VIEW_DIR) --def $(FLOW_RESULTS)/6_final.def \
 	  --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"

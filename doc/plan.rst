@@ -334,6 +334,15 @@ entries. The plan's estimate of 0.6 to 0.8 mm2 of cell area after the tree and
 repair becomes about 0.95 mm2 (667,000 um2 at synthesis, plus scan and 20% for the
 tree and repair), and the outline follows from that figure.
 
+The planned size is therefore corrected to the block at ``LANES`` 3: 41,458 cells at
+synthesis (buffers and tie cells included, as the sign-off's size check counts the
+netlist of the frozen RTL), of which 38,386 are logic by unit as in the table above,
+against the requirements' estimate of about 30,000 cells, 1.38 times that estimate.
+The specification's limit ``cells = 60000`` is a ceiling, twice the estimate, since
+synthesis settings alone move the count by about half. The sign-off command reads that
+figure as its planned size and allows 1.5 times it (90,000 cells); the block lies under
+either figure.
+
 Floorplan
 ---------
 
@@ -350,7 +359,10 @@ utilization to 48%. From north to south:
   horizontal channel of 160 um. The upper pair holds bin pairs 0 and 1 in the west and
   centre columns and the segment store in the east column; the lower pair holds bin
   pairs 2, 3 and 4. Only Metal5 crosses a macro, so every vertical bus uses the
-  column channels.
+  column channels. Soft placement blockages keep cells out of the mouths where the
+  pin channels open into the column channels, and out of the channel between the
+  west and centre columns beside the back-to-back banks, which carries the bin
+  store's buses between the two pairs.
 - **Strip** (S): standard-cell rows only in the base, with no macro and no pin. West
   and east pins lie at least 50 um above the strip line.
 
@@ -381,6 +393,17 @@ S = 249.48 um, and the strip revision's core of 3170.40 x 1735.02 um is at 47.9%
 West and east pins lie at least 50 um above the strip line. The routed base at this
 outline measured 41.9% and, over the strip revision's core, 47.9%.
 
+The strip revision starts from the same synthesized netlist as the base: one synthesis
+serves both, and the strip revision runs the same flow in its own outline, with its
+own placement, scan stitching, clock tree and routing. Each revision's routed netlist
+is proved equal to that synthesized netlist by the sign-off's equivalence check (with
+``scan_en`` at 0) and compared with the RTL by its RTL check, so the two revisions have
+the same function through the netlist that they share. Their scan chains, stitched by
+placement, differ in order. The strip revision's sign-off configuration also freezes
+its ports and the shape, layer, edge and order of every pin against the base's routed
+layout from the same build folder, so that a north, west or east pin that moved fails
+its sign-off.
+
 Power
 -----
 
@@ -398,6 +421,20 @@ Full scan. Every flop is a scan flop, the through bus and SRAM capture registers
 included. Eight chains, split between the two clock domains by flop count and never
 mixing clocks, are stitched by placement. Clock gates open on ``scan_en``. In shift
 mode both clocks run at 20 ns and the resets are held inactive.
+
+Each mode treats ``scan_en`` as follows:
+
+- Functional mode: held at 0 by case analysis. The chip holds it low in operation,
+  so every flip-flop takes its functional data and every clock gate follows its
+  enable; the functional period applies to those paths alone.
+- Scan shift mode: left free and timed as a ``core_clk`` input with the shift budget
+  (at most 40% and at least 0.5% of the 20 ns period), like the scan data. Its buffer
+  tree to the 7,069 scan-enable pins and to the clock gates' test-enable pins is then
+  signed off in setup and hold at the shift period, and with it the change from shift
+  to capture and back. The functional paths are timed at 20 ns as well, since either
+  value of ``scan_en`` can stand in this mode.
+- The flow: free in its constraints, timed against the functional period, so that
+  repair also sees the scan paths and the scan-enable tree.
 
 RTL freeze
 ----------

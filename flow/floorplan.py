@@ -251,6 +251,12 @@ def build(cell_area, ports, sizes):
             x0 = round(columns[left] + bin_width, 4)
             blockages.append({"kind": "soft", "box": [x0, low, columns[left + 1], high]})
 
+    # keep cells out of the column channel between the west and centre columns
+    # beside the back-to-back banks, which carries the bin store's vertical buses
+    # between the two pairs' channels
+    x0 = round(columns[0] + bin_width, 4)
+    blockages.append({"kind": "soft", "box": [x0, lower_high, columns[1], round(upper_low + bin_height, 4)]})
+
     # group the ports
     known = {name: width for name, width in ports}
     groups = []

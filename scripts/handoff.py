@@ -132,7 +132,7 @@ def liberty_figures(path):
 
 def check(folder, modes, corners, def_path):
     """Check that the set is whole and that each corner has its own delays."""
-    needed = ["psch.gds", "psch.lef", "psch.v", "psch_pg.v"]
+    needed = ["psch.gds", "psch.lef", "psch.v", "psch_pg.v", "scan_chains.txt"]
     needed += [f"psch_{corner}.spef" for corner in corners]
     needed += [f"psch_{mode}.sdc" for mode in modes]
     needed += [f"psch_{mode}_{corner}.lib" for mode in modes for corner in corners]

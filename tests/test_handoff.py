@@ -49,6 +49,7 @@ def good_set(folder):
     write(os.path.join(folder, "psch.v"), netlist)
     write(os.path.join(folder, "psch_pg.v"), netlist)
     write(os.path.join(folder, "psch.gds"), "stand-in\n")
+    write(os.path.join(folder, "scan_chains.txt"), "chain 0 clk 1\n  flop\n")
     for mode in MODES:
         write(os.path.join(folder, f"psch_{mode}.sdc"), "create_clock -period 8 clk\n")
     for corner in CORNERS:
@@ -100,6 +101,7 @@ def main():
     case("strip die, abstract mended by the lef step", True, lambda folder: strip_abstract(folder, True))
     case("empty SPEF", False, lambda folder: write(os.path.join(folder, "psch_slow.spef"), ""))
     case("missing SDC", False, lambda folder: os.remove(os.path.join(folder, "psch_func.sdc")))
+    case("missing scan chain order", False, lambda folder: os.remove(os.path.join(folder, "scan_chains.txt")))
 
     for name, expect_pass, damage in cases:
         with tempfile.TemporaryDirectory() as folder:
