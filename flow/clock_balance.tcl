@@ -70,7 +70,11 @@ proc psch_balance_clocks {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set scene slow
-  set ctrl_aim 0.05
+  # Routing makes the ctrl tree's long root chain slower than the placement
+  # estimates here: on the routed and extracted layouts the mean of ctrl minus core rose by
+  # 0.10 to 0.16 ns from this step's reading. So the chain stops at the first
+  # buffer that brings ctrl minus core to -0.15 ns or above.
+  set ctrl_aim 0.15
   set lead_aim 0.70
 
   # The tree is built of inverters; its delay chains are of one buffer cell of
