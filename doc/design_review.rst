@@ -4,7 +4,8 @@ Pinyon-PSCH design review
 The plan was read against the requirements before design work began, by reads that
 each hunted one kind of failure: ordinary operation; limits, errors and mode changes;
 and the area, pin, timing, routing, clock and power budgets. A second read of the
-plan added cases S1 to S4. Each row gives the failing case, its severity, the fix in
+plan added cases S1 to S4, and a review of the layout of both revisions added L1 to L5.
+Each row gives the failing case, its severity, the fix in
 the specification, and the test or run that covers it. Testbench runs are named by
 their ``+test`` argument, and flow runs by their record in runs/.
 
@@ -170,3 +171,80 @@ Second review
        counted ahead of the FIFO; it travels through the FIFO with its sample, and
        phase, flags and bin address derive from it.
      - ``overflow`` (drop case)
+
+Layout review
+-------------
+
+A reading of the landed layout, constraints, sign-off configuration and run records of
+both revisions, after their first sign-off, found the cases below. The runs that cover
+them are in the run record *Closure of both revisions*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - The strip revision's sign-off froze nothing (its ``frozen`` check had nothing to
+       judge), so a north, west or east pin that moved, or changed layer, between the
+       revisions would have failed only the project's own pin comparison.
+     - The strip revision has a sign-off configuration of its own, with the same
+       limits and a frozen table that starts from the base's routed layout of the same
+       build and keeps ports, pins and pin order. ``make signoff FLOW_VARIANT=strip``
+       builds the base first when it is missing. The pin comparison stays as a hand-off
+       report.
+     - The strip revision's sign-off run (``frozen``: 0 changes in ports, pins and pin
+       order)
+   * - L2
+     - medium
+     - ``scan_en`` was held by case analysis in both modes, so its buffer tree to the
+       7,069 scan-enable pins and the clock gates' test-enable pins was timed only by
+       the flow against the functional period, and the change between shift and
+       capture was never signed off.
+     - The scan shift mode leaves ``scan_en`` free and times it as a ``core_clk``
+       input with the shift budget; the plan's section *Test* says how each mode treats
+       it.
+     - Both sign-off runs: slack in the shift mode at every corner, with the
+       scan-enable pins among the timed endpoints
+   * - L3
+     - low
+     - A make target and a CI step named the equivalence checker, two sentences of the
+       run records named the router, and the ECO hook outside ``tools/`` used the
+       router's own commands, against the requirements' paragraph on tools.
+     - The target is ``equivalence-placed`` and the CI step ``placed_equivalence``;
+       the Makefile includes every make file of ``tools/`` without naming it; the ECO
+       script lies in ``tools/``; the clock-insertion check extracts with OpenROAD's
+       commands; the records speak of the router.
+     - CI (step ``placed_equivalence``); both sign-off runs (own step
+       ``clock_insertion``)
+   * - L4
+     - low
+     - The specification's ``cells = 60000`` is its ceiling, twice the estimate of
+       about 30,000, but the sign-off reads it as the planned size and allows 1.5
+       times it; a pending row said so although nothing failed under it.
+     - The README and the plan's section *Sizing* state both readings and the
+       corrected planned size at ``LANES`` 3; the row is removed and the pending list
+       is empty.
+     - Both sign-off runs (``size``, 41,458 cells), with nothing pending
+   * - L5
+     - medium
+     - The strip revision's setup slack was +0.376 ns against the base's +0.794 ns,
+       and its last global route overflowed by 364 tracks. Its worst path, into lane
+       1's operand register, crosses the stack of five segment-store SRAMs three
+       times, and only Metal5, which runs east and west, crosses a macro, so each
+       crossing goes round the stack. The routed ECO read this path at +0.90 ns on
+       nominal wires and, with a setup margin of 0.05 ns, left it alone. The
+       overflow lay in the column channel between the west and centre columns
+       beside the back-to-back banks, which held 1,859 cells in the strip revision
+       against 1,258 in the base.
+     - The routed ECO repairs setup to a margin of 1.1 ns, just above its own worst
+       reading of the base, so that it works on the worst paths of both revisions. A
+       soft placement blockage keeps cells out of that column channel, in both
+       revisions.
+     - Both sign-off runs (setup slack and the flow's last overflow of each
+       revision)

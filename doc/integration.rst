@@ -2,52 +2,96 @@ Pinyon-PSCH integration notes
 =============================
 
 These notes give what the chip's integration must provide and check around the
-block. The ports and their behaviour are in *Pinyon-PSCH interface*, and the
-design is in *Pinyon-PSCH design plan*.
+block, for both revisions. The ports and their behaviour are in *Pinyon-PSCH
+interface*, and the design is in *Pinyon-PSCH design plan*. Figures name the run
+record in runs/ that measured them.
+
+Placing the block
+-----------------
+
+Both revisions share one frame. The base die is (0, 0) to (W, H) and the strip
+revision's die is (0, S) to (W, H), with W = 3190.56 um, H = 2007.18 um and
+S = 249.48 um (66 rows of 3.78 um), as the plan's section *Outline* derives. The
+strip revision is the base with its south edge moved north by S: its north, west
+and east edges, and every pin on them, lie where the base's do. Place either
+revision at the same chip coordinates of its frame origin, and the strip
+revision's south edge then lies S above the base's.
+
+Each abstract (``psch.lef``) keeps the die's coordinates: the base's has
+``ORIGIN 0 0`` and ``SIZE 3190.56 BY 2007.18``, the strip revision's
+``ORIGIN 0 -249.48`` and ``SIZE 3190.56 BY 1757.7``, so that a placement of the
+abstract at the frame origin puts its shapes where the GDS has them.
+
+Pins
+----
+
+=====  ========  =====  ============================================================
+Edge   Layer     Pins   Ports
+=====  ========  =====  ============================================================
+North  Metal2    168    AXI4-Lite slave, ``irq``, peak reports, clocks, resets, scan
+West   Metal3    129    samples (``smp_*``) and the through bus in (``thru_in``)
+East   Metal3    112    the through bus out (``thru_out``)
+South  none      0
+=====  ========  =====  ============================================================
+
+The supply pins are on TopMetal1 over the die (section *Power*). The lowest west
+or east pin lies 1292.66 um above the strip line. The north, west and east pins of
+the two revisions coincide in position, shape and layer: the strip revision's
+sign-off freezes its ports, pins and pin order against the base's routed layout,
+and ``make handoff`` writes the comparison of all 409 signal pins into
+``pins_against_base.txt``.
 
 Clocks
 ------
 
 ``ctrl_clk`` must be ``core_clk`` divided by two, with its rising edges on every
 other rising edge of ``core_clk``. The two clock pins may be at most 0.15 ns apart
-at the block's pins, in either direction, at every corner. The block's own timing
-adds this skew to the uncertainty of every path between the clocks (setup 0.40 ns,
-hold 0.20 ns), and its timing views describe only port timing, so the chip's
-timing run must check the skew between the two pins itself. Nothing inside the
-block synchronizes between the clocks.
+at the block's pins, in either direction (``ctrl_clk`` early or late), at every
+corner. The block's own timing adds this skew to the uncertainty of every path
+between the clocks (setup 0.40 ns, hold 0.20 ns), but its timing views describe
+only port timing, so the chip's timing run must check the skew between the two
+pins itself, in both directions. Nothing inside the block synchronizes between the
+clocks.
 
-Both clock trees inside the block have about the same insertion delay, so that the
-crossings see no skew of the block's own. On the routed base at the slow corner
-the ``core_clk`` registers are clocked 3.14 to 3.45 ns after the pin and the
-``ctrl_clk`` registers 3.32 ns after it (run record *Frozen outline*). The chip's
-tree must deliver the two pins within the 0.15 ns above, not the registers.
+Both trees inside the block have about the same insertion delay, so that the
+crossings see no skew of the block's own: ``ctrl_clk`` arrives within 0.2 ns of
+``core_clk`` at every register pair between them, which ``make clock-insertion``
+checks on the extracted layout. The chip's tree must deliver the two pins within
+the 0.15 ns above, not the registers.
 
 The port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The chip's tree should therefore drive the block's clock pins
 earlier than its own registers by the block's insertion delay, which the timing
-views give. Without that, the inputs' hold needs in the views (about 2.2 to 3.3 ns
-at the slow corner and 0.9 to 1.5 ns at the fast corner after the clock pin, on
-the base's views) must be met by delay in the chip's logic.
+views contain. Without that, the inputs' hold needs in the views (about 2.2 to
+3.3 ns at the slow corner and 0.9 to 1.5 ns at the fast corner after the clock pin,
+on the base's views) must be met by delay in the chip's logic.
 
 Resets
 ------
 
-``core_rst_n`` must be low for at least 4 ``core_clk`` cycles and ``ctrl_rst_n``
-for at least 2 ``ctrl_clk`` cycles. Both are synchronous to their clock and timed
-with an input delay of half the clock period.
+``core_rst_n`` and ``ctrl_rst_n`` are active low and synchronous to their clock:
+each is sampled at every rising edge and timed with an input delay of half the
+clock period. ``core_rst_n`` must be low for at least 4 ``core_clk`` cycles and
+``ctrl_rst_n`` for at least 2 ``ctrl_clk`` cycles. Each clears only its own
+domain. At the ports:
 
-Pins and revisions
-------------------
+- A ctrl reset drives ``s_axil_*ready``, ``bvalid``, ``rvalid`` and ``irq`` low;
+  the core domain and a running dwell go on.
+- A core reset empties the sample path, drives ``pk_valid`` low, takes no samples,
+  and drives the AXI4-Lite ready outputs low from the second ``ctrl_clk`` edge of
+  the reset; an access in progress is answered SLVERR.
+- The through bus keeps passing data during either reset.
 
-Samples and the through bus enter on the west edge, the through bus leaves on the
-east edge, and the AXI4-Lite slave, reports, interrupt, clocks, resets and scan
-ports are on the north edge. The south edge has no signal pin. Signal pins are on
-Metal2 (north) and Metal3 (west and east).
+*Pinyon-PSCH interface*, section *Resets*, gives the whole behaviour.
 
-The base die is (0, 0) to (W, H) and the strip revision's die is (0, S) to (W, H)
-in the same frame, so every pin keeps its coordinates and layer. The outline is
-frozen at W = 3190.56 um and H = 2007.18 um, with S = 249.48 um (66 rows), as the
-specification's *Outline* section derives.
+Through bus
+-----------
+
+``thru_out`` is ``thru_in`` delayed by exactly two ``core_clk`` cycles: two stages
+of 112 registers, with no reset and no other logic in the path. It enters on the
+west edge and leaves on the east edge, and its stages sit near 0.3 W and 0.7 W, so
+that the chip's wires at both ends have the same budget (3.8 ns of the 8.51 ns
+period at each port).
 
 Power
 -----
@@ -55,20 +99,24 @@ Power
 The block's supply pins are vertical TopMetal1 straps, 4 um wide, VDD and VSS
 46.4 um apart, at a pitch of 100.8 um. Feed them from horizontal TopMetal2 straps,
 a VDD and a VSS strap at least every 200 um, with a TopVia2 array at every
-crossing with a pin of the same net. The block draws nothing on TopMetal2, so the
-chip's TopMetal2 may run anywhere over it, keeping the kit's TM2.bR spacing
-between its own lines.
+crossing with a pin of the same net. Keep the kit's TM2.bR spacing between the
+chip's own TopMetal2 lines.
 
 The sign-off's IR-drop analysis feeds the block only at such crossings: rows
 200 um apart, the first 100 um below the north edge, and only those inside the
 strip revision's die, so that the base's southmost 300 um have no feed of their
-own. The points are generated from both routed DEFs by
-``scripts/power_sources.py``. The block's own drop at 51 mW is then 0.054% on VDD
-and 0.071% on VSS (run record *Feed points and hand-off views*), so nearly all of
-the 3% budget is left to the chip's grid, and a wider strap pitch costs the block
-little.
+own. ``scripts/power_sources.py`` generates the points from both routed DEFs. The
+block's own static drop then uses the share of the 3% budget that the release
+record gives for each revision (under 0.1% on each rail), which leaves nearly all
+of it to the chip's grid; a wider strap pitch costs the block little.
 
-Signals use Metal1 to Metal5 only.
+Routing layers
+--------------
+
+The block routes its signals on Metal2 to Metal5 (Metal1 only inside cells) and
+draws its supply pins on TopMetal1, and draws nothing on TopMetal2. The abstract
+blocks every layer up to TopMetal1 over the whole die. TopMetal2 is the chip's over
+the whole block, for the supply straps above and for the chip's own signals.
 
 Hand-off views
 --------------
@@ -83,33 +131,49 @@ File                       Content
 ``psch.gds``               Layout, with the SRAMs' layout merged in
 ``psch.lef``               Abstract, with every used layer up to TopMetal1 blocked
                            over the die, the supply pins on TopMetal1, and antenna
-                           gate, diffusion and partial metal areas on every pin.
-                           Its shapes keep the die's coordinates, so the strip
-                           revision's has ``ORIGIN 0 -249.48``
+                           gate, diffusion and partial metal areas on every pin
 ``psch.v``, ``psch_pg.v``  Netlist without fill cells, without and with supply pins
 ``psch_CORNER.spef``       Parasitics for slow, typ and fast
 ``psch_MODE.sdc``          Constraints of the ``func`` and ``shift`` modes as read on
                            the routed block, port delays referred to a register
                            clock pin near the mean arrival
 ``psch_MODE_CORNER.lib``   Timing model for each mode and corner
+``scan_chains.txt``        The order of the flip-flops in each of the eight chains
 ``pins_against_base.txt``  Strip revision only: its pins compared with the base's
 =========================  ======================================================
 
-The SPEF files come from one extraction with the kit's rules. The slow and fast
-files scale every capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line,
-which are the corners that the sign-off times. The timing models are written from
-the block's constraints without the port driving cell, so that no arc carries a
-driver's delay, with the clock source latency at zero and each corner in a session
-of its own. Their clock-to-output arcs and input checks include the block's clock
-insertion delay. The set is checked by ``scripts/handoff.py``, which fails when a
-file is missing or empty, when the LEF pins differ from the netlist's ports, when a
-view lacks a port, when the abstract's size and origin differ from the die's, or
-when a faster corner's view does not show shorter
-clock-to-output and setup times than a slower one's.
+The modes are ``func`` (both clocks at their periods, ``scan_en`` at 0) and
+``shift`` (both clocks at 20 ns, ``scan_en`` free); the corners are slow
+(1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). The SPEF files come
+from one extraction with the kit's rules; the slow and fast files scale every
+capacitance by 1.12 and 0.88 through their ``*C_UNIT`` line, which are the corners
+that the sign-off times. Each timing model is written with one corner loaded, in a
+session of its own, from the block's constraints with the clock source latency at
+zero. The models contain the port arcs: clock-to-output and input setup and hold,
+each with the block's clock insertion delay in it. They leave out the port driving
+cell of the block's constraints (so that no arc carries a driver's delay: the chip's
+own driver counts instead), the skew between the two clock pins, and every path that
+stays inside the block. ``scripts/handoff.py`` checks the set and fails on a missing
+or empty file, LEF pins that differ from the netlist's ports, a view without a port,
+an abstract whose size or origin differs from the die's, and a faster corner's view
+that is not faster than a slower one's.
 
-The strip revision's views are written from its own routed layout, placed and
-routed from the same synthesized netlist as the base. The sign-off's equivalence
-check proves each revision's routed netlist equal to that synthesized netlist with
-``scan_en`` at 0, so the two revisions have the same function. Their repair
-buffers and scan chain orders differ, and each revision's chains are flushed on its
-own routed netlist.
+The two revisions are placed and routed from the same synthesized netlist, and the
+sign-off's equivalence check proves each routed netlist equal to it with
+``scan_en`` at 0, so both have the same function. Their repair buffers and scan
+chain orders differ, so the chip's scan patterns need each revision's own
+``scan_chains.txt``; each revision's chains are flushed on its own routed netlist.
+
+What the chip's runs must cover
+-------------------------------
+
+The block's sign-off does not check these, so the chip's own runs must:
+
+- Density: the block's DRC ran without the density rules, and the chip's fill and
+  density check must cover the block's area.
+- SRAM interiors: DRC and LVS treat the 15 SRAMs as the kit's black boxes.
+- The skew between the two clock pins, in both directions (section *Clocks*).
+- The chip's own grid and its share of the IR-drop budget: the block's figure counts
+  its own grid from the TopMetal2 crossings only.
+- Timing between the block and the chip's logic on the views, with the chip's own
+  drivers and loads on the ports.

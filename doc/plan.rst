@@ -280,8 +280,9 @@ stage 1 is placed near 0.3 W and stage 2 near 0.7 W.
 
 The tree builder aims at neither of the clock targets, so the flow sets both after
 the tree and ahead of timing repair. A chain of ``sg13g2_buf_4`` next to the
-``ctrl_clk`` pin delays the whole ctrl tree until it arrives within 0.05 ns of the
-core tree at the crossing registers, and an SRAM whose clock leads its channel
+``ctrl_clk`` pin delays the whole ctrl tree until ctrl minus core at the crossing
+registers reaches -0.15 ns or above on placement estimates, since routing makes the
+chain 0.10 to 0.16 ns slower than those estimates, and an SRAM whose clock leads its channel
 registers by more than 0.7 ns gets one buffer at a time in front of ``A_CLK``. Both
 are judged at the slow corner. ``make clock-insertion`` checks both targets again on
 any saved stage, at both corners for the crossings, and fails on a miss. The SDC

@@ -113,6 +113,24 @@ give the reports and the diagnosis.
      - 364
      - 0 and 0
      - 877,228
+   * - Closure of both revisions
+     - 4094689
+     - GDS, whole sign-off run, hand-off views
+     - +0.953
+     - 0
+     - +0.056
+     - 20
+     - 0 and 0
+     - 881,120
+   * - Closure of both revisions (strip)
+     - 4094689
+     - GDS, whole sign-off run (strip), hand-off views
+     - +1.026
+     - 0
+     - +0.075
+     - 8
+     - 0 and 0
+     - 881,974
 
 Sizing and first placement
 --------------------------
@@ -451,3 +469,124 @@ a2b3a18 and 2a7c7a8, which differ only in the README, on the same layouts and wi
 ``signoff/pending``: ``SIGNOFF PASS psch-base: 30 passed`` in 16 minutes and
 ``SIGNOFF PASS psch-strip: 30 passed``, the record check included, which compared
 the figures with ``runs/signoff.csv``.
+
+Closure of both revisions
+-------------------------
+
+A review of the landed layout found five cases (design review L1 to L5); this
+record gives the trials and the runs that close them.
+
+*Strip revision frozen against the base (L1).* The strip revision now has its own
+sign-off configuration, ``signoff/psch-strip.toml``, with the same limits and a
+frozen table whose start is the base's routed DEF from the same build folder,
+keeping ports, pins and pin order. On the routed layouts of the last sign-off::
+
+    PASS  frozen       3 of 3 items passed, 94 s
+            pass ports: 0 changes
+            pass pins: 0 changes
+            pass pin_order: 0 changes
+
+Keeping ``logic`` as well failed with 6,492 changes (``scan_out[0]``, ``core_rst_q``
+and the like: cells whose inputs differ), since the scan chains are stitched by
+placement, so the frozen table keeps the three pin items only.
+
+*scan_en timed in the shift mode (L2).* With ``scan_en`` free in the shift
+constraints, sign-off's timing of the layouts of the last sign-off timed 37,893
+endpoints against 30,820 with it held, and passed at every corner. The worst shift
+setup there is from ``scan_en`` to a clock gate's test enable (+7.76 ns, slow).
+
+*Tools (L3) and the cell ceiling (L4)* changed names and documents only; the
+clock-insertion check, now extracting with OpenROAD's ``extract_parasitics`` and a
+SPEF file, gave the same leads and crossings as before on the strip's routed layout.
+
+*Margin of the strip revision (L5).* The strip's worst setup path at the last
+sign-off ran from ``u_engine.u_lanes.step_q[3]`` to
+``g_lane[1].u_lane.sample_i_q[6]`` (+0.376 ns, slow): the one-hot step register at
+(2475, 1353) um, through rebuffers to a selection gate at (2413, 1115) next to the
+segment-store words, back to the sign logic at (2466, 1346) and to the lane
+register at (2414, 1822). Each leg crosses the east column's stack of five
+segment-store SRAMs, which only Metal5, running east and west, may cross, so every
+vertical leg goes round the stack: the selection gate (``sg13g2_a22oi_1``) drove
+172 fF with a 2.2 ns slew. The base's same path has the same three crossings and
+read +1.54 ns, with a buffer after that gate. The strip's placed picture shows no
+change of the floorplan's use in the east; lane 1's operand registers lay about
+100 um further north (y = 1822 um against 1720 um).
+
+The flow read the strip's worst path better than sign-off: the routed ECO's last
+figure was +0.901 ns (base +1.080 ns) against sign-off's +0.376 ns (+0.794 ns), on
+the nominal extraction rules, while sign-off's slow corner takes maximum RC. With
+its setup margin of 0.05 ns the ECO never worked on that path. A trial with a
+margin of 1.1 ns from the same placements (sign-off's slack check only) read:
+
+==================================================  ============  ============
+Trial                                               Base          Strip
+==================================================  ============  ============
+Last sign-off (ECO margin 0.05 ns)                  +0.794 ns     +0.376 ns
+ECO margin 1.1 ns                                   +0.958 ns     +0.855 ns
+and a soft blockage in the west-to-centre channel   +0.945 ns     +0.958 ns
+and the ctrl_clk chain stopped at -0.15 ns          +0.953 ns     +1.026 ns
+==================================================  ============  ============
+
+The strip's global-route overflow of 364 tracks lay in one place, the column
+channel between the west and centre columns beside the back-to-back banks
+(x 1000 to 1200 um, y 800 to 1200 um), 306 tracks of it on Metal2, on the bin
+store's nets (``pair_word``, ``addr_q``, ``din_q``, ``sample_word``). That stretch of
+the channel held 1,859 cells in the strip's placement against 1,258 in the base's;
+the mouths above and below it were already soft-blocked. A soft blockage over that
+stretch brought the last overflow to 9 (strip) and 21 (base), with utilization at
+47.9% and 41.9%. A second blockage over the centre-to-east channel took the base's
+cells to 892,104 um2 and 42.0%, which fails the 42% limit, so only the west one
+stays.
+
+The new placement moved the crossing registers, and the routed base then read
+ctrl minus core 0.129 to 0.220 ns at slow, which failed the 0.2 ns target of the
+clock-insertion check; the ctrl_clk root chain had stopped at +0.018 ns on
+placement estimates. On the routed and extracted layouts the mean of ctrl minus
+core had risen by 0.10 ns (earlier base) and 0.16 ns (this one) from the chain's
+stop, so the chain now stops at the first buffer that brings it to -0.15 ns or
+above. The trial then read 0.006 to 0.092 ns (base) and -0.051 to -0.011 ns
+(strip), with every SRAM lead at slow within 0.5 to 0.8 ns.
+
+Two whole runs at 81ebb97 (before the blockage and the chain's new stop) did not
+finish: with two further slack checks and two flows beside them the machine ran
+out of memory at 29 minutes and the kernel ended the strip's run, and the base's
+run did not finish either. Their results are not used. A run of the base at
+736491c with ``--release`` and ``--record`` together was refused by the sign-off
+command (a release compares its figures with the record, which a run of its own
+writes); its own steps ran and the clock-insertion step showed the crossing miss
+above.
+
+Both revisions were then built from an empty build folder at 4094689 and signed off
+side by side (``make signoff SIGNOFF_ARGS=--record``, then ``make signoff
+FLOW_VARIANT=strip SIGNOFF_ARGS=--record`` once the base's layout was written; 69
+and 62 minutes, at most 34 GB of memory for the two). The check lines are in
+``runs/psch-base-signoff.txt`` and ``runs/psch-strip-signoff.txt``, and the routed
+pictures in ``runs/psch-base-routed.png`` and ``runs/psch-strip-routed.png``:
+
+==========================================  ======================  ======================
+Figure                                      Base                    Strip revision
+==========================================  ======================  ======================
+Verdict                                     SIGNOFF PASS, 29        SIGNOFF PASS, 30
+                                            passed, 5 N/A           passed, 4 N/A
+Own steps                                   10 of 10                10 of 10
+Setup, worst (slow, functional)             +0.953 ns               +1.026 ns
+Setup, shift mode (slow)                    +7.691 ns               +8.207 ns
+Hold, worst (fast)                          +0.056 ns               +0.075 ns
+Timed endpoints                             37,893                  37,893
+Last global-route overflow                  20                      8
+Cell area, utilization                      881,120 um2, 41.9%      881,974 um2, 47.9%
+Die area (goal at most 6,404,100 um2)       6,404,028 um2           5,608,047 um2
+Static IR drop, VDD and VSS                 0.051%, 0.053%          0.055%, 0.061%
+Power                                       50.9 mW                 51.2 mW
+SRAM clock leads (slow)                     0.542 to 0.713 ns       0.528 to 0.733 ns
+Crossings, ctrl minus core, worst           0.092 ns (slow)         0.051 ns (slow)
+Frozen against the base                     not applicable          0 changes in ports,
+                                                                    pins and pin order
+==========================================  ======================  ======================
+
+The worst setup path of both revisions now lies in the bin store (``u_bins.rd_word``
+or ``u_bins.sample_word`` to ``u_bins.din_q``); the strip's margin is the base's or
+better. Nothing is pending, and the size check passed at 41,458 cells. The equal
+counts of timed endpoints include the 7,069 scan-enable pins and the clock gates'
+test enables in the shift mode.
+
