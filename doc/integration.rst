@@ -106,9 +106,11 @@ The sign-off's IR-drop analysis feeds the block only at such crossings: rows
 200 um apart, the first 100 um below the north edge, and only those inside the
 strip revision's die, so that the base's southmost 300 um have no feed of their
 own. ``scripts/power_sources.py`` generates the points from both routed DEFs. The
-block's own static drop then uses the share of the 3% budget that the release
-record gives for each revision (under 0.1% on each rail), which leaves nearly all
-of it to the chip's grid; a wider strap pitch costs the block little.
+block's own static drop at about 51 mW is then 0.051% on VDD and 0.053% on VSS in
+the base, and 0.055% and 0.061% in the strip revision (*Pinyon-PSCH release 1.0*,
+section *Figures*). The block thus uses at most 0.061 of the budget's 3 percentage
+points, about 2% of it, and leaves the rest to the chip's grid; a wider strap pitch
+costs the block little.
 
 Routing layers
 --------------

@@ -131,6 +131,24 @@ give the reports and the diagnosis.
      - 8
      - 0 and 0
      - 881,974
+   * - Release 1.0
+     - 801b85f
+     - GDS, whole sign-off run with the release bars, hand-off views
+     - +0.953
+     - 0
+     - +0.056
+     - 20
+     - 0 and 0
+     - 881,120
+   * - Release 1.0 (strip)
+     - 801b85f
+     - GDS, whole sign-off run with the release bars (strip), hand-off views
+     - +1.026
+     - 0
+     - +0.075
+     - 8
+     - 0 and 0
+     - 881,974
 
 Sizing and first placement
 --------------------------
@@ -495,6 +513,12 @@ constraints, sign-off's timing of the layouts of the last sign-off timed 37,893
 endpoints against 30,820 with it held, and passed at every corner. The worst shift
 setup there is from ``scan_en`` to a clock gate's test enable (+7.76 ns, slow).
 
+*Repeatable GDS.* Two builds of the base with the same DEF and netlist gave GDS
+files that differed only in the dates of their library and structure records, which
+the merge stamps with the time of writing. ``make final`` now ends with
+``scripts/gds_dates.py``, which sets those dates to the commit time of the checkout;
+the release record shows two builds at one commit with equal digests.
+
 *Tools (L3) and the cell ceiling (L4)* changed names and documents only; the
 clock-insertion check, now extracting with OpenROAD's ``extract_parasitics`` and a
 SPEF file, gave the same leads and crossings as before on the strip's routed layout.
@@ -589,4 +613,11 @@ or ``u_bins.sample_word`` to ``u_bins.din_q``); the strip's margin is the base's
 better. Nothing is pending, and the size check passed at 41,458 cells. The equal
 counts of timed endpoints include the 7,069 scan-enable pins and the clock gates'
 test enables in the shift mode.
+
+The release runs followed at 801b85f, which adds only the excerpt script and these
+records to 4094689:
+``SIGNOFF PASS psch-base: 30 passed`` and ``SIGNOFF PASS psch-strip: 31 passed``,
+the record check included, with 10 of 10 own steps each and the same figures. The
+release record, *Pinyon-PSCH release 1.0*, gives the verdicts, the figures of both
+revisions, the digests and a second build of the base.
 

@@ -18,15 +18,23 @@ segment-store SRAMs in the macro field, and the empty strip in the south.
 
 ## Status
 
-Both revisions are signed off. At commit 4094689, built from an empty build
-folder, `make signoff` ended with `SIGNOFF PASS psch-base` (29 checks passed,
-5 not applicable) and `make signoff FLOW_VARIANT=strip` with `SIGNOFF PASS
-psch-strip` (30 passed, 4 not applicable, the frozen check of its ports and pins
-against the base's routed layout included), each with 10 of 10 own steps passed,
-the hand-off views included. The die-area goal of the specification's limits is in
-both runs' goals check, and `signoff/pending` is empty. The figures below come from
-these two runs (run record *Closure of both revisions*), unless a row says
-otherwise.
+**Release 1.0 is commit 801b85f.** At that commit both revisions were rebuilt
+from the RTL in an empty build folder and signed off with the release bars:
+`make signoff SIGNOFF_ARGS=--release` ended with `SIGNOFF PASS psch-base`
+(30 checks passed, 4 not applicable) and `make signoff FLOW_VARIANT=strip
+SIGNOFF_ARGS=--release` with `SIGNOFF PASS psch-strip` (31 passed, 3 not
+applicable, the frozen check of its ports and pins against the base's routed
+layout included), each with 10 of 10 own steps passed, the hand-off views
+included. Nothing is pending. The release record (*Pinyon-PSCH release 1.0*) gives
+both revisions' figures, the SHA-256 of their GDS, routed netlist and abstract,
+and a second build of the base from an empty folder with the same digests. The
+figures below come from these two runs and equal those of the closure runs at
+4094689, which wrote the record (run record *Closure of both revisions*).
+
+Closed: both revisions signed off, the strip revision frozen against the base,
+`scan_en` timed in the shift mode, the die-area goal met, the hand-off set written
+and checked for both. Open: nothing fails; what the runs leave unchecked is listed
+below.
 
 The RTL is frozen at commit 2b970e5. The outline is frozen at a die of
 3190.56 × 2007.18 um, with a strip of 66 rows (249.48 um); the specification
@@ -50,13 +58,13 @@ describe them.
 | Global-route overflow | none left to the router | 20 | 8 | flow's last global route |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | same | sign-off routing, TopMetal2 check |
 | Static IR drop | 3% per rail | 0.051% VDD, 0.053% VSS | 0.055% VDD, 0.061% VSS | sign-off ir, fed where TopMetal2 straps 200 um apart cross the pins |
-| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc, lvs (no density check; SRAMs as black boxes) |
+| DRC and LVS | clean, no waiver | 0 markers, LVS clean | 0 markers, LVS clean | sign-off drc (862 rules at 4094689, 590 in the release runs; no density check; SRAMs as black boxes), lvs |
 | Coverage | 90% of lines and branches | 99.4% lines, 99.0% branches | same RTL | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 75% (15 of 20) | same RTL | sign-off mutants |
 | SRAM clock lead | 0.5 to 0.8 ns at slow | 0.542 to 0.713 ns | 0.528 to 0.733 ns | `make clock-insertion` on the extracted layout |
 | ctrl tree against core tree | within 0.2 ns | 0.092 ns worst | 0.051 ns worst | `make clock-insertion` on the extracted layout |
 | Scan | 8 chains, every flop | 7 × 995 core_clk + 104 ctrl_clk; flush passes on the routed netlist | same | `make signoff` scan flush |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `make signoff` at 4094689 |
+| Sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS | SIGNOFF PASS | `make signoff SIGNOFF_ARGS=--release` at 801b85f |
 
 The specification's `cells = 60000` is its ceiling, twice the requirements'
 estimate of about 30,000 cells, since synthesis settings alone move the count by
@@ -72,7 +80,10 @@ block's own grid only, from the TopMetal2 crossings that the integration notes a
 for; the chip's grid comes on top.
 
 What the runs leave unchecked: the DRC decks ran without a density check, and
-the SRAMs are the kit's black boxes in DRC and LVS. The sign-off's RTL check
+the SRAMs are the kit's black boxes in DRC and LVS. The release runs' DRC ran the
+kit's main deck (590 rules) without its extra rules, which the sign-off leaves out
+of a release of over 10,000 cells; the closure runs ran all 862 on layouts with the
+same DEF and netlist. The sign-off's RTL check
 rests on 20,000 random cycles for 123 of 25,624 compare points in the base (126
 in the strip revision; lane accumulator bits), which it notes as not a full proof;
 the equivalence check in CI proves the placed netlist equal to the RTL with
@@ -87,6 +98,7 @@ them, are listed in the run records.
 - `doc/design_review.rst`: the review findings, their fixes and the tests or
   runs that cover them.
 - `runs/README.rst`: the run table and records.
+- `runs/release-1.0.rst`: the release record of both revisions.
 - `tools/README.rst`: the tools, their versions and which runs each step.
 
 ## Tools
