@@ -62,9 +62,10 @@ the 0.15 ns above, not the registers.
 The port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The chip's tree should therefore drive the block's clock pins
 earlier than its own registers by the block's insertion delay, which the timing
-views contain. Without that, the inputs' hold needs in the views (about 2.2 to
-3.3 ns at the slow corner and 0.9 to 1.5 ns at the fast corner after the clock pin,
-on the base's views) must be met by delay in the chip's logic.
+views contain. Without that, the inputs' hold needs in the views must be met by
+delay in the chip's logic: the hold entries of the input pins' tables in the base's
+views of release 1.0 lie between 1.7 and 3.3 ns after the clock pin at the slow
+corner and between 0.6 and 1.5 ns at the fast corner, in the functional mode.
 
 Resets
 ------
