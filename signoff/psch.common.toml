@@ -1,6 +1,5 @@
 # Pinyon-PSCH sign-off: the settings that both revisions share
 include = ["signoff/psch.limits.toml", "signoff/psch.power.toml"]
-design = "design.json"
 patience = 3
 
 # ctrl_clk is core_clk divided by two outside the block, with rising edges
@@ -8,7 +7,6 @@ patience = 3
 related_clocks = [["core_clk", "ctrl_clk"]]
 
 [files]
-synth = "build/synth/psch.v"
 def = "build/flow/results/ihp-sg13g2/psch/$variant/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/psch/$variant/6_final.gds"
 
