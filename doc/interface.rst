@@ -6,6 +6,20 @@ You control Pinyon-PSCH over an AXI4-Lite slave on ``ctrl_clk``, feed it samples
 gives every port and register and the outcome wherever two requests can meet on one
 register or resource. The design itself is described in *Pinyon-PSCH design plan*.
 
+This is the interface of release 1.1. It differs from release 1.0 only in the WARM
+interrupt (bit 4 of IRQ_ENABLE and IRQ_STATUS), which release 1.1 adds as an ECO on
+the routed layouts of release 1.0. The ports, the other registers and their timing
+are those of release 1.0.
+
+==============================  ==============================  ==============================
+Item                            Release 1.0                     Release 1.1
+==============================  ==============================  ==============================
+IRQ_ENABLE                      bits 3:0; bit 4 reads 0 and is  bits 4:0
+                                ignored on write
+IRQ_STATUS                      bits 3:0; bit 4 reads 0 and is  bits 4:0; bit 4 WARM is set
+                                ignored on write                when STATUS.WARM rises
+==============================  ==============================  ==============================
+
 Ports
 -----
 
@@ -82,8 +96,9 @@ Offset  Name         Access  Reset        Fields
 0x008   CONFIG       RW      0x00001001   bits 5:0 DWELL_LEN, bits 12:8 SHIFT
 0x00C   FA           RW      0x00000400   bits 15:0 false-alarm factor, 8 fraction bits
 0x010   STATUS       RO      0            see below
-0x014   IRQ_ENABLE   RW      0            bits 3:0, one for each IRQ_STATUS bit
-0x018   IRQ_STATUS   RW1C    0            bit 0 DONE, 1 OVERFLOW, 2 REFUSED, 3 ABORTED
+0x014   IRQ_ENABLE   RW      0            bits 4:0, one for each IRQ_STATUS bit
+0x018   IRQ_STATUS   RW1C    0            bit 0 DONE, 1 OVERFLOW, 2 REFUSED, 3 ABORTED,
+                                          4 WARM
 0x01C   NOISE_SUM    RO      0            bits 30:0, noise sum of the last search
 0x100   TABLE[j]     RW      0x000007FF   j = 0 to 31 at 0x100 + 4j; bits 11:0 c,
  to                                       bits 27:16 d, both signed; j = 16m + k
@@ -118,7 +133,17 @@ DONE       the report with last = 1 is transferred
 OVERFLOW   a sample is dropped
 REFUSED    a START or ABORT is refused
 ABORTED    a dwell ends without reports, by ABORT or by a drop
+WARM       STATUS.WARM goes from 0 to 1: both bits rise together, one ``core_clk``
+           cycle after the edge that takes the 512th sample since the core reset or
+           the last drop
 =========  =========================================================================
+
+A bit is set at the ``core_clk`` edge at which its event occurs and stays 1 until
+software writes 1 to it or a core reset starts. The enable bits act on ``irq`` alone:
+a bit of IRQ_STATUS is set whether or not it is enabled, so software can poll it with
+the interrupt off. WARM is set once each time the warm-up completes, so after a drop
+it is set again when 512 more samples have been taken. A fall of STATUS.WARM, on a
+drop, leaves IRQ_STATUS.WARM as it is.
 
 Commands and writes
 -------------------
@@ -165,6 +190,23 @@ Report backpressure across a dwell end        reports wait in the report buffer;
                                               samples keep flowing through the first stage
 Drop while SEARCHING or REPORTING             the search and its reports complete; only the
                                               warm-up restarts
+Drop of the sample that would complete the    the dropped sample is not counted, so STATUS.WARM
+warm-up (the 512th)                           stays 0 and IRQ_STATUS.WARM is not set; OVERFLOW
+                                              is set, and the warm-up starts again from 0
+Write of 1 to IRQ_STATUS.WARM at the edge     the set wins: the bit stays 1, and a later write
+at which WARM is set                          of 1 clears it
+Write to IRQ_ENABLE at the edge at which      the status bit is set whatever the write does;
+WARM is set                                   ``irq`` then follows the new enable value, so it
+                                              rises 1 to 3 ``ctrl_clk`` cycles later if the
+                                              write sets bit 4, and stays low if it clears it
+Core reset during the warm-up                 the count restarts from 0 when the reset ends,
+                                              and IRQ_ENABLE and IRQ_STATUS are 0; WARM is set
+                                              when 512 samples have been taken after the reset
+Core reset that starts as the 512th sample    the reset clears both WARM bits with the rest of
+is taken                                      the status, so both read 0 after it
+ctrl reset while IRQ_STATUS.WARM is 1         the bit and its enable are kept (core domain);
+                                              ``irq`` is low during the reset and follows the
+                                              bits again 1 to 3 ``ctrl_clk`` cycles after it
 ============================================  ===================================================
 
 AXI4-Lite behaviour
