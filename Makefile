@@ -12,14 +12,16 @@ all: place
 -include model/model.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 .PHONY: ci signoff
 ci:
 	scripts/ci.sh
 
-# Layout from the RTL, the sign-off command and the own checks of one revision
+# Layout from the RTL, the sign-off command and the own checks of one revision; the
+# revisions base-eco and strip-eco are those of release 1.1
 signoff:
-	scripts/signoff.sh $(or $(FLOW_VARIANT),base)
+	$(if $(filter %-eco,$(FLOW_VARIANT)),eco/signoff.sh,scripts/signoff.sh) $(or $(FLOW_VARIANT),base)
 
 # Hand-off of one routed revision: the views, the GDS, the scan chain order, a check of the set and,
 # for the strip revision, the pin comparison against the base
