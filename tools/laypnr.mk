@@ -150,3 +150,18 @@ views-timing: views-extract
 views: views-timing
 	for mode in $(VIEW_MODES); do \
 	  $(RUN_VIEW) VIEW_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; done
+
+# Release 1.1: the WARM interrupt ECO of eco/warm_irq.tcl on the routed release 1.0 of a
+# revision, as the revision FLOW_VARIANT=base-eco or strip-eco, then the final report and
+# the GDS of the stock flow, with fixed dates
+ECO_START = $(FLOW_ROOT)/results/ihp-sg13g2/psch/$(patsubst %-eco,%,$(FLOW_VARIANT))
+
+.PHONY: eco-layout
+eco-layout:
+	@case "$(FLOW_VARIANT)" in *-eco) ;; *) echo "eco-layout: give FLOW_VARIANT=base-eco or strip-eco"; exit 1;; esac
+	@test -f $(ECO_START)/6_final.odb || { echo "eco-layout: no routed layout in $(ECO_START), run make final first"; exit 1; }
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/eco/warm_irq.tcl RUN_LOG_NAME_STEM=eco_warm ECO_START=$(ECO_START)
+	cp $(ECO_START)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(LAYPNR) do-6_report do-gds
+	$(PYTHON) scripts/gds_dates.py $(FLOW_RESULTS)/6_final.gds
