@@ -35,7 +35,8 @@ handoff: views
 	set -o pipefail; if [ "$(FLOW_VARIANT)" != base ]; then \
 	  test -f $(OUTLINE_RESULTS)/base/6_final.def || { echo "handoff: route the base first (make final)"; exit 1; }; \
 	  $(CHECK_PYTHON) scripts/check_outline.py --base $(OUTLINE_RESULTS)/base/6_final.def \
-	    --strip $(FLOW_RESULTS)/6_final.def | tee $(VIEW_DIR)/pins_against_base.txt; fi
+	    --strip $(FLOW_RESULTS)/6_final.def $(if $(filter base-%,$(FLOW_VARIANT)),--same-outline) \
+	    | tee $(VIEW_DIR)/pins_against_base.txt; fi
 
 # checks on the globally placed design that CI runs after flow-ci
 PLACED_RESULTS = $(BUILD)/flow/results/ihp-sg13g2/psch/$(or $(FLOW_VARIANT),base)

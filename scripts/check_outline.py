@@ -120,6 +120,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the base and strip revisions of the placed block")
     parser.add_argument("--base", required=True, help="DEF of the base revision")
     parser.add_argument("--strip", required=True, help="DEF of the strip revision")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="the second DEF is a change of the base that keeps its outline and utilization limit")
     parser.add_argument("--lef", nargs="+", default=[floorplan.CELL_LEF] + [
         os.path.join(floorplan.SRAM_LEF, name + ".lef")
         for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist")])
@@ -143,15 +145,17 @@ def main():
     strip_die = strip["die"]
     strip_line = strip_die[1]
     rows = (strip_line - die[1]) / site[1]
+    moved = strip_line == die[1] if args.same_outline else strip_line > die[1]
     check("outlines", strip_die[0] == die[0] and strip_die[2] == die[2] and strip_die[3] == die[3]
-          and strip_line > die[1] and abs(rows - round(rows)) < 1e-6,
+          and moved and abs(rows - round(rows)) < 1e-6,
           f"base {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, strip revision "
           f"{strip_die[2] - strip_die[0]:.2f} x {strip_die[3] - strip_die[1]:.2f} um, "
           f"strip {strip_line - die[1]:.2f} um ({rows:.2f} rows)")
 
     # measure the utilization of each core
     utilization("base", base, cells, floorplan.UTILIZATION_LIMIT)
-    utilization("strip", strip, cells, floorplan.STRIP_UTILIZATION_LIMIT)
+    utilization("strip", strip, cells,
+                floorplan.UTILIZATION_LIMIT if args.same_outline else floorplan.STRIP_UTILIZATION_LIMIT)
 
     # check the side, strip and clearance of the base's signal pins
     faults = []

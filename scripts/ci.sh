@@ -33,6 +33,7 @@ step place make flow-ci
 step placed_equivalence make equivalence-placed
 step scan_flush make scan-flush
 step early make early
+step eco_bench make eco-bench
 
 step floorplan_fault make check-floorplan-fault
 step checks_selftest make checks-selftest

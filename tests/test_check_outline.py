@@ -61,22 +61,24 @@ def write_def(path, bottom, pins, macros=1, cells=200):
         handle.write("\n".join(lines))
 
 
-def write_pair(folder, base_pins=PINS, strip_pins=PINS, strip_macros=1, write_strip=True):
+def write_pair(folder, base_pins=PINS, strip_pins=PINS, strip_macros=1, write_strip=True, strip_bottom=STRIP):
     with open(os.path.join(folder, "cells.lef"), "w") as handle:
         handle.write(LEF)
     write_def(os.path.join(folder, "base.def"), 0.0, base_pins)
     if write_strip:
-        write_def(os.path.join(folder, "strip.def"), STRIP, strip_pins, macros=strip_macros)
+        write_def(os.path.join(folder, "strip.def"), strip_bottom, strip_pins, macros=strip_macros)
 
 
-def run_check(folder, **pair):
+def run_check(folder, same_outline=False, **pair):
     write_pair(folder, **pair)
-    return run_only(folder)
+    return run_only(folder, same_outline)
 
 
-def run_only(folder):
+def run_only(folder, same_outline=False):
     command = [sys.executable, os.path.join(ROOT, "scripts/check_outline.py"), "--base", os.path.join(folder, "base.def"),
                "--strip", os.path.join(folder, "strip.def"), "--lef", os.path.join(folder, "cells.lef")]
+    if same_outline:
+        command.append("--same-outline")
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
@@ -122,6 +124,18 @@ def test_full_strip_core_fails():
         assert code != 0 and "FAIL strip utilization" in output, output
 
 
+def test_same_outline_passes():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, same_outline=True, strip_bottom=0.0)
+        assert code == 0 and "0 failed" in output, output
+
+
+def test_moved_edge_with_same_outline_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, same_outline=True)
+        assert code != 0 and "FAIL outlines" in output, output
+
+
 def test_missing_strip_fails():
     with tempfile.TemporaryDirectory() as folder:
         code, output = run_check(folder, write_strip=False)
@@ -142,7 +156,8 @@ def test_unparsed_def_fails():
 
 if __name__ == "__main__":
     tests = [test_good_pair_passes, test_moved_pin_fails, test_changed_layer_fails, test_pin_near_strip_fails,
-             test_pin_in_strip_fails, test_full_strip_core_fails, test_missing_strip_fails, test_unparsed_def_fails]
+             test_pin_in_strip_fails, test_full_strip_core_fails, test_same_outline_passes,
+             test_moved_edge_with_same_outline_fails, test_missing_strip_fails, test_unparsed_def_fails]
     failed = 0
     for test in tests:
         try:
