@@ -6,7 +6,7 @@
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/warm_irq_rtl.patch $(wildcard eco/warm_irq_bench.patch)
+ECO_PATCHES := eco/warm_irq_rtl.patch eco/warm_irq_bench.patch
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_SYNTH := $(ECO_DIR)/synth
 
