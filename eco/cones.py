@@ -70,6 +70,44 @@ def cone(cells, driver, start):
     return seen, leaves
 
 
+def shared_cells(cells, driver, outputs, changed):
+    """Cells in the fan-in of every sink but the changed registers: other registers, clock
+    gates, macros and output ports"""
+    queue = list(outputs)
+    for name, (master, pins) in cells.items():
+        if name in changed or not master.startswith(STOP_PREFIXES):
+            continue
+        queue += [net for pin, net in pins.items() if pin not in OUTPUT_PINS]
+    seen = set()
+    while queue:
+        inst = driver.get(queue.pop())
+        if inst is None or inst in seen:
+            continue
+        master, pins = cells[inst]
+        if master.startswith(STOP_PREFIXES):
+            continue
+        seen.add(inst)
+        queue += [net for pin, net in pins.items() if pin not in OUTPUT_PINS]
+    return seen
+
+
+def output_nets(path):
+    nets = []
+    declaration = re.compile(r"^\s*output\s+(\[(\d+):(\d+)\]\s+)?(\S+?)\s*;")
+    with open(path) as handle:
+        for line in handle:
+            match = declaration.match(line)
+            if not match:
+                continue
+            name = match.group(4)
+            if match.group(1):
+                high, low = int(match.group(2)), int(match.group(3))
+                nets += [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+            else:
+                nets.append(name)
+    return nets
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True)
@@ -79,16 +117,19 @@ def main():
     args = parser.parse_args()
 
     totals = {}
+    own = {}
     for label, path in (("before", args.before), ("after", args.after)):
         print(f"cones: reading {path}", flush=True)
         cells, driver = load(path)
         union = set()
+        starts = set()
         for name in args.registers:
             try:
                 start = register(cells, name)
             except SystemExit:
                 print(f"{label:6s} {name:28s} absent")
                 continue
+            starts.add(start)
             gates, leaves = cone(cells, driver, start)
             union |= gates
             kinds = Counter(cells[g][0] for g in gates)
@@ -101,8 +142,14 @@ def main():
                     print(f"    leaf {leaf}")
         totals[label] = len(union)
         print(f"{label:6s} cones together: {len(union)} cells")
-    print(f"difference in synthesized cells: {totals['after'] - totals['before']:+d} "
+        shared = shared_cells(cells, driver, output_nets(path), starts)
+        own[label] = len(union - shared) + len(starts)
+        print(f"{label:6s} cells that no other register, clock gate, macro or output uses: "
+              f"{len(union - shared)}, with {len(starts)} registers")
+    print(f"difference in the cones: {totals['after'] - totals['before']:+d} "
           f"({totals['before']} before, {totals['after']} after)")
+    print(f"difference in synthesized cells, the registers and the logic that only they use: "
+          f"{own['after'] - own['before']:+d} ({own['before']} before, {own['after']} after)")
 
 
 if __name__ == "__main__":

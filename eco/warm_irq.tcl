@@ -32,6 +32,7 @@ proc eco_slack {label} {
 }
 eco_slack before
 set touched_nets {}
+set new_nets {}
 set cut_nets {}
 set added_cells {}
 set removed_fillers {}
@@ -289,6 +290,7 @@ proc eco_aim {insts} {
 proc eco_new_net {name} {
   set net [odb::dbNet_create $::block $name]
   $net setSigType SIGNAL
+  lappend ::new_nets $net
   lappend ::touched_nets $net
   return $net
 }
@@ -299,7 +301,7 @@ proc eco_cell {master name aim connections} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   eco_place $inst $aim
   foreach {pin net} $connections {
-    if {![$net isMarked] && [lsearch -exact $::touched_nets $net] < 0} {
+    if {[lsearch -exact $::new_nets $net] < 0} {
       if {[eco_loads $net] >= 8} {
         eco_fail "[$net getName] already drives [eco_loads $net] loads"
       }
@@ -497,12 +499,14 @@ set at [string first $old $text]
 if {$at < 0} {
   eco_fail "irq_enable\[3\] is not in the start's scan chain order"
 }
+set header [string range $text [string last "\nchain " $text $at] $at]
+if {![regexp {^\nchain ([0-9]+) core_clk ([0-9]+)\n} $header line chain length]} {
+  eco_fail "irq_enable\[3\] is in no core_clk chain of the start's scan chain order"
+}
 set text [string replace $text $at [expr {$at + [string length $old] - 1}] \
   "$old  [$enable4 getName]\n  [$status4 getName]\n"]
-if {![regexp {chain 0 core_clk ([0-9]+)} $text line length]} {
-  eco_fail "the start's scan chain order has no chain 0"
-}
-regsub $line $text "chain 0 core_clk [expr {$length + 2}]" text
+set text [string map [list $line "\nchain $chain core_clk [expr {$length + 2}]\n"] $text]
+puts "eco: scan chain $chain grows from $length to [expr {$length + 2}] flops"
 set chains [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts -nonewline $chains $text
 close $chains

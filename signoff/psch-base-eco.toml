@@ -18,12 +18,14 @@ variant = "base-eco"
 start = "build/flow/results/ihp-sg13g2/psch/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# The ECO's own targets. The fan-in cones of the four registers whose next state the
-# patch adds or changes (irq_enable[4], irq_status[4], irq_level, ack_rdata[4]) hold 173
-# synthesized cells in release 1.0 and 237 in release 1.1, a difference of 64, so at most
-# 128 cells may be added. The edit joins 34 nets (13 new, 21 existing ones that gain or
-# lose a pin), and the router may push aside at most one neighbour for each of the 13 new
-# cells, which bounds the rerouted nets at 47.
+# The ECO's own targets. The patch adds or changes the next state of four registers
+# (irq_enable[4], irq_status[4], irq_level, ack_rdata[4]). In the synthesized netlists
+# these registers and the logic that no other register, clock gate, macro or output uses
+# come to 31 cells in release 1.0 and 40 in release 1.1 (eco/cones.py), a difference of 9,
+# so at most 18 cells may be added. The edit joins 34 nets in the base and 33 in the strip
+# revision (13 new, the rest existing nets that gain or lose a pin); each of the 13 new
+# cells lies under the wires of its row, and the bound allows the router to push aside
+# one neighbouring net for each, 47 nets in all.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -34,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 128
+max = 18
 
 [[goal]]
 figure = "nets_rerouted"
