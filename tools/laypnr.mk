@@ -165,3 +165,9 @@ eco-layout:
 	cp $(ECO_START)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
 	$(LAYPNR) do-6_report do-gds
 	$(PYTHON) scripts/gds_dates.py $(FLOW_RESULTS)/6_final.gds
+
+# Picture of the ECO's new cells in the routed revision
+picture-eco:
+	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE="$(PICTURE_TOOL) -gui" run \
+	  RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=picture_eco
+	@echo "picture: $(FLOW_REPORTS)/eco_placed.png"
