@@ -4,7 +4,8 @@ Pinyon-PSCH design review
 The plan was read against the requirements before design work began, by reads that
 each hunted one kind of failure: ordinary operation; limits, errors and mode changes;
 and the area, pin, timing, routing, clock and power budgets. A second read of the
-plan added cases S1 to S4, and a review of the layout of both revisions added L1 to L5.
+plan added cases S1 to S4, a review of the layout of both revisions added L1 to L5, and
+a reproduction of release 1.0 and a review of the change of release 1.1 added E1 to E5.
 Each row gives the failing case, its severity, the fix in
 the specification, and the test or run that covers it. Testbench runs are named by
 their ``+test`` argument, and flow runs by their record in runs/.
@@ -248,3 +249,62 @@ them are in the run record *Closure of both revisions*.
        revisions.
      - Both sign-off runs (setup slack and the flow's last overflow of each
        revision)
+
+Release 1.1 review
+------------------
+
+A clean checkout of release 1.0 was built and signed off outside CI as a new user
+would, and the change of release 1.1 (the WARM interrupt, as an ECO on the routed
+layouts) was read against its request: the RTL patch, the interface document, the
+ECO script's edit gate by gate, its hazards, and the bounds of the ECO's sign-off
+configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - low
+     - A new user's checkout of release 1.0 gives other counts than the README: without
+       the locked limits beside the checkout the sign-off's lock check is not
+       applicable (29 and 30 checks passed, not 30 and 31), and the strip revision's
+       run has an eleventh own step, which lays out the base.
+     - The README says which counts a new user gets and why, for both releases.
+     - README, section *Status*; the release 1.1 runs' own-step counts
+   * - E2
+     - high
+     - At 3cad4d3 the testbench patch was missing, and the make include took it only if
+       it was there, so the release 1.0 bench ran on the patched RTL and failed all 12
+       runs (``IRQ_ENABLE (014) reads 0000001f, expected 0000000f``), CI's new step
+       with it, and nothing tested the new bit.
+     - The bench patch predicts both WARM bits from the pins and sweeps the meeting
+       cycles; the patches are listed by name, so a missing one stops the build.
+     - CI step ``eco_bench``; the bench, coverage and mutant checks of both ECO
+       revisions
+   * - E3
+     - medium
+     - The goal on ``cells_added`` was twice the growth of the four changed registers'
+       whole cones (+64, so 128), which counts logic that other registers share: an
+       ECO of 100 cells would have passed it.
+     - The difference counts the changed registers and the logic that only they use
+       (31 cells in release 1.0, 40 in release 1.1, so +9 and at most 18).
+     - The goals check of both ECO revisions (13 cells added)
+   * - E4
+     - low
+     - The ECO script checked the fanout limit of 8 only on the first new load of an
+       existing net, so ``req_wdata_q[4]``, which takes two, could have ended with 9
+       loads unseen.
+     - Every new load of an existing net is checked before it is connected.
+     - Both ECO runs (``make eco-layout``); the sign-off's fanout check
+   * - E5
+     - low
+     - The two new flops lengthen scan chain 0 to 997 flops, while the README still gave
+       seven chains of 995, and the script assumed the chain's number.
+     - The script finds the chain in the order file and writes its new length; the
+       README and the integration notes give 997, 6 x 995 and 104.
+     - The scan flush of both ECO revisions

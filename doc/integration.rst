@@ -142,7 +142,8 @@ File                       Content
                            clock pin near the mean arrival
 ``psch_MODE_CORNER.lib``   Timing model for each mode and corner
 ``scan_chains.txt``        The order of the flip-flops in each of the eight chains
-``pins_against_base.txt``  Strip revision only: its pins compared with the base's
+``pins_against_base.txt``  Every revision but the base: its pins compared with the
+                           base's
 =========================  ======================================================
 
 The modes are ``func`` (both clocks at their periods, ``scan_en`` at 0) and
@@ -166,6 +167,35 @@ sign-off's equivalence check proves each routed netlist equal to it with
 ``scan_en`` at 0, so both have the same function. Their repair buffers and scan
 chain orders differ, so the chip's scan patterns need each revision's own
 ``scan_chains.txt``; each revision's chains are flushed on its own routed netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the WARM interrupt (bit 4 of IRQ_STATUS and IRQ_ENABLE) as an
+ECO on the routed layouts of release 1.0. ``make signoff FLOW_VARIANT=base-eco``
+and ``FLOW_VARIANT=strip-eco`` rebuild each revision's release 1.0 layout, apply
+the ECO and write the hand-off set into ``build/handoff/base-eco`` and
+``build/handoff/strip-eco``, with the same files as above.
+
+What changes for the chip:
+
+- The register bit. IRQ_STATUS.WARM is set when the warm-up of 512 samples
+  completes after a core reset or a drop, so software that enables every bit of
+  IRQ_ENABLE now also gets an interrupt once the block can take START
+  (*Pinyon-PSCH interface*, section *Register map*).
+- The timing views. They are written anew from the ECO layouts. The ports and their
+  arcs are those of release 1.0, and no value differs from release 1.0's by more
+  than 0.020 ns. That largest change is in the base's input constraints of
+  ``thru_in[11]`` to ``thru_in[13]`` at the slow corner, whose first-stage registers
+  share the clock leaf that took ``irq_enable[4]``; in the strip revision no value
+  moves by more than 0.005 ns (run record *WARM interrupt ECO*).
+- The scan chain order. Two flops join chain 0 after ``u_regs.irq_enable[3]``, so
+  chain 0 has 997 flops, chains 1 to 6 keep 995 and chain 7 keeps 104. The chip's
+  scan patterns must use the release 1.1 ``scan_chains.txt`` of each revision.
+
+What does not change: the pins (``pins_against_base.txt`` compares both ECO
+revisions' pins with the base of release 1.0), the outline and the abstract, and
+the power grid, whose pins and straps the ECO leaves as they are.
 
 What the chip's runs must cover
 -------------------------------
