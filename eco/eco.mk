@@ -32,4 +32,4 @@ eco-bench: $(ECO_DESIGN)
 	signoff run signoff/psch-base-eco.toml --only lock,design,bench -j 8 --out $(ECO_DIR)/signoff-bench
 
 eco-four-state: $(ECO_DESIGN)
-	$(MAKE) four-state BENCH_RTL="$$(jq -r '.files[]' $(ECO_DESIGN))" FOUR_STATE_BUILD=$(ECO_DIR)/four-state
+	$(MAKE) four-state BENCH_RTL="$$(jq -r '.files | join(" ")' $(ECO_DESIGN))" FOUR_STATE_BUILD=$(ECO_DIR)/four-state

@@ -149,6 +149,33 @@ give the reports and the diagnosis.
      - 8
      - 0 and 0
      - 881,974
+   * - WARM interrupt ECO, first layout checks (both revisions)
+     - 3cad4d3
+     - ECO on the routed release 1.0, sign-off without the bench checks
+     - +0.953 and +1.026
+     - 0
+     - +0.056 and +0.075
+     - 20 and 8 (release 1.0)
+     - 9 and 8 in the router's first pass, 0 left; 0 and 0
+     - 881,345 and 882,199
+   * - Record of release 1.1
+     - 6c93f4d
+     - ECO, whole sign-off run, hand-off views
+     - +0.953
+     - 0
+     - +0.056
+     - 20 (release 1.0)
+     - 0 and 0
+     - 881,345
+   * - Record of release 1.1 (strip)
+     - 6c93f4d
+     - ECO, whole sign-off run (strip), hand-off views
+     - +1.026
+     - 0
+     - +0.075
+     - 8 (release 1.0)
+     - 0 and 0
+     - 882,199
 
 Sizing and first placement
 --------------------------
@@ -621,3 +648,25 @@ the record check included, with 10 of 10 own steps each and the same figures. Th
 release record, *Pinyon-PSCH release 1.0*, gives the verdicts, the figures of both
 revisions, the digests and a second build of the base.
 
+
+Release 1.1: the WARM interrupt ECO
+-----------------------------------
+
+The ECO and its figures are in the run record *WARM interrupt ECO*. Its first runs at
+3cad4d3 applied ``eco/warm_irq.tcl`` to both routed revisions of release 1.0 and ran
+every check of the sign-off but those that need the bench, which the bench patch did not
+yet pass: all passed, the full DRC deck (862 rules) and LVS included, in 55 minutes side
+by side. The ``ir`` check, which takes its activity from the workload run, failed there
+on the release 1.0 bench.
+
+The record runs at 6c93f4d (``make signoff FLOW_VARIANT=base-eco SIGNOFF_ARGS=--record``,
+and ``strip-eco`` once the base's layout was in place) gave ``SIGNOFF PASS psch-base-eco:
+30 passed`` and ``SIGNOFF PASS psch-strip-eco: 30 passed``, with rebuilt, levels, faults
+and record not applicable, and wrote their rows of ``runs/signoff.csv``; the check lines
+are in ``runs/psch-base-eco-signoff.txt`` and ``runs/psch-strip-eco-signoff.txt``. Both
+rebuilt layouts of release 1.0 had the routed-netlist digest of the release 1.0 record.
+The strip revision's own step ``four_state`` failed: ``make eco-four-state`` passed the
+patched file list with a newline between names, which broke the simulator's command
+(``build/eco/src/rtl/psch.sv: Permission denied``). It now joins them with spaces, and the
+step passed in the base's run, which reached it after the fix, and on its own. Setup,
+hold, the IR drop and the cell area moved by less than 0.1% from release 1.0.

@@ -12,6 +12,19 @@ psch-base,setup_slack_ns,0.953187
 psch-base,synth_cells,41458
 psch-base,timed_endpoints,37893
 psch-base,wire_length_um,3.71624e+06
+psch-base-eco,bench_cycles_per_sample,11
+psch-base-eco,cell_area_um2,881345
+psch-base-eco,core_area_um2,6.29166e+06
+psch-base-eco,die_area_um2,6.40403e+06
+psch-base-eco,excepted_endpoints,0
+psch-base-eco,exceptions,1
+psch-base-eco,hold_slack_ns,0.056433
+psch-base-eco,period_ns,8.51
+psch-base-eco,power_mw,50.8871
+psch-base-eco,setup_slack_ns,0.953187
+psch-base-eco,synth_cells,41207
+psch-base-eco,timed_endpoints,37903
+psch-base-eco,wire_length_um,3.71804e+06
 psch-strip,bench_cycles_per_sample,11
 psch-strip,cell_area_um2,881974
 psch-strip,core_area_um2,5.50071e+06
@@ -25,3 +38,16 @@ psch-strip,setup_slack_ns,1.0255
 psch-strip,synth_cells,41458
 psch-strip,timed_endpoints,37893
 psch-strip,wire_length_um,3.78024e+06
+psch-strip-eco,bench_cycles_per_sample,11
+psch-strip-eco,cell_area_um2,882199
+psch-strip-eco,core_area_um2,5.50071e+06
+psch-strip-eco,die_area_um2,5.60805e+06
+psch-strip-eco,excepted_endpoints,0
+psch-strip-eco,exceptions,1
+psch-strip-eco,hold_slack_ns,0.074526
+psch-strip-eco,period_ns,8.51
+psch-strip-eco,power_mw,51.2207
+psch-strip-eco,setup_slack_ns,1.0255
+psch-strip-eco,synth_cells,41207
+psch-strip-eco,timed_endpoints,37903
+psch-strip-eco,wire_length_um,3.78237e+06

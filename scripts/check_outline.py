@@ -134,7 +134,7 @@ def main():
     base = strip = None
     if cells and site:
         base = read_design(args.base, "base", cells, site)
-        strip = read_design(args.strip, "strip", cells, site)
+        strip = read_design(args.strip, "changed" if args.same_outline else "strip", cells, site)
     if base is None or strip is None:
         failed = floorplan.results.count(False)
         print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
@@ -148,13 +148,14 @@ def main():
     moved = strip_line == die[1] if args.same_outline else strip_line > die[1]
     check("outlines", strip_die[0] == die[0] and strip_die[2] == die[2] and strip_die[3] == die[3]
           and moved and abs(rows - round(rows)) < 1e-6,
-          f"base {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, strip revision "
+          f"base {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
+          f"{'changed' if args.same_outline else 'strip'} revision "
           f"{strip_die[2] - strip_die[0]:.2f} x {strip_die[3] - strip_die[1]:.2f} um, "
           f"strip {strip_line - die[1]:.2f} um ({rows:.2f} rows)")
 
     # measure the utilization of each core
     utilization("base", base, cells, floorplan.UTILIZATION_LIMIT)
-    utilization("strip", strip, cells,
+    utilization("changed" if args.same_outline else "strip", strip, cells,
                 floorplan.UTILIZATION_LIMIT if args.same_outline else floorplan.STRIP_UTILIZATION_LIMIT)
 
     # check the side, strip and clearance of the base's signal pins
@@ -194,7 +195,7 @@ def main():
     strip_signals = {pin["name"] for pin in strip["pins"] if not pin["supply"]}
     base_signals = {pin["name"] for pin in base["pins"] if not pin["supply"]}
     for name in sorted(strip_signals - base_signals):
-        faults.append(f"{name} only in the strip revision")
+        faults.append(f"{name} only in the {'changed' if args.same_outline else 'strip'} revision")
     for name, shape in sorted(kept.items()):
         other = strip["shapes"].get(name)
         if name not in strip_signals or other is None:
