@@ -668,5 +668,6 @@ rebuilt layouts of release 1.0 had the routed-netlist digest of the release 1.0 
 The strip revision's own step ``four_state`` failed: ``make eco-four-state`` passed the
 patched file list with a newline between names, which broke the simulator's command
 (``build/eco/src/rtl/psch.sv: Permission denied``). It now joins them with spaces, and the
-step passed in the base's run, which reached it after the fix, and on its own. Setup,
-hold, the IR drop and the cell area moved by less than 0.1% from release 1.0.
+step passed in the base's run, which reached it after the fix, and on its own. Against
+release 1.0, setup and hold read the same to the picosecond, the cell area grew by 225 um2
+in each revision (0.03%), and the worst static drop moved by at most 0.001 mV.
