@@ -176,6 +176,24 @@ give the reports and the diagnosis.
      - 8 (release 1.0)
      - 0 and 0
      - 882,199
+   * - Release 1.1
+     - 91ac1da
+     - ECO, whole sign-off run with the release bars, hand-off views
+     - +0.953
+     - 0
+     - +0.056
+     - 20 (release 1.0)
+     - 0 and 0
+     - 881,345
+   * - Release 1.1 (strip)
+     - 91ac1da
+     - ECO, whole sign-off run with the release bars (strip), hand-off views
+     - +1.026
+     - 0
+     - +0.075
+     - 8 (release 1.0)
+     - 0 and 0
+     - 882,199
 
 Sizing and first placement
 --------------------------
@@ -671,3 +689,9 @@ patched file list with a newline between names, which broke the simulator's comm
 step passed in the base's run, which reached it after the fix, and on its own. Against
 release 1.0, setup and hold read the same to the picosecond, the cell area grew by 225 um2
 in each revision (0.03%), and the worst static drop moved by at most 0.001 mV.
+
+The release runs followed at 91ac1da from an empty build folder:
+``SIGNOFF PASS psch-base-eco: 31 passed`` and ``SIGNOFF PASS psch-strip-eco: 31
+passed``, the record check included, with 12 of 12 own steps each and the figures of the
+record runs. The release record, *Pinyon-PSCH release 1.1*, gives the verdicts, the
+figures, the digests and the result of release 1.0's sign-off at the same commit.

@@ -7,8 +7,9 @@ an ECO on the routed layouts of release 1.0. The RTL and bench changes are the p
 applies to a copy in ``build/eco/src``. ``eco/warm_irq.tcl`` edits each revision's routed
 ``6_final.odb`` of release 1.0 by hand, and ``make eco-layout FLOW_VARIANT=base-eco`` or
 ``strip-eco`` runs it as a stage of the flow, followed by the final report and the GDS.
-The figures below come from the ECO stage at b0236cb and from the sign-off runs named in
-each section.
+The figures below come from the ECO stage of the release runs at 91ac1da, whose log
+equals that of the record runs at 6c93f4d, and from the sign-off runs named in each
+section.
 
 The patch and its synthesized difference
 ----------------------------------------
