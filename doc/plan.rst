@@ -25,7 +25,8 @@ Names
 Item                                        Name
 ==========================================  ===============================================
 Level, top module, sign-off configuration   ``psch``
-Revisions (configuration variable variant)  ``base``, ``strip``
+Revisions (configuration variable variant)  ``base``, ``strip``; release 1.1: ``base-eco``,
+                                            ``strip-eco``
 Clocks (SDC name equals port name)          ``core_clk`` 117.5 MHz (8.51 ns),
                                             ``ctrl_clk`` 58.75 MHz (17.02 ns)
 Resets (active low, synchronous)            ``core_rst_n``, ``ctrl_rst_n``
@@ -444,6 +445,42 @@ The RTL is frozen at commit 2b970e5, the last change to ``rtl/``. The first full
 pass to GDS and a whole sign-off run of the base called for no RTL change. From here
 an RTL change needs a reason from a report, a review finding or a failing test, and
 that reason goes into its commit message and the run records.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the WARM interrupt (*Pinyon-PSCH interface*, bit 4 of IRQ_STATUS and
+IRQ_ENABLE) to both routed revisions of release 1.0 as an ECO, so the RTL, testbench,
+constraints and layout scripts of release 1.0 stay as they are and still build it. The
+RTL and bench changes are patches in ``eco/`` that make applies to a copy of the
+sources. The sample input gives the register file ``warm_rise``, the condition under
+which ``warm`` is set at the next edge, so that IRQ_STATUS.WARM rises at the same edge
+as STATUS.WARM and the edit needs no register to find the rise.
+
+The ECO script edits each routed layout of release 1.0 by hand, with the cells that the
+patch's logic needs and no more:
+
+- New cells take filler sites whose widths add up to exactly their own, in the rows
+  nearest to the cells that they connect, so no start cell moves and no filler is added.
+- The two flops take the nearest leaf of the ungated ``core_clk`` tree that drives
+  fewer than 8 sinks (the library's fanout limit), and every net that gains a load must
+  have room for it.
+- The flops join the scan chain of ``irq_enable[3]``, after it, so that chain and its
+  scan-enable and hold paths are those of neighbours on the same leaf group; full scan
+  stays.
+- Only the changed nets are routed again, incrementally, and the router may push aside
+  wires in its way.
+
+The ECO's targets follow from the change. No start cell may move or be removed. The
+patch adds or changes the next state of four registers (``irq_enable[4]``,
+``irq_status[4]``, ``irq_level``, ``ack_rdata[4]``); in the synthesized netlists these
+registers and the logic that no other register, clock gate, macro or output uses come to
+31 cells in release 1.0 and 40 in release 1.1, so at most twice the difference, 18
+cells, may be added. The edit joins 34 nets in the base (33 in the strip revision), and
+allowing the router to push aside one neighbouring net for each of the 13 new cells
+bounds the rerouted nets at 47. Each ECO revision's sign-off configuration freezes its
+ports, pins, pin order, outline and placement against that revision's release 1.0
+layout from the same build folder, and holds these targets as goals.
 
 Sign-off scope
 --------------
