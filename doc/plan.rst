@@ -465,9 +465,9 @@ patch's logic needs and no more:
 - The two flops take the nearest leaf of the ungated ``core_clk`` tree that drives
   fewer than 8 sinks (the library's fanout limit), and every net that gains a load must
   have room for it.
-- The flops join the scan chain of ``irq_enable[3]``, after it, so that chain and its
-  scan-enable and hold paths are those of neighbours on the same leaf group; full scan
-  stays.
+- The flops join the scan chain of ``irq_enable[3]``, right after it, because that flop
+  lies beside them and keeps the scan wires short. Full scan stays, with that chain two
+  flops longer.
 - Only the changed nets are routed again, incrementally, and the router may push aside
   wires in its way.
 
