@@ -694,4 +694,6 @@ The release runs followed at 91ac1da from an empty build folder:
 ``SIGNOFF PASS psch-base-eco: 31 passed`` and ``SIGNOFF PASS psch-strip-eco: 31
 passed``, the record check included, with 12 of 12 own steps each and the figures of the
 record runs. The release record, *Pinyon-PSCH release 1.1*, gives the verdicts, the
-figures, the digests and the result of release 1.0's sign-off at the same commit.
+figures, the digests and the result of release 1.0's sign-off at the same commit
+(``SIGNOFF PASS psch-base: 30 passed``, ``SIGNOFF PASS psch-strip: 31 passed``, 10 of 10
+own steps each).

@@ -49,9 +49,8 @@ file), the Makefile includes ``eco/eco.mk`` and sends the ``*-eco`` revisions to
 outline, CI runs the patched bench, and the tools' make include has the ECO stage. In both
 release runs the rebuilt routed netlist of release 1.0 kept the SHA-256 of the release 1.0
 record (own step ``release_digest``): base ``6349534d…``, strip ``fd68d31d…``.
-``make signoff SIGNOFF_ARGS=--release`` and ``make signoff FLOW_VARIANT=strip
-SIGNOFF_ARGS=--release`` were also run at 91ac1da in the same build folder after the
-release runs; their result is in the section *Release 1.0 at 91ac1da* below.
+Release 1.0's own sign-off was run again at 91ac1da (section *Release 1.0 at
+91ac1da*).
 
 Figures
 -------
@@ -108,6 +107,20 @@ Strip      ``psch.lef``        418653d53bacd5259c703d0102a4e4b19535357a828935503
 
 The abstracts equal release 1.0's byte for byte. The routed netlists and DEFs equal those
 of the record runs at 6c93f4d, which were built in another folder.
+
+Release 1.0 at 91ac1da
+----------------------
+
+In the same build folder, after the release runs, ``make signoff SIGNOFF_ARGS=--release``
+gave ``SIGNOFF PASS psch-base: 30 passed`` (not applicable: frozen, rebuilt, levels,
+faults) and ``make signoff FLOW_VARIANT=strip SIGNOFF_ARGS=--release`` gave ``SIGNOFF
+PASS psch-strip: 31 passed`` (not applicable: rebuilt, levels, faults), each with 10 of
+10 own steps, the record check against release 1.0's rows included. So this checkout
+still rebuilds and signs off release 1.0, with the routed netlists of its release record.
+Its GDS files carry the commit time of 91ac1da as their dates; copies dated with the
+commit time of 801b85f (``SOURCE_DATE_EPOCH`` for ``scripts/gds_dates.py``) have the
+SHA-256 of the release 1.0 record (``c78835c0…`` and ``8ed46cc3…``), and so do both
+abstracts (``87efc4d2…`` and ``418653d5…``).
 
 What stays unchecked
 --------------------

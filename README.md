@@ -38,8 +38,12 @@ chain 0 from 995 to 997 flops, and the timing views, whose values move by at mos
 0.020 ns. The pins, the outline, the abstract (the same SHA-256 as release 1.0's)
 and the power grid stay. The RTL, testbench and constraints of release 1.0 are
 unchanged in the checkout: the change lives in the patches and the script in
-`eco/`, and `make signoff` and `make signoff FLOW_VARIANT=strip` still build
-release 1.0 (commit 801b85f, *Pinyon-PSCH release 1.0*).
+`eco/`. `make signoff SIGNOFF_ARGS=--release` and `make signoff FLOW_VARIANT=strip
+SIGNOFF_ARGS=--release` still rebuild and sign off release 1.0 (commit 801b85f,
+*Pinyon-PSCH release 1.0*): at 91ac1da they gave `SIGNOFF PASS psch-base` (30
+passed) and `SIGNOFF PASS psch-strip` (31 passed) with 10 of 10 own steps each, and
+the routed netlists, abstracts and, dated as release 1.0's, the GDS files of its
+release record.
 
 Closed: both revisions of both releases signed off; the ECO frozen against release
 1.0 with its goals met; the hand-off sets written and checked. Open: nothing fails;
