@@ -16,7 +16,9 @@ The patch and its synthesized difference
 
 The RTL patch gives the sample input a ``warm_rise`` output, true in the cycle whose edge
 sets ``warm`` (the 512th push since the reset or the last drop, not in reset), and widens
-IRQ_ENABLE, IRQ_STATUS, the set, the clear and the two reads to five bits. Four registers
+IRQ_ENABLE, IRQ_STATUS, the set, the clear and the two reads to five bits. The reference model
+(``model/psch_model.py``) covers the data path and the warm-up count but not the
+registers, so it needs no change. Four registers
 get a new or changed next state: ``irq_enable[4]``, ``irq_status[4]``, ``irq_level`` and
 ``ack_rdata[4]``.
 

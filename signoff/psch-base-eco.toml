@@ -13,7 +13,8 @@ variant = "base-eco"
 # pins, the outline and every start cell's place are kept. Left out, because the change
 # itself alters them: netlist and logic (two new registers and their logic), clock_tree
 # (the two new flops join leaves of the core_clk tree) and base_layers (new cells where
-# fillers were).
+# fillers were). The edit removes no start cell; the 32 fillers that give way to the new
+# cells are not counted by the check (placement reads 0 changes), so nothing is excepted.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/psch/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
