@@ -1,7 +1,8 @@
 Pinyon-PSCH release 1.1
 =======================
 
-Release 1.1 is commit 91ac1da. It is release 1.0 (commit 801b85f) with the WARM
+Release 1.1 is commit 91ac1da; the commits after it change documents, run records and
+comments only. It is release 1.0 (commit 801b85f) with the WARM
 interrupt added as an ECO on the routed layouts of both revisions; the run record *WARM
 interrupt ECO* describes the edit. At 91ac1da both ECO revisions were built from the RTL
 in an empty build folder and signed off with the release bars, the base first and the

@@ -18,7 +18,8 @@ segment-store SRAMs in the macro field, and the empty strip in the south.
 
 ## Status
 
-**Release 1.1 is commit 91ac1da.** It adds the WARM interrupt (bit 4 of
+**Release 1.1 is commit 91ac1da**; later commits change documents, run records and
+comments only. It adds the WARM interrupt (bit 4 of
 IRQ_STATUS and IRQ_ENABLE, set as STATUS.WARM rises) as an ECO on the routed
 layouts of release 1.0, in both revisions. At that commit, from an empty build
 folder, `make signoff FLOW_VARIANT=base-eco SIGNOFF_ARGS=--release` ended with
