@@ -2,8 +2,14 @@
 
 # ctrl_clk is core_clk divided by two outside the block, with rising edges together at the pins,
 # so the two are timed against each other as one synchronous pair.
-set core_period 8.51
-set ctrl_period 17.02
+# The period is 8.51 ns (117.5 MHz), or PSCH_CORE_PERIOD from the environment for a speed grade
+# (7.40 ns for 135 MHz); ctrl_clk is always core_clk divided by two.
+if {[info exists ::env(PSCH_CORE_PERIOD)]} {
+    set core_period $::env(PSCH_CORE_PERIOD)
+} else {
+    set core_period 8.51
+}
+set ctrl_period [expr {2 * $core_period}]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ctrl_clk -period $ctrl_period [get_ports ctrl_clk]
 
@@ -80,7 +86,7 @@ set_input_delay {*}$ctrl_outside -max [expr {0.5 * $ctrl_period}] [get_ports ctr
 set_input_delay {*}$ctrl_outside -min [expr {0.01 * $ctrl_period}] [get_ports ctrl_rst_n]
 
 # Time the scan ports on core_clk, the faster clock. Chain 7 holds the ctrl_clk flops, so its
-# scan_in[7] and scan_out[7] are timed as crossings of 8.51 ns, which is the stricter budget.
+# scan_in[7] and scan_out[7] are timed as crossings of one core_clk period, which is the stricter budget.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $scan_inputs
 set_input_delay {*}$core_outside -min [expr {0.01 * $core_period}] $scan_inputs
