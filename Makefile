@@ -13,15 +13,17 @@ all: place
 -include tb/bench.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include fast/fast.mk
 
 .PHONY: ci signoff
 ci:
 	scripts/ci.sh
 
 # Layout from the RTL, the sign-off command and the own checks of one revision; the
-# revisions base-eco and strip-eco are those of release 1.1
+# revisions base-eco and strip-eco are those of release 1.1, fast and fast-strip those of
+# release 1.2
 signoff:
-	$(if $(filter %-eco,$(FLOW_VARIANT)),eco/signoff.sh,scripts/signoff.sh) $(or $(FLOW_VARIANT),base)
+	$(if $(filter %-eco,$(FLOW_VARIANT)),eco/signoff.sh,$(if $(filter fast%,$(FLOW_VARIANT)),fast/signoff.sh,scripts/signoff.sh)) $(or $(FLOW_VARIANT),base)
 
 # Hand-off of one routed revision: the views, the GDS, the scan chain order, a check of the set and,
 # for the strip revision, the pin comparison against the base
@@ -35,7 +37,7 @@ handoff: views
 	set -o pipefail; if [ "$(FLOW_VARIANT)" != base ]; then \
 	  test -f $(OUTLINE_RESULTS)/base/6_final.def || { echo "handoff: route the base first (make final)"; exit 1; }; \
 	  $(CHECK_PYTHON) scripts/check_outline.py --base $(OUTLINE_RESULTS)/base/6_final.def \
-	    --strip $(FLOW_RESULTS)/6_final.def $(if $(filter base-%,$(FLOW_VARIANT)),--same-outline) \
+	    --strip $(FLOW_RESULTS)/6_final.def $(if $(filter base-% fast,$(FLOW_VARIANT)),--same-outline) \
 	    | tee $(VIEW_DIR)/pins_against_base.txt; fi
 
 # checks on the globally placed design that CI runs after flow-ci

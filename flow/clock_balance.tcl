@@ -10,6 +10,23 @@
 #   tree.
 # Both are judged at the slow corner on placement parasitics. The inserted
 # buffers are dont_touch, so that repair keeps them.
+#
+# A speed grade gives its own SRAM window as PSCH_SRAM_LEAD = "LOW AIM HIGH" in
+# ns at slow, and PSCH_SRAM_ADVANCE, the lead under which an SRAM clock moves up
+# its tree (the 135 MHz grade: 0.75 0.96 1.2 and 0.90, from the plan's section
+# Speed grade 135 MHz); the default is 0.5 0.7 0.8, moving SRAMs under 0.5 ns.
+
+# The SRAM lead window at slow: low end, aim of the delay buffers, high end
+proc psch_lead_window {} {
+  if {[info exists ::env(PSCH_SRAM_LEAD)] && $::env(PSCH_SRAM_LEAD) ne ""} {
+    set window $::env(PSCH_SRAM_LEAD)
+    if {[llength $window] != 3} {
+      utl::error FLW 956 "PSCH_SRAM_LEAD '$window' is not LOW AIM HIGH"
+    }
+    return $window
+  }
+  return {0.5 0.7 0.8}
+}
 
 source $::env(DESIGN_DIR)/clock_lib.tcl
 
@@ -75,7 +92,11 @@ proc psch_balance_clocks {} {
   # 0.10 to 0.16 ns from this step's reading. So the chain stops at the first
   # buffer that brings ctrl minus core to -0.15 ns or above.
   set ctrl_aim 0.15
-  set lead_aim 0.70
+  lassign [psch_lead_window] lead_low lead_aim lead_high
+  set lead_advance $lead_low
+  if {[info exists ::env(PSCH_SRAM_ADVANCE)] && $::env(PSCH_SRAM_ADVANCE) ne ""} {
+    set lead_advance $::env(PSCH_SRAM_ADVANCE)
+  }
 
   # The tree is built of inverters; its delay chains are of one buffer cell of
   # like strength
@@ -110,7 +131,7 @@ proc psch_balance_clocks {} {
       utl::warn FLW 954 "clock balance: no lead found for $name"
       continue
     }
-    if {$lead < 0.5} {
+    if {$lead < $lead_advance} {
       set lead [psch_advance_sram_clock $sram $scene [expr {$lead_aim - $lead}]]
     }
     set added 0
@@ -123,8 +144,8 @@ proc psch_balance_clocks {} {
       set lead [lindex [sram_lead $sram $scene] 0]
     }
     puts [format "clock balance: %-48s %d buffers, lead %+.3f ns" $name $added $lead]
-    if {$lead < 0.5 || $lead > 0.8} {
-      utl::warn FLW 955 [format "clock balance: %s lead %.3f ns is outside 0.5 to 0.8 ns" $name $lead]
+    if {$lead < $lead_low || $lead > $lead_high} {
+      utl::warn FLW 955 [format "clock balance: %s lead %.3f ns is outside %.2f to %.2f ns" $name $lead $lead_low $lead_high]
     }
   }
 }

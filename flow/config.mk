@@ -12,6 +12,17 @@ export SDC_FILE ?= $(DESIGN_DIR)/psch_func.sdc
 # clock period of the first run (core_clk), which the SDC also sets
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 
+# Speed grade 135 MHz, the revisions fast and fast-strip (the plan's section Speed grade
+# 135 MHz): core_clk at 7.40 ns, which the SDC takes from PSCH_CORE_PERIOD, the SRAM clock
+# lead window at slow (low end, aim, high end), the lead under which an SRAM clock is moved
+# up its tree, and the least lead at fast
+ifneq ($(filter fast fast-strip,$(FLOW_VARIANT)),)
+export PSCH_CORE_PERIOD = 7.40
+export PSCH_SRAM_LEAD = 0.75 0.96 1.2
+export PSCH_SRAM_ADVANCE = 0.90
+export PSCH_SRAM_LEAD_FAST = 0.30
+endif
+
 # leave scan_en free wherever the flow reads the SDC
 export PLATFORM_TCL = $(DESIGN_DIR)/hooks/load.tcl
 

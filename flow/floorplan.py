@@ -384,7 +384,7 @@ def write_outputs(plan, folder):
     core = plan["core"]
     make = [
         "# written by flow/floorplan.py",
-        "ifeq ($(FLOW_VARIANT),strip)",
+        "ifneq ($(filter strip fast-strip,$(FLOW_VARIANT)),)",
         f"export DIE_AREA = {tcl_list(plan['strip_die'])}",
         f"export CORE_AREA = {tcl_list(plan['strip_core'])}",
         "else",

@@ -9,6 +9,11 @@
 #   core_clk, at each corner.
 # Prints one 'insertion verdict' line and exits 1 when a rule fails or a
 # figure cannot be read.
+#
+# A speed grade sets its own R11 window: PSCH_SRAM_LEAD = "LOW AIM HIGH" at
+# slow, and PSCH_SRAM_LEAD_FAST = the least lead at fast (the 135 MHz grade:
+# 0.75 to 1.2 ns at slow and 0.30 ns at fast, from the plan's section Speed
+# grade 135 MHz).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -30,6 +35,20 @@ set block [ord::get_db_block]
 set failures {}
 
 # R11: SRAM clocks against their channel registers
+set lead_low 0.5
+set lead_high 0.8
+if {[info exists ::env(PSCH_SRAM_LEAD)] && $::env(PSCH_SRAM_LEAD) ne ""} {
+  if {[llength $::env(PSCH_SRAM_LEAD)] != 3} {
+    puts "insertion fail: PSCH_SRAM_LEAD '$::env(PSCH_SRAM_LEAD)' is not LOW AIM HIGH"
+    puts "insertion verdict FAIL (1 failures)"
+    exit 1
+  }
+  lassign $::env(PSCH_SRAM_LEAD) lead_low - lead_high
+}
+set fast_low ""
+if {[info exists ::env(PSCH_SRAM_LEAD_FAST)] && $::env(PSCH_SRAM_LEAD_FAST) ne ""} {
+  set fast_low $::env(PSCH_SRAM_LEAD_FAST)
+}
 foreach scene $::env(CORNERS) {
   set leads {}
   foreach inst [psch_srams] {
@@ -47,11 +66,24 @@ foreach scene $::env(CORNERS) {
     lappend failures "no SRAM found"
     continue
   }
-  set within [llength [lmap lead $leads {expr {$lead >= 0.5 && $lead <= 0.8 ? 1 : [continue]}}]]
-  puts [format "insertion %s sram leads %.3f to %.3f ns, %d of %d SRAMs within 0.5 to 0.8 ns" $scene \
-    [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $within [llength $leads]]
+  set within [llength [lmap lead $leads {expr {$lead >= $lead_low && $lead <= $lead_high ? 1 : [continue]}}]]
+  if {$scene eq "slow"} {
+    puts [format "insertion slow sram leads %.3f to %.3f ns, %d of %d SRAMs within %.2f to %.2f ns" \
+      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] $within [llength $leads] $lead_low $lead_high]
+  } else {
+    puts [format "insertion %s sram leads %.3f to %.3f ns" $scene \
+      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  }
   if {$scene eq "slow" && $within != [llength $leads]} {
-    lappend failures "R11: [expr {[llength $leads] - $within}] SRAM clock leads outside 0.5 to 0.8 ns at slow"
+    lappend failures [format "R11: %d SRAM clock leads outside %.2f to %.2f ns at slow" \
+      [expr {[llength $leads] - $within}] $lead_low $lead_high]
+  }
+  if {$scene eq "fast" && $fast_low ne ""} {
+    set short [llength [lmap lead $leads {expr {$lead < $fast_low ? 1 : [continue]}}]]
+    puts [format "insertion fast sram leads: %d of %d SRAMs under %.2f ns" $short [llength $leads] $fast_low]
+    if {$short > 0} {
+      lappend failures [format "R11: %d SRAM clock leads under %.2f ns at fast" $short $fast_low]
+    }
   }
 }
 

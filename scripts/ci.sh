@@ -35,6 +35,11 @@ step scan_flush make scan-flush
 step early make early
 step eco_bench make eco-bench
 
+# speed grade 135 MHz: synthesis, global placement and the early sign-off of the base
+step fast_synth make fast-synth
+step fast_place make flow-ci FLOW_VARIANT=fast
+step fast_early make fast-early
+
 step floorplan_fault make check-floorplan-fault
 step checks_selftest make checks-selftest
 step four_state make four-state
