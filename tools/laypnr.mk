@@ -6,7 +6,8 @@
 LAYOUT_TOOL ?= /usr/local/bin/laypnr
 PICTURE_TOOL ?= $(shell command -v openroad)
 LAYOUT_CORES := 8
-LAYOUT_NETLIST ?= $(BUILD)/synth/psch.v
+# The speed grade's revisions fast and fast-strip take the grade's netlist (fast/fast.mk)
+LAYOUT_NETLIST ?= $(if $(filter fast fast-strip,$(FLOW_VARIANT)),$(BUILD)/fast/synth/psch.v,$(BUILD)/synth/psch.v)
 LAYOUT_SDC ?= flow/psch_func.sdc
 FLOW_WORK ?= $(BUILD)/flow
 FLOW_VARIANT ?= base
@@ -118,7 +119,7 @@ placed-netlist:
 	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=global_place_netlist \
 	  LAYOUT_DB=3_3_place_gp.odb LAYOUT_NETLIST_OUT=global_place.v
 
-# Slack of the placed design at each corner
+# Slack of the placed design at each corner, and its utilization in both outlines
 slack: place
 	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/report_slack.tcl RUN_LOG_NAME_STEM=slack LAYOUT_DB=3_place.odb
 	@grep '^slack ' $(FLOW_LOGS)/slack.log
