@@ -482,6 +482,130 @@ bounds the rerouted nets at 47. Each ECO revision's sign-off configuration freez
 ports, pins, pin order, outline and placement against that revision's release 1.0
 layout from the same build folder, and holds these targets as goals.
 
+Speed grade 135 MHz
+-------------------
+
+Release 1.2 is a speed grade of release 1.1, in the revisions ``fast`` and
+``fast-strip``. Its function is that of release 1.1, the WARM interrupt included, and
+each revision keeps the die, pins and supply pins of its release 1.0 counterpart (base
+3190.56 x 2007.18 um, strip 3190.56 x 1757.70 um). The grade is closed with
+``core_clk`` at 7.40 ns (135 MHz), ``ctrl_clk`` at 14.80 ns, still divided by two and
+synchronous, and both clocks at 20 ns in scan shift. Setup is timed at slow with 5% OCV
+and hold at slow and fast, with 0.25 ns of setup and 0.05 ns of hold uncertainty. A
+core stage has (7.40 - 0.25) / 1.05 = 6.81 ns, 1.06 ns less than at 117.5 MHz. The
+port budgets stay in ns, and a port keeps the period less its budget and the setup
+uncertainty inside the block:
+
+======================================  ================  =========================
+Quantity                                117.5 MHz (ns)    135 MHz (ns)
+======================================  ================  =========================
+Core stage, (T - 0.25) / 1.05           7.87              6.81
+Crossing stage, (T - 0.40) / 1.05       7.72              6.67
+Samples in, budget 3.4                  4.9               3.75
+Through bus, west pins to stage 1       4.5               3.35
+Through bus, stage 1 to stage 2         8.51              7.40
+Through bus, stage 2 to east pins       4.5               3.35
+Peak reports, budget 4.3                4.0               2.85
+AXI4-Lite on ctrl_clk, budget 7.7       9.07              6.85
+SRAM clock lead at slow                 0.5 to 0.8        0.75 to 1.2, aim 0.96
+SRAM clock lead at fast                 not set           at least 0.30
+ctrl tree against core tree             within 0.2        within 0.2
+======================================  ================  =========================
+
+The SRAM and flip-flop figures below are interpolated in the Liberty views that the
+flow and sign-off read, the SRAMs at slow (1.08 V, 125 C) and fast (1.32 V, -55 C) and
+the cells at slow and fast (1.32 V, -40 C). They are taken at a clock slew of 0.05 to
+0.10 ns, a DOUT load of 5 to 15 fF (one flop input and a short wire), an SRAM input
+slew of 0.03 to 0.10 ns for hold and up to 0.27 ns for setup, and a Q load of 30 to
+40 fF on a channel register that drives an SRAM pin, each with the worse edge for its
+use:
+
+=============================================  ==============  ==============
+Quantity                                       Slow (ns)       Fast (ns)
+=============================================  ==============  ==============
+Clock-to-DOUT, 512x64                          6.33 to 6.49    2.33 to 2.39
+Clock-to-DOUT, 64x64                           5.07 to 5.23    1.86 to 1.92
+A_DIN hold                                     0.98 to 1.06    0.34 to 0.41
+Input setup, worst pin (A_MEN)                 0.64            0.38
+sg13g2_sdfrbpq_1 and _2 clock-to-Q             0.42 to 0.50    0.19 to 0.22
+sg13g2_sdfrbpq_1 and _2 setup behind DOUT      0.32 to 0.35    0.12 to 0.13
+sg13g2_sdfrbpq_1 and _2 hold behind DOUT       -0.26 to -0.22  -0.10 to -0.08
+=============================================  ==============  ==============
+
+The read side needs little lead. The 512x64's derated clock-to-DOUT at slow,
+1.05 x 6.49 = 6.81 ns, is as long as the stage, so the capture register's 0.34 ns setup
+on a rising DOUT must come from the lead. Its SRAM clock must therefore lead the capture
+registers by at least 0.34 ns plus the clock OCV on the lead. The 64x64 needs no lead,
+because its derated 5.49 ns and the setup end 0.98 ns inside the stage. Note that
+synthesis puts two gates (the capture register's load enable, 0.29 ns derated) between
+DOUT and the capture register's D, so the 512x64's read path needs about 0.63 ns of lead
+in all, and that ``make clock-insertion`` measures the lead against the channel
+registers that drive the SRAM's inputs, not against the capture registers. Sign-off
+times the read path itself.
+
+Input hold sets the low end. A_DIN has the longest hold, and with no delay cell in the
+path the channel register's derated clock-to-Q must cover that hold and the hold
+uncertainty. The lead must then be at least 1.06 + 0.05 - 0.95 x 0.42 = 0.71 ns at slow
+and 0.41 + 0.05 - 0.95 x 0.19 = 0.28 ns at fast. The clock tree is faster at the fast
+corner. On release 1.1's routed base, ``make clock-insertion`` found the SRAM clocks
+ahead of their channel registers by 0.542 to 0.713 ns at slow and by 0.233 to 0.308 ns
+at fast, about 0.43 times as much. A lead of 0.71 ns at slow (0.30 ns at fast)
+therefore meets input hold at both corners with no delay cell. The flow repairs hold
+with a margin of 0.1 ns, which needs 0.38 ns at fast, or 0.88 ns at slow. A register
+with a shorter wire to its pin is faster (0.34 ns at slow and 0.15 ns at fast at
+10 fF) and can still get a delay cell.
+
+Nothing close limits the lead from above. At a lead of 1.2 ns the worst SRAM input
+setup leaves an input path 7.40 - 0.25 - 1.2 - 1.05 x 0.50 - 0.64 = 4.8 ns, against
+5.2 ns at release 1.0's 0.8 ns. DOUT hold at fast allows the 64x64 a lead of up to
+0.95 x 1.86 + 0.08 - 0.05 = 1.80 ns before the clock OCV on the lead, far above the
+0.52 ns at fast that 1.2 ns at slow gives. The high end of 1.2 ns leaves room for
+routing, which moved one SRAM's lead from its aim of 0.96 ns on placement estimates to
+1.128 ns on the extracted layout of the grade's first base runs (run record *Speed
+grade 135 MHz closure*).
+
+The grade's window is 0.75 to 1.2 ns at slow and at least 0.30 ns at fast. After the
+tree the flow aims every SRAM clock at a lead of 0.96 ns, above the 0.88 ns that the
+hold margin needs. An SRAM whose lead is under 0.90 ns has its clock pin moved
+up its tree to an earlier net, and one whose lead is over 0.96 ns gets buffers in front
+of ``A_CLK``. Release 1.0's rule, a buffer for any SRAM leading by more than 0.7 ns,
+does not apply to the grade. The ratio of fast to slow differs from SRAM to SRAM (0.39
+to 0.46 in the same run), which is why ``make clock-insertion`` judges the window at
+both corners.
+
+The through bus has 3.35 ns from the west pins to stage 1, a full cycle from stage 1
+to stage 2 and 3.35 ns from stage 2 to the east pins, against the 4.5, 8.51 and 4.5 ns
+of *Timing budget*. Stage 1 stays near 0.3 W and stage 2 near 0.7 W, because the
+re-timing of release 1.1 below, with its stages there, finds no port path within 0.3 ns
+of failing. Should the outer hops fall short, the stages move out to about 0.24 W and
+0.76 W, where every hop has the same time per um (3.35 ns for 0.24 W, 7.40 ns for
+0.52 W). Paths between the clocks stay single-cycle at 7.40 ns, with 0.40 ns of setup
+and 0.20 ns of hold uncertainty that include the chip's 0.15 ns pin skew. The 0.2 ns
+match of the ctrl tree to the core tree at the crossing registers still serves. It
+takes 3% of the 6.67 ns crossing stage, hold does not depend on the period, and the
+re-timing finds no crossing path within 0.3 ns of failing.
+
+With the die kept, the utilization caps of 42% (base) and 48% (strip) become caps on
+cell area, and the strip's binds. 48% of its core of 3170.40 x 1735.02 um, less the
+SRAMs' 1,753,470 um2, leaves 886,870 um2 of standard cells, against 889,027 um2 in the
+base at 42%. Both revisions are held to 886,870 um2, because one netlist serves both. By
+``python3 fast/area_classes.py`` on the routed netlists, which counts no antenna diode
+because the netlist holds none, release 1.1 uses 881,274 um2 in the base and
+882,107 um2 in the strip, which leaves 5,596 and 4,763 um2. The area that repair at the
+faster clock needs is found before any repair. Release 1.0's routed base holds
+1,152 hold cells that feed SRAM inputs (12,082 um2), 666 on scan data (5,160 um2) and
+589 elsewhere (5,403 um2). The SRAM-input hold cells go first, since the higher lead
+removes them, and any other recovery comes after them. ``make slack`` prints both
+utilization figures at placement, so you can judge each idea on area as well as slack.
+
+``make fast-retime`` timed release 1.1's routed revisions at the grade's clocks, on the
+layouts and parasitics of their sign-off runs. The base fails setup by up to 0.157 ns
+at 14 endpoints (3 in the bin store's read-modify-write, worst -0.157 ns, 5 in the
+lanes, worst -0.110 ns, and 6 from the bin store to the peak search, worst -0.102 ns),
+and the strip by up to 0.085 ns at 4. No hold, SRAM, port or crossing path fails, and
+the SRAM DOUT captures keep +0.150 ns (base) and +0.126 ns (strip). The run record
+*Speed grade 135 MHz closure*, section *Re-timing of release 1.1*, has the table.
+
 Sign-off scope
 --------------
 
