@@ -1,0 +1,118 @@
+Pinyon-PSCH release history
+===========================
+
+Pinyon-PSCH is delivered in two revisions that share one synthesized netlist. The
+base has a die of 3190.56 × 2007.18 um, and the strip revision leaves out a strip of
+66 rows (249.48 um) in the south. A release is a commit at which both revisions were
+built from the RTL in an empty build folder and signed off with the release bars, the
+base first and the strip revision once the base's layout was written. Each release
+has its own record with the verdicts, the figures and the digests, and the runs that
+led to each release are recorded in *Pinyon-PSCH runs*.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 801b85f, and its record is *Pinyon-PSCH release 1.0*. It is the
+first release of the block, with both revisions laid out from the RTL, signed off and
+given their hand-off views. The RTL is frozen at commit 2b970e5, and the specification
+derives the outline (*Pinyon-PSCH design plan*, sections *RTL freeze* and *Outline*).
+The release runs at 801b85f were::
+
+    make signoff SIGNOFF_ARGS=--release
+    make signoff FLOW_VARIANT=strip SIGNOFF_ARGS=--release
+
+==============================  ===============================  ======  =========
+Run                             Verdict                          Passed  Own steps
+==============================  ===============================  ======  =========
+Release runs at 801b85f         ``SIGNOFF PASS psch-base``       30      10 of 10
+Release runs at 801b85f         ``SIGNOFF PASS psch-strip``      31      10 of 10
+Rebuilt at 91ac1da              ``SIGNOFF PASS psch-base``       30      10 of 10
+Rebuilt at 91ac1da              ``SIGNOFF PASS psch-strip``      31      10 of 10
+==============================  ===============================  ======  =========
+
+Release 1.0 has 41,458 cells at synthesis, which the plan's section *Sizing* gives by
+unit as the corrected planned size at LANES 3. The function is whole at that value.
+The specification's ``cells = 60000`` is its ceiling, twice the requirements' estimate
+of about 30,000 cells, because synthesis settings alone move the count by about half.
+The sign-off command reads that figure as the planned size and allows 1.5 times it
+(90,000 cells).
+
+The sign-off proves each revision's routed netlist equal to its synthesized netlist
+with ``scan_en`` at 0, and for release 1.0 that is the netlist synthesized from the
+RTL. The equivalence check in CI proves the placed and stitched netlist of release
+1.0 equal to its RTL with ``scan_en`` at 0.
+
+The RTL, testbench and constraints of release 1.0 are unchanged at 91ac1da, so
+``make signoff SIGNOFF_ARGS=--release`` and ``make signoff FLOW_VARIANT=strip
+SIGNOFF_ARGS=--release`` still rebuild and sign off release 1.0. At that commit, in
+the build folder of the release 1.1 runs and after them, they gave the verdicts in the
+last two rows of the table above. They wrote the routed netlists and the abstracts of the
+release 1.0 record, and its GDS files once dated as release 1.0's (*Pinyon-PSCH
+release 1.1*, section *Release 1.0 at 91ac1da*).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 91ac1da, and the commits after it change documents, run records
+and comments only. Its record is *Pinyon-PSCH release 1.1*, and the run record *WARM
+interrupt ECO* describes the edit cell by cell. Release 1.1 adds the WARM interrupt
+(bit 4 of IRQ_STATUS and IRQ_ENABLE, set as STATUS.WARM rises) as an ECO on the routed
+layouts of release 1.0, in both revisions. The release runs at 91ac1da were::
+
+    make signoff FLOW_VARIANT=base-eco SIGNOFF_ARGS=--release
+    make signoff FLOW_VARIANT=strip-eco SIGNOFF_ARGS=--release
+
+==============================  ===============================  ======  =========
+Run                             Verdict                          Passed  Own steps
+==============================  ===============================  ======  =========
+Release runs at 91ac1da         ``SIGNOFF PASS psch-base-eco``   31      12 of 12
+Release runs at 91ac1da         ``SIGNOFF PASS psch-strip-eco``  31      12 of 12
+==============================  ===============================  ======  =========
+
+The checks passed include the frozen check against each revision's release 1.0 layout
+and the ECO's goals, and each run wrote and checked the hand-off set. Nothing is
+pending. Both rebuilt layouts of release 1.0 kept the SHA-256 of their routed
+netlists from the release 1.0 record.
+
+Release 1.1 changes these items from release 1.0:
+
+- the register bit (*Pinyon-PSCH interface*),
+- 13 cells in former filler sites of each revision, which are two scan flops and
+  eleven gates, with no start cell moved or removed and with new wires on 41 nets
+  in the base and 40 in the strip revision,
+- scan chain 0, which grows from 995 to 997 flops,
+- the timing views, whose values move by at most 0.020 ns (*Pinyon-PSCH integration
+  notes*, section *Release 1.1*).
+
+The pins, the outline, the abstract (with the same SHA-256 as release 1.0's) and the
+power grid stay. The RTL, testbench and constraints of release 1.0 are unchanged in
+the checkout, because the change is held in the patches and the ECO script in
+``eco/``.
+
+Flat synthesis of the patched RTL gives 41,222 cells. It restructures the whole
+netlist for a small change, so that count says nothing about the patch, and the ECO
+itself adds 13 cells to each routed layout.
+The sign-off's equivalence check proves each ECO layout equal to the synthesized
+patched RTL with ``scan_en`` at 0.
+
+With the release bars the DRC ran the kit's main deck (590 rules) without its extra
+rules, which the sign-off leaves out of a release of over 10,000 cells. All 862 rules
+ran in the first ECO runs at 3cad4d3 and in the record runs at 6c93f4d, the latter on
+ECO layouts with the same DEF as the release's. The sign-off's RTL check rests on
+20,000 random cycles for 121 of 25,630 compare points in the base (126 in the strip
+revision, lane accumulator bits), which it notes as not a full proof. The mutant draw
+put no mutant into the new WARM logic, and faults planted there by hand were caught
+(*WARM interrupt ECO*, section *What was not checked*).
+
+Scope of the figures
+--------------------
+
+These notes hold for both releases. The block is one flat level with no partition,
+so flat timing across a hierarchy does not apply, and the sign-off run times every
+path flat (*Pinyon-PSCH design plan*, section *Sign-off scope*). The SDC sets no slew
+limit on clock paths, so no separate clock-slew check is run (the plan's section
+*Timing budget*). The IR figure counts the block's own grid only, fed from the TopMetal2
+crossings that the integration notes ask for, and the chip's grid comes on top. The
+DRC decks ran without a density check, and the SRAMs are the kit's black boxes in DRC
+and LVS. The mutants that survive, and why no test at the ports can see them, are
+listed in *Pinyon-PSCH runs*, section *Mutants*.
