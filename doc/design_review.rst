@@ -5,7 +5,8 @@ The plan was read against the requirements before design work began, by reads th
 each hunted one kind of failure: ordinary operation; limits, errors and mode changes;
 and the area, pin, timing, routing, clock and power budgets. A second read of the
 plan added cases S1 to S4, a review of the layout of both revisions added L1 to L5, and
-a reproduction of release 1.0 and a review of the change of release 1.1 added E1 to E5.
+a reproduction of release 1.0 and a review of the change of release 1.1 added E1 to E5,
+and a review of the targets of the 135 MHz speed grade added G1 to G3 and E6.
 Each row gives the failing case, its severity, the fix in
 the specification, and the test or run that covers it. Testbench runs are named by
 their ``+test`` argument, and flow runs by their record in runs/.
@@ -308,3 +309,63 @@ configurations.
      - The script finds the chain in the order file and writes its new length; the
        README and the integration notes give 997, 6 x 995 and 104.
      - The scan flush of both ECO revisions
+
+Speed grade 135 MHz
+-------------------
+
+The targets of the speed grade (release 1.2) were read against release 1.1's routed
+layouts and the Liberty views, and release 1.1's README was read as a new user would.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - high
+     - At 7.40 ns every path with less than 1.11 ns of slack at 8.51 ns fails, and the
+       die was sized at 42% of the 117.5 MHz layout, so only about 5,000 um2 remain
+       under the strip's cap of 886,870 um2 of standard cells. Flow noise alone has
+       moved the cell area by more than that, and release 1.0's hold budget of up to
+       2,000 delay cells no longer fits.
+     - The plan's section *Speed grade 135 MHz* gives the area budget and says where
+       repair area comes from before any repair: the SRAM-input hold cells first,
+       which the higher SRAM lead removes. ``make slack`` prints both utilization
+       figures at placement.
+     - Run record *Speed grade 135 MHz closure* (cell area and hold cells of each run);
+       own step ``floorplan`` of the grade's sign-off runs (utilization of the base
+       core and after the strip)
+   * - G2
+     - high
+     - The SRAM lead window of 0.5 to 0.8 ns at slow serves neither side at 7.40 ns:
+       the DOUT capture needs more lead, and input hold is left to delay cells. The
+       flow's rule that buffers any SRAM leading by more than 0.7 ns pulls every SRAM
+       back into the old window.
+     - The window is derived from both sides at both corners: 0.75 to 1.2 ns at slow,
+       at least 0.30 ns at fast. The flow aims at 0.96 ns, moves an SRAM clock that
+       leads by less than 0.90 ns up its tree, drops the 0.7 ns rule for the grade,
+       and ``make clock-insertion`` judges the window at both corners.
+     - Own step ``clock_insertion`` of the grade's sign-off runs on the extracted
+       layouts; hold cells on SRAM inputs in the run record *Speed grade 135 MHz
+       closure*
+   * - G3
+     - low
+     - A goal of the line rate's 17.5 cycles a sample would pass any whole interval
+       from 12 to 17, two lanes included (16 cycles), which breaks the grade's three
+       lanes.
+     - The grade keeps release 1.1's goal of 11 cycles a sample.
+     - Sign-off goals (``bench_cycles_per_sample``) and the bench of the grade's
+       sign-off runs
+   * - E6
+     - low
+     - The README is no longer short: its status section runs to four long paragraphs
+       of release history before the table.
+     - The README holds the design, the picture, the table of targets against results
+       with their runs, one paragraph of what is closed and open, how to build and
+       test, and the tools. The history is in the run record *Pinyon-PSCH release
+       history*.
+     - README
