@@ -56,3 +56,88 @@ logic into ``din_q`` (release 1.1's sign-off report at 8.51 ns). On its way, an
 ``a21o_2`` drives 269 fF (0.74 ns) and an ``inv_1`` behind it 143 fF (1.09 ns), which
 repair at the grade's clock can buffer. No SRAM, port or crossing path fails, and hold holds at
 both corners.
+
+The same script on the grade's own layouts agrees with sign-off on register paths. On
+port paths it can read less: on the first strip run it gave +0.115 ns for ``pk_ready``
+where sign-off gave +0.229 ns, because it picks the register whose clock arrival sets
+the port reference for itself, before the parasitics are read. The figures below are
+sign-off's (``signoff run ... --only slack,clocks,electrical``), and the class tables
+count the endpoints within 0.30 ns.
+
+Where the area comes from
+-------------------------
+
+The strip's cap leaves 886,870 um2 of standard cells. ``fast/area_classes.py`` on the
+routed netlists counts the classes below (antenna diodes, which are not in the netlist,
+are left out):
+
+======================  =================  =================  =================
+Class (um2)             Release 1.0 base   Grade, base run 1  Grade, base run 2
+======================  =================  =================  =================
+Flops                   449,247            449,605            449,666
+Logic                   264,603            276,110            276,304
+Buffers and inverters   85,647             81,977             81,430
+Ties                    30,380             30,460             30,460
+Clock                   28,526             30,571             30,687
+Hold cells, SRAM inputs 12,082 (1,152)     6,701 (741)        4,518 (515)
+Hold cells, scan data   5,160 (666)        6,817 (850)        6,780 (842)
+Hold cells, other       5,403 (589)        2,627 (272)        2,442 (260)
+Total                   881,049            884,867            882,288
+======================  =================  =================  =================
+
+Synthesis at 7.40 ns (``make fast-synth``) gave 40,971 cells against 41,222 at 8.51 ns,
+and repair added about 11,500 um2 of logic. The SRAM-input hold cells paid for it: a
+higher SRAM clock lead meets the SRAMs' input hold with the flip-flops' own clock-to-Q.
+
+Base, run 1
+-----------
+
+The grade's netlist on release 1.0's floorplan, pins and grid, with the SRAM window
+first set to 0.75 to 1.0 ns at slow and an aim of 0.93 ns. An SRAM clock was moved up
+its tree only when its lead was under 0.75 ns, as release 1.0 moved those under 0.5 ns.
+
+- Sign-off slack: setup +0.227 ns (``pk_ready`` to the report queue), hold +0.070 ns
+  at fast (``din_q`` to an SRAM's ``A_DIN``). No class fails. Electrical and clocks
+  pass.
+- Cells 884,986 um2 by the floorplan check, 1,884 um2 under the cap (48.0% after the
+  strip).
+- The hold cells on SRAM inputs sat on the SRAMs with the lowest leads. Counted by the
+  SRAM input pin behind each chain of them, five bin-store SRAMs at 0.78 to 0.82 ns had
+  463 pins and the segment store at 0.81 to 0.85 ns 226, while banks 0, 2 and 5 at
+  0.92 ns had 34.
+
+Base, run 2
+-----------
+
+An SRAM clock under 0.90 ns now moves up its tree, and buffers bring it back to the aim
+of 0.96 ns. A move or a buffer steps a lead by 0.1 to 0.4 ns, so the leads came out at 0.85
+to 0.96 ns on placement estimates.
+
+- Sign-off slack: setup +0.259 ns, hold +0.049 ns at fast. No class fails; the nearest
+  are three lane paths (+0.259 ns), three port paths (+0.269 ns) and two from the bin
+  store to the peak search (+0.287 ns).
+- Cells 882,386 um2, 4,484 um2 under the cap (47.9%). The SRAM-input hold cells fell from
+  741 to 515 (-2,183 um2).
+- On the extracted layout, ``make clock-insertion`` read SRAM leads of 0.845 to
+  1.128 ns at slow and 0.353 to 0.468 ns at fast, and ctrl minus core within 0.082 ns at
+  the crossings. With the window's first high end of 1.1 ns the check failed on one SRAM
+  (bank 8, 1.128 ns), which routing had moved from its placement estimate. The plan's
+  section *Speed grade 135 MHz* derives the high end again from the setup of SRAM inputs
+  (4.8 ns left at 1.2 ns; this run's worst SRAM input path keeps +3.465 ns) and DOUT hold
+  at fast, and sets it to 1.2 ns. The layout does not change with it.
+
+Strip, run 1
+------------
+
+The settings of base run 2 on the strip outline.
+
+- Sign-off slack: setup +0.229 ns (``pk_ready``), hold +0.049 ns at fast. No class
+  fails.
+- Cells 881,114 um2, 5,756 um2 under the cap (47.9%).
+- SRAM leads 0.770 to 0.994 ns at slow and 0.360 to 0.434 ns at fast, ctrl minus core
+  within 0.094 ns.
+
+The window check was seen to fail twice: at the first high end of 1.1 ns on base run 2
+(above), and with the least lead at fast raised to 0.40 ns on the same layout
+(``make clock-insertion ... PSCH_SRAM_LEAD_FAST=0.40``: 10 of 15 SRAMs under 0.40 ns,
+verdict FAIL).
