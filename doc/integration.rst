@@ -197,6 +197,62 @@ What does not change: the pins (``pins_against_base.txt`` compares both ECO
 revisions' pins with the base of release 1.0), the outline and the abstract, and
 the power grid, whose pins and straps the ECO leaves as they are.
 
+Release 1.2
+-----------
+
+Release 1.2 is a speed grade of release 1.1 at 135 MHz, in the revisions ``fast``
+(base outline) and ``fast-strip``. Its function is release 1.1's, the WARM interrupt
+included. ``make signoff FLOW_VARIANT=fast`` and ``FLOW_VARIANT=fast-strip`` lay out
+each revision from the grade's synthesized netlist and write the hand-off set into
+``build/handoff/fast`` and ``build/handoff/fast-strip``, with the same files as above.
+
+What changes for the chip:
+
+- The clocks. ``core_clk`` runs at 7.40 ns (135 MHz) and ``ctrl_clk`` at 14.80 ns,
+  still ``core_clk`` divided by two with the edges of section *Clocks*; scan shift
+  stays at 20 ns. The skew allowed between the two clock pins stays 0.15 ns, and the
+  crossings keep 0.40 ns of setup and 0.20 ns of hold uncertainty.
+- The timing views. They are written from the grade's layouts with the clocks at
+  7.40 and 14.80 ns, and serve only a chip that runs the block at 135 MHz; a chip at
+  117.5 MHz uses release 1.1's views. The port budgets stay in ns (samples 3.4 ns,
+  through bus 3.8 ns in and out, peak reports 4.3 ns, AXI4-Lite 7.7 ns on
+  ``ctrl_clk``), so the chip's side of each port keeps the time it had.
+  The inputs' hold needs move with the new tree: the hold entries of the input pins'
+  tables in the functional views lie between 1.70 and 3.65 ns after the clock pin at
+  the slow corner and between 0.70 and 1.60 ns at the fast corner in the base (1.92 to
+  3.55 ns and 0.71 to 1.61 ns in the strip revision), against 1.71 to 3.28 ns and
+  0.60 to 1.50 ns in release 1.0's base.
+- The clock insertion. The grade's trees are deeper, because the SRAM
+  clocks lead by more and the flow repairs at the faster clock. On the extracted
+  layouts at the slow corner, ``core_clk`` reaches its registers 3.296 to 3.597 ns after
+  the pin in the base (3.260 to 3.616 ns in the strip revision) and ``ctrl_clk`` 3.349
+  to 3.355 ns (3.345 to 3.361 ns), against 2.984 to 3.336 ns and 3.093 to 3.103 ns in
+  release 1.0's base (3.025 to 3.305 ns and 3.076 to 3.080 ns in its strip revision).
+  A chip tree that drives the clock pins early by the block's insertion delay must
+  allow about 0.26 ns more.
+- The scan chain order. Both revisions are placed anew, so their chains differ from
+  release 1.1's: chains 0 to 2, 4 and 5 have 995 flops, chains 3 and 6 have 996, and
+  chain 7 (``ctrl_clk``) has 104, 7,071 in all. The chip's scan patterns must use
+  each revision's release 1.2 ``scan_chains.txt``.
+- The power. At the grade's clocks the sign-off reads 59.9 mW in the base and 60.0 mW
+  in the strip revision on the bench's workload run at the typical corner, against
+  50.9 and 51.2 mW of release 1.1 at 117.5 MHz, and a static drop of 0.061% on VDD and
+  0.058% on VSS in the base (0.061% and 0.080% in the strip revision), fed from the
+  TopMetal2 crossings of section *Power*.
+
+What does not change: the pins, the outline and the supply pins. Each revision keeps
+its release 1.0 die, and its sign-off freezes ports, pins, pin order and outline
+against the release 1.0 layout of the same revision; ``pins_against_base.txt``
+compares both revisions' pins with release 1.0's base. The abstracts keep the die's
+size and origin, every pin's shape and layer, the supply pins and the blockages: with
+their antenna lines left out, each equals release 1.0's abstract of the same
+revision. The antenna areas on the pins differ, because the wiring behind each pin is
+new.
+
+The figures above come from the grade's runs in *Pinyon-PSCH release 1.2*, section
+*Figures*, and release 1.0's from that release's layouts rebuilt in the same build
+folder.
+
 What the chip's runs must cover
 -------------------------------
 

@@ -25,6 +25,32 @@ psch-base-eco,setup_slack_ns,0.953187
 psch-base-eco,synth_cells,41207
 psch-base-eco,timed_endpoints,37903
 psch-base-eco,wire_length_um,3.71804e+06
+psch-fast,bench_cycles_per_sample,11
+psch-fast,cell_area_um2,882386
+psch-fast,core_area_um2,6.29166e+06
+psch-fast,die_area_um2,6.40403e+06
+psch-fast,excepted_endpoints,0
+psch-fast,exceptions,1
+psch-fast,hold_slack_ns,0.048582
+psch-fast,period_ns,7.4
+psch-fast,power_mw,59.9239
+psch-fast,setup_slack_ns,0.259051
+psch-fast,synth_cells,40956
+psch-fast,timed_endpoints,37903
+psch-fast,wire_length_um,3.79968e+06
+psch-fast-strip,bench_cycles_per_sample,11
+psch-fast-strip,cell_area_um2,881114
+psch-fast-strip,core_area_um2,5.50071e+06
+psch-fast-strip,die_area_um2,5.60805e+06
+psch-fast-strip,excepted_endpoints,0
+psch-fast-strip,exceptions,1
+psch-fast-strip,hold_slack_ns,0.049205
+psch-fast-strip,period_ns,7.4
+psch-fast-strip,power_mw,59.951
+psch-fast-strip,setup_slack_ns,0.228821
+psch-fast-strip,synth_cells,40956
+psch-fast-strip,timed_endpoints,37903
+psch-fast-strip,wire_length_um,3.74774e+06
 psch-strip,bench_cycles_per_sample,11
 psch-strip,cell_area_um2,881974
 psch-strip,core_area_um2,5.50071e+06

@@ -22,6 +22,11 @@ vars = { PSCH_CORE_PERIOD = "7.40" }
 name = "shift"
 sdc = ["flow/psch_shift.sdc"]
 
+# power: the workload run of the bench at the grade's clocks (the bench takes the core
+# period as a plusarg and runs ctrl_clk at twice it)
+[power]
+workload = "test=workload +period_ns=7.40"
+
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
