@@ -194,6 +194,70 @@ give the reports and the diagnosis.
      - 8 (release 1.0)
      - 0 and 0
      - 882,199
+   * - Speed grade, base run 1
+     - before 774d81c (SRAM aim 0.93 ns, moved below 0.75 ns)
+     - GDS, sign-off slack, clocks and electrical at 7.40 ns
+     - +0.227
+     - 0
+     - +0.070
+     - not kept
+     - 0, decks not run
+     - 884,986
+   * - Speed grade, base run 2
+     - settings of 774d81c
+     - GDS, sign-off slack, clocks and electrical at 7.40 ns
+     - +0.259
+     - 0
+     - +0.049
+     - 3
+     - 0, decks not run
+     - 882,386
+   * - Speed grade, strip run 1
+     - settings of 774d81c
+     - GDS, sign-off slack, clocks and electrical at 7.40 ns (strip)
+     - +0.229
+     - 0
+     - +0.049
+     - 4
+     - 0, decks not run
+     - 881,114
+   * - Record of release 1.2
+     - 5814971
+     - whole sign-off run, hand-off views; power and IR failed (workload at 8.51 ns)
+     - +0.259
+     - 0
+     - +0.049
+     - 3
+     - 0 and 0
+     - 882,386
+   * - Record of release 1.2 (strip)
+     - 5814971
+     - whole sign-off run (strip), hand-off views; power and IR failed as above
+     - +0.229
+     - 0
+     - +0.049
+     - 4
+     - 0 and 0
+     - 881,114
+
+   * - Release 1.2
+     - a96ff7b
+     - whole sign-off run with the release bars, hand-off views
+     - +0.259
+     - 0
+     - +0.049
+     - 3
+     - 0 and 0
+     - 882,386
+   * - Release 1.2 (strip)
+     - a96ff7b
+     - whole sign-off run with the release bars (strip), hand-off views
+     - +0.229
+     - 0
+     - +0.049
+     - 4
+     - 0 and 0
+     - 881,114
 
 Sizing and first placement
 --------------------------
@@ -697,3 +761,26 @@ record runs. The release record, *Pinyon-PSCH release 1.1*, gives the verdicts, 
 figures, the digests and the result of release 1.0's sign-off at the same commit
 (``SIGNOFF PASS psch-base: 30 passed``, ``SIGNOFF PASS psch-strip: 31 passed``, 10 of 10
 own steps each).
+
+
+Release 1.2: the speed grade 135 MHz
+------------------------------------
+
+The grade's budget is in the plan's section *Speed grade 135 MHz*, and its runs, with
+the path classes before and after, the area classes, the SRAM window and the worst
+paths, are in the run record *Speed grade 135 MHz closure*. Release 1.1 re-timed at
+7.40 ns failed setup by up to 0.157 ns at 14 endpoints in the base. The grade's
+synthesis at 7.40 ns and its SRAM window of 0.75 to 1.2 ns closed it in two base runs
+and one strip run with no RTL change: +0.259 and +0.229 ns, hold +0.049 ns, and
+4,484 and 5,756 um2 under the strip's cap on cell area.
+
+The record runs at 5814971 (``make signoff FLOW_VARIANT=fast SIGNOFF_ARGS=--record``,
+then ``fast-strip``) passed every check but ``power`` and ``ir``, because the bench's
+workload run gave its activity at its default period of 8.51 ns; the check lines are in
+``runs/psch-fast-signoff.txt`` and ``runs/psch-fast-strip-signoff.txt``. The grade's
+configuration now names the workload run with ``+period_ns=7.40`` (a96ff7b), and
+``--only power,ir --record`` on the same layouts passed and recorded the power figure.
+The release runs at a96ff7b then gave ``SIGNOFF PASS psch-fast: 31 passed`` and
+``SIGNOFF PASS psch-fast-strip: 31 passed`` from an empty build folder, with 12 of 12
+and 13 of 13 own steps and the figures of the record runs. The release record,
+*Pinyon-PSCH release 1.2*, gives the verdicts, the figures and the digests.

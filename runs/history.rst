@@ -104,10 +104,48 @@ revision, lane accumulator bits), which it notes as not a full proof. The mutant
 put no mutant into the new WARM logic, and faults planted there by hand were caught
 (*WARM interrupt ECO*, section *What was not checked*).
 
+Release 1.2
+-----------
+
+Release 1.2 is commit a96ff7b, and the commits after it change documents and run
+records only. Its record is *Pinyon-PSCH release 1.2*, and the run record *Speed grade
+135 MHz closure* gives the path classes and the runs that led to it. Release 1.2 is the
+speed grade of release 1.1 at 135 MHz: ``core_clk`` at 7.40 ns and ``ctrl_clk`` at
+14.80 ns, with release 1.1's function, in release 1.0's dies and pins. Both revisions,
+``fast`` and ``fast-strip``, are laid out anew from release 1.1's patched RTL,
+synthesized for 7.40 ns. The release runs at a96ff7b were::
+
+    make signoff FLOW_VARIANT=fast SIGNOFF_ARGS=--release
+    make signoff FLOW_VARIANT=fast-strip SIGNOFF_ARGS=--release
+
+==============================  ===================================  ======  =========
+Run                             Verdict                              Passed  Own steps
+==============================  ===================================  ======  =========
+Release runs at a96ff7b         ``SIGNOFF PASS psch-fast``           31      12 of 12
+Release runs at a96ff7b         ``SIGNOFF PASS psch-fast-strip``     31      13 of 13
+==============================  ===================================  ======  =========
+
+The checks passed include the frozen check of ports, pins, pin order and outline against
+each revision's release 1.0 layout, the goals (11 cycles a sample and the die area) and
+the record check. Nothing is pending. Both rebuilt layouts of release 1.0 kept the
+SHA-256 of their routed netlists from the release 1.0 record.
+
+Release 1.2 changes these items from release 1.1:
+
+- the clocks and the timing views, at 135 MHz,
+- the layout of both revisions (placement, clock trees, routing, scan chain order), with
+  the SRAM clocks leading their channel registers by 0.75 to 1.2 ns at slow in place of
+  0.5 to 0.8 ns,
+- the clock insertion delay, about 0.26 ns longer, and the power, 59.9 and 60.0 mW at
+  the grade's clocks (*Pinyon-PSCH integration notes*, section *Release 1.2*).
+
+The pins, the outline and the supply pins stay, and the abstracts differ only in their
+antenna lines. The RTL of release 1.1 is unchanged: the grade adds no patch to it.
+
 Scope of the figures
 --------------------
 
-These notes hold for both releases. The block is one flat level with no partition,
+These notes hold for every release. The block is one flat level with no partition,
 so flat timing across a hierarchy does not apply, and the sign-off run times every
 path flat (*Pinyon-PSCH design plan*, section *Sign-off scope*). The SDC sets no slew
 limit on clock paths, so no separate clock-slew check is run (the plan's section

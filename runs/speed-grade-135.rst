@@ -71,22 +71,22 @@ The strip's cap leaves 886,870 um2 of standard cells. ``fast/area_classes.py`` o
 routed netlists counts the classes below (antenna diodes, which are not in the netlist,
 are left out):
 
-======================  =================  =================  =================
-Class (um2)             Release 1.0 base   Grade, base run 1  Grade, base run 2
-======================  =================  =================  =================
-Flops                   449,247            449,605            449,666
-Logic                   264,603            276,110            276,304
-Buffers and inverters   85,647             81,977             81,430
-Ties                    30,380             30,460             30,460
-Clock                   28,526             30,571             30,687
-Hold cells, SRAM inputs 12,082 (1,152)     6,701 (741)        4,518 (515)
-Hold cells, scan data   5,160 (666)        6,817 (850)        6,780 (842)
-Hold cells, other       5,403 (589)        2,627 (272)        2,442 (260)
-Total                   881,049            884,867            882,288
-======================  =================  =================  =================
+========================  =================  =================  =================
+Class (um2)               Release 1.0 base   Grade, base run 1  Grade, base run 2
+========================  =================  =================  =================
+Flops                     449,247            449,605            449,666
+Logic                     264,603            276,110            276,304
+Buffers and inverters     85,647             81,977             81,430
+Ties                      30,380             30,460             30,460
+Clock                     28,526             30,571             30,687
+Hold cells, SRAM inputs   12,082 (1,152)     6,701 (741)        4,518 (515)
+Hold cells, scan data     5,160 (666)        6,817 (850)        6,780 (842)
+Hold cells, other         5,403 (589)        2,627 (272)        2,442 (260)
+Total                     881,049            884,867            882,288
+========================  =================  =================  =================
 
-Synthesis at 7.40 ns (``make fast-synth``) gave 40,971 cells against 41,222 at 8.51 ns,
-and repair added about 11,500 um2 of logic. The SRAM-input hold cells paid for it: a
+Synthesis at 7.40 ns (``make fast-synth``) gave 40,971 cells by its own report (40,956 by
+sign-off's count) against 41,222 at 8.51 ns, and repair added about 11,500 um2 of logic. The SRAM-input hold cells paid for it: a
 higher SRAM clock lead meets the SRAMs' input hold with the flip-flops' own clock-to-Q.
 
 Base, run 1
@@ -141,3 +141,62 @@ The window check was seen to fail twice: at the first high end of 1.1 ns on base
 (above), and with the least lead at fast raised to 0.40 ns on the same layout
 (``make clock-insertion ... PSCH_SRAM_LEAD_FAST=0.40``: 10 of 15 SRAMs under 0.40 ns,
 verdict FAIL).
+
+Path classes after the runs
+---------------------------
+
+``fast/retime.sh`` on the layouts and parasitics of the record runs below, with every
+endpoint within 2.0 ns listed (``RETIME_NEAR=2.0``), gives each class's worst slack at
+7.40 ns. No endpoint fails. The SRAM input paths keep more than 2.0 ns.
+
+================  =========================  =========================
+Class             Base, worst (ns)           Strip, worst (ns)
+================  =========================  =========================
+``sram_dout``     +0.453                     +0.438
+``bin_rmw``       +0.517                     +0.372
+``lane_energy``   +0.259                     +0.306
+``sram_input``    over +2.0                  over +2.0
+``port``          +0.269                     +0.115 (sign-off +0.229)
+``crossing``      +1.569                     +1.276
+``other``         +0.287                     +0.562
+``hold``          +0.056 at fast             +0.062 at fast
+================  =========================  =========================
+
+Against the re-timing of release 1.1, the DOUT captures gained 0.30 ns in the base
+(+0.150 to +0.453 ns) and the bin store's read-modify-write 0.67 ns (-0.157 to
++0.517 ns), from the higher SRAM lead and from synthesis and repair at 7.40 ns. The
+strip's port figure is the script's, which reads port paths lower than sign-off
+(section *Re-timing of release 1.1*). The script's hold figures are 7 and 13 ps above
+sign-off's +0.049 ns; sign-off's are the ones that count.
+
+Record runs
+-----------
+
+At 5814971, in an empty build folder, ``make signoff FLOW_VARIANT=fast
+SIGNOFF_ARGS=--record`` and then ``FLOW_VARIANT=fast-strip`` rebuilt release 1.0's
+layouts (their routed netlists kept the digests of the release 1.0 record), synthesized
+the grade and laid out both revisions, with the same figures as base run 2 and strip
+run 1 above (the layouts of those runs were not kept to compare their files).
+Both gave ``SIGNOFF FAIL``, 28 passed, with the same two failures: ``power`` and
+``ir``. The bench's workload run, which gives the activity for power, ran at its
+default period of 8.51 ns, and the power check fails a workload whose clock differs
+from the mode's (``period/core_clk``); IR drop needs that power. Every other check
+passed, the DRC with all 862 rules (the extra rules included), LVS, frozen and goals
+among them, and every own step passed.
+
+The bench takes the period as a plusarg, so the grade's configuration now names the
+workload run with ``+period_ns=7.40`` (``[power] workload``; the bench runs
+``ctrl_clk`` at twice it). With that change, committed as a96ff7b, ``signoff run ...
+--only power,ir --record`` on the same layouts passed both checks: 59.92 mW in the base
+and 59.95 mW in the strip, against 50.9 and 51.2 mW of release 1.1 at 117.5 MHz, and a
+static drop of 0.061% on VDD and 0.058% on VSS in the base, 0.061% and 0.080% in the
+strip.
+
+Release runs
+------------
+
+At a96ff7b, from an empty build folder, the release runs gave ``SIGNOFF PASS psch-fast:
+31 passed`` and ``SIGNOFF PASS psch-fast-strip: 31 passed``, with every own step passed
+and the record check within the rows of the record runs. Their synthesized netlist,
+routed netlists and DEFs equal the record runs' byte for byte. *Pinyon-PSCH release 1.2*
+gives the verdicts, figures and digests.
