@@ -169,6 +169,20 @@ strip's port figure is the script's, which reads port paths lower than sign-off
 (section *Re-timing of release 1.1*). The script's hold figures are 7 and 13 ps above
 sign-off's +0.049 ns; sign-off's are the ones that count.
 
+Pictures
+--------
+
+``runs/psch-fast-placed.png`` and ``runs/psch-fast-strip-placed.png`` show the placed
+cells of base run 2 and strip run 1, and ``runs/psch-fast-routed.png`` and
+``runs/psch-fast-strip-routed.png`` their routing (Metal2 to Metal5 and the TopMetal1
+supply straps), written by ``make picture`` and ``make picture-final``; the same
+commands on the release runs' layouts wrote the same files byte for byte. The logic band
+fills the north, the five segment-store SRAMs lie in the north-east, and the bin banks'
+channel logic sits in the rows between the bin SRAMs, as in release 1.0; the base keeps
+its empty strip in the south. Routing is densest over the logic band and in the
+channels, and the global route left an overflow of 3 (base) and 4 (strip) with no
+violation after detailed routing.
+
 Record runs
 -----------
 
