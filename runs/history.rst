@@ -141,6 +141,9 @@ Release 1.2 changes these items from release 1.1:
 
 The pins, the outline and the supply pins stay, and the abstracts differ only in their
 antenna lines. The RTL of release 1.1 is unchanged: the grade adds no patch to it.
+At fd59a6a, after the grade's release runs, release 1.1's release runs gave ``SIGNOFF
+PASS`` again for both revisions, with the routed netlists of its record (*Pinyon-PSCH
+release 1.2*, section *Release 1.1 at fd59a6a*).
 
 Scope of the figures
 --------------------

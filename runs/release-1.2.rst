@@ -111,6 +111,19 @@ The synthesized netlist, the routed netlists and the DEFs equal those of the rec
 at 5814971, which were built in another folder. The abstracts differ from release 1.0's
 only in their antenna lines (*Pinyon-PSCH integration notes*, section *Release 1.2*).
 
+Release 1.1 at fd59a6a
+----------------------
+
+The grade's changes to shared scripts keep release 1.1's behaviour by default (the
+SDC's period, the SRAM window of the clock balance and of the insertion check). In the
+build folder of the release runs and after them, at fd59a6a, ``make signoff
+FLOW_VARIANT=base-eco SIGNOFF_ARGS=--release`` gave ``SIGNOFF PASS psch-base-eco: 31
+passed`` and ``FLOW_VARIANT=strip-eco`` gave ``SIGNOFF PASS psch-strip-eco: 31 passed``
+(not applicable: rebuilt, levels, faults), each with 12 of 12 own steps, the record
+check against release 1.1's rows included. Their routed netlists, DEFs and abstracts have
+the SHA-256 of the release 1.1 record (``61b1ae08…``, ``ad0dfd15…``, ``87efc4d2…`` for the
+base; ``5019ce66…``, ``af0229f1…``, ``418653d5…`` for the strip revision).
+
 What stays unchecked
 --------------------
 

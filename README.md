@@ -71,7 +71,8 @@ bars, and nothing is pending or failing. Release 1.2 holds every target of the
 speed grade: each revision is frozen against its release 1.0 die and pins, and
 the hand-off sets are written and checked. This checkout still rebuilds release
 1.0 with the routed netlists of its [release record](runs/release-1.0.rst), and
-release 1.1 (`FLOW_VARIANT=base-eco` and `strip-eco`).
+release 1.1 (`FLOW_VARIANT=base-eco` and `strip-eco`), whose release runs passed
+again at fd59a6a with the routed netlists of its record.
 [*Pinyon-PSCH release history*](runs/history.rst) gives what each release
 changed, [*Speed grade 135 MHz closure*](runs/speed-grade-135.rst) the grade's
 path classes and runs, and [*Pinyon-PSCH runs*](runs/README.rst) the run table.
