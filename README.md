@@ -77,16 +77,18 @@ again at fd59a6a with the routed netlists of its record.
 changed, [*Speed grade 135 MHz closure*](runs/speed-grade-135.rst) the grade's
 path classes and runs, and [*Pinyon-PSCH runs*](runs/README.rst) the run table.
 These items stay open, none of which fails: the DRC decks ran without a density
-check, so the chip's fill and density run must cover the block; the SRAMs are
-the kit's black boxes in DRC and LVS; the sign-off's RTL check rests on random
-cycles for the lane accumulator bits, which it notes as not a full proof; the
+check, so the chip's fill and density run must cover the block; the release
+runs' DRC ran the kit's main deck (590 rules), and all 862 rules ran in the
+record runs of each release on layouts with the same DEF; the SRAMs are the
+kit's black boxes in DRC and LVS; the sign-off's RTL check rests on random
+cycles for the lane accumulator bits, which it notes as not a full proof;
 synthesis reads the kit's newer standard-cell Liberty while the flow and
-sign-off read the platform's, and the re-timing of release 1.1's base read 0.35 ns
-less setup slack with the newer one, so synthesis maps against slower cells than
-sign-off times; in the 512x64 read path two gates
-(the capture register's load enable) stand between DOUT and the capture
-register, which the plan's budget allows for and sign-off times; and the IR
-figure counts the block's own grid only.
+sign-off read the platform's, and the re-timing of release 1.1's base read
+0.35 ns less setup slack with the newer one, so synthesis maps against slower
+cells than sign-off times; in the 512x64 read path two gates (the capture
+register's load enable) stand between DOUT and the capture register, which the
+plan's budget allows for and sign-off times; and the IR figure counts the
+block's own grid only.
 
 ## Build and test
 
