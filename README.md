@@ -79,7 +79,7 @@ path classes and runs, and [*Pinyon-PSCH runs*](runs/README.rst) the run table.
 These items stay open, none of which fails: the DRC decks ran without a density
 check, so the chip's fill and density run must cover the block; the release
 runs' DRC ran the kit's main deck (590 rules), and all 862 rules ran in the
-record runs of each release on layouts with the same DEF; the SRAMs are the
+record runs of releases 1.1 and 1.2 on layouts with the same DEF; the SRAMs are the
 kit's black boxes in DRC and LVS; the sign-off's RTL check rests on random
 cycles for the lane accumulator bits, which it notes as not a full proof;
 synthesis reads the kit's newer standard-cell Liberty while the flow and
