@@ -4,9 +4,10 @@ Pinyon-PSCH design review
 The plan was read against the requirements before design work began, by reads that
 each hunted one kind of failure: ordinary operation; limits, errors and mode changes;
 and the area, pin, timing, routing, clock and power budgets. A second read of the
-plan added cases S1 to S4, a review of the layout of both revisions added L1 to L5, and
+plan added cases S1 to S4, a review of the layout of both revisions added L1 to L5,
 a reproduction of release 1.0 and a review of the change of release 1.1 added E1 to E5,
-and a review of the targets of the 135 MHz speed grade added G1 to G3 and E6.
+a review of the targets of the 135 MHz speed grade added G1 to G3 and E6, and a
+review of release 1.2 added E7 and E8.
 Each row gives the failing case, its severity, the fix in
 the specification, and the test or run that covers it. Testbench runs are named by
 their ``+test`` argument, and flow runs by their record in runs/.
@@ -369,3 +370,36 @@ layouts and the Liberty views, and release 1.1's README was read as a new user w
        test, and the tools. The history is in the run record *Pinyon-PSCH release
        history*.
      - README
+
+Release 1.2 review
+------------------
+
+These cases were found in the README and the run excerpts of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E7
+     - low
+     - The README ran to about 13,500 characters, because its build section gave a
+       paragraph of mechanics for each release.
+     - The README holds the design, the picture, the table of targets against results
+       with their runs, one paragraph of what is closed and open, the test command and
+       the main targets, and the tools. How each release is built, the counts that a
+       checkout gives and the other targets are in *Pinyon-PSCH integration notes*,
+       section *Building the releases*.
+     - README: 7,205 characters (``wc -c README.md``)
+   * - E8
+     - low
+     - The release and sign-off excerpts in runs/ quoted absolute paths of the build
+       machine in the hand-off and outline lines.
+     - ``scripts/run_excerpt.sh`` writes every path in the checkout or the build folder
+       relative to the checkout (``build/handoff/fast/psch_slow.spef``), and the
+       existing excerpts are written the same way.
+     - ``grep -rIE '(^|[ =:(])/[A-Za-z]' runs/`` finds no absolute path

@@ -266,3 +266,105 @@ The block's sign-off does not check these, so the chip's own runs must:
   its own grid from the TopMetal2 crossings only.
 - Timing between the block and the chip's logic on the views, with the chip's own
   drivers and loads on the ports.
+
+Building the releases
+---------------------
+
+The RTL, testbench and constraints in the checkout are those of release 1.0. The
+later releases are built from them by the scripts that ``make signoff`` calls for
+each ``FLOW_VARIANT``, and each revision is signed off with a configuration of its
+own:
+
+==================  =======  =======================  ================================
+``FLOW_VARIANT``    Release  Script                   Sign-off configuration
+==================  =======  =======================  ================================
+``base`` (default)  1.0      ``scripts/signoff.sh``   ``signoff/psch.toml``
+``strip``           1.0      ``scripts/signoff.sh``   ``signoff/psch-strip.toml``
+``base-eco``        1.1      ``eco/signoff.sh``       ``signoff/psch-base-eco.toml``
+``strip-eco``       1.1      ``eco/signoff.sh``       ``signoff/psch-strip-eco.toml``
+``fast``            1.2      ``fast/signoff.sh``      ``signoff/psch-fast.toml``
+``fast-strip``      1.2      ``fast/signoff.sh``      ``signoff/psch-fast-strip.toml``
+==================  =======  =======================  ================================
+
+``SIGNOFF_ARGS=--release`` signs off with the release bars. Build results go to
+``build/``, which may be a link to a cache folder.
+
+``make signoff`` rebuilds the base from the RTL to GDS, which takes about two
+minutes, and runs ``signoff run signoff/psch.toml`` on it, which takes about an
+hour. It then runs the project's own checks of what the sign-off command does not
+measure: utilization, pin sides and macro placement on the routed DEF, the
+clock-insertion targets on the extracted layout, TopMetal2 spacing on the GDS, the
+scan flush on the routed netlist, the four-state reset simulation and the pin
+comparison of both outlines. Last, ``make handoff`` writes the views of section
+*Hand-off views* into ``build/handoff/REVISION`` and checks the set. The strip
+revision's configuration also freezes its ports and pins against the base's routed
+layout, so ``make signoff FLOW_VARIANT=strip`` builds the base first when it is
+missing.
+
+For release 1.1, ``eco/signoff.sh`` rebuilds the revision's release 1.0 layout and
+checks its routed netlist against the digest of the release 1.0 record. It then
+applies the patches in ``eco/`` to a copy of the sources in ``build/eco/src``,
+synthesizes the copy, and runs the ECO script on the routed layout
+(``make eco-layout``, under half a minute). The sign-off configurations of both ECO
+revisions freeze the ports, pins, pin order, outline and placement against the
+release 1.0 layout. The own checks and the hand-off views follow as for release 1.0,
+with the four-state simulation run on the patched RTL.
+
+For release 1.2, ``fast/signoff.sh`` also rebuilds the revision's release 1.0 layout
+and checks its routed netlist against the digest of the release 1.0 record, because
+the grade's frozen pins and outline start from it. It then copies release 1.1's
+patched sources to ``build/fast/src``, synthesizes them for 7.40 ns
+(``make fast-synth``), and lays the revision out with the grade's period and SRAM
+clock window (``make final FLOW_VARIANT=fast``, about two minutes). The grade's
+sign-off configurations include its limits and freeze ports, pins, pin order and
+outline against the release 1.0 layout. The own checks and the hand-off views follow
+as for release 1.0, with the clock-insertion check judging the grade's window at both
+corners. The strip revision also compares its pins with the grade's base.
+
+Your checkout will count a little differently from the release runs. The
+sign-off's lock check compares the limits file with the locked copy beside the
+checkout, which a checkout on its own does not have. The check is then not
+applicable, and the verdict counts one check fewer:
+
+=======  =====================  =====================  ==============================
+Release  Checks passed, base    Checks passed, strip   Own steps, strip, empty build
+=======  =====================  =====================  ==============================
+1.0      29                     30                     11
+1.1      30                     30                     13
+1.2      30                     30                     15
+=======  =====================  =====================  ==============================
+
+A run of a strip revision in an empty build folder lays out the base first as an
+extra own step (``layout_base``, and also ``layout_grade_base`` for release 1.2),
+which the own-step counts above include. The release runs started the strip
+revision once the base's layout was written.
+
+``make ci`` is the test command, which ``.ci/run`` calls. It runs these steps in turn
+and ends with a line ``N passed, N failed``:
+
+- the model's self-test,
+- ``signoff run signoff/psch.toml --only lock,design,bench,coverage,mutants``,
+- synthesis,
+- the flow through global placement, which fails on an unconstrained endpoint, a
+  constraint that matches nothing, an illegal macro or an unconnected supply, and
+  then holds the placed design to the floorplan and scan targets,
+- the equivalence check of the placed and stitched netlist against the RTL
+  (``make equivalence-placed``),
+- the scan flush through all eight chains,
+- ``signoff run --early`` on the placed DEF,
+- the patched testbench of release 1.1 (``make eco-bench``, which runs
+  ``signoff run signoff/psch-base-eco.toml --only lock,design,bench`` on the patched
+  copy),
+- the speed grade's synthesis at 7.40 ns, its flow through global placement
+  (``make flow-ci FLOW_VARIANT=fast``) and ``signoff run --early`` of
+  ``signoff/psch-fast.toml`` on its placed DEF (``make fast-early``),
+- the floorplan, TopMetal2, outline and hand-off checks on deliberately bad inputs,
+- the four-state reset simulation.
+
+The other targets are ``make cases`` (test cases from the model), ``make bench``
+(the testbench runs), ``make synth-report`` (cells by unit), ``make place``,
+``make final``, ``make clock-insertion``, ``make grt-trial``, ``make slack``,
+``make picture``, ``make picture-final``, ``make picture-eco``, ``make views``,
+``make handoff``, ``make eco-source``, ``make eco-synth``, ``make eco-layout``,
+``make fast-source``, ``make fast-synth``, ``make fast-bench``, ``make fast-retime``
+and ``make fast-early``.

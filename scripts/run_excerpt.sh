@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Write the excerpt of one revision's 'make signoff' run for runs/: the sign-off's check lines,
 # a few of its items, the figures and the verdict, then the own steps and their main lines.
+# Paths in the checkout or the build folder are written relative to the checkout.
 # Usage: scripts/run_excerpt.sh REVISION MAKE_LOG TITLE > runs/FILE.txt
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -14,6 +15,16 @@ for file in "$make_log" "$logs/signoff.log" "$report"; do
     [ -s "$file" ] || { echo "run_excerpt: $file is missing or empty" >&2; exit 1; }
 done
 
+# Paths are matched literally: escape what sed reads specially.
+quote() { printf '%s' "$1" | sed 's/[]#\\/.*^$[]/\\&/g'; }
+
+# build/ may be a link to a cache folder, and the checkout may be reached through a link.
+relative=(-e "s#$(quote "$(realpath build)")\b#build#g")
+for root in "$(pwd -P)" "$PWD"; do
+    relative+=(-e "s#$(quote "$root")/##g" -e "s#$(quote "$root")\b#.#g")
+done
+
+{
 echo "Excerpt of $title"
 echo "Written by scripts/run_excerpt.sh from the run's logs: the sign-off's check lines, the IR, goal and frozen items,"
 echo "the figures and the verdict, then the project's own steps and their main lines; notes and mutant survivors left out."
@@ -32,3 +43,4 @@ grep -h '^\(PASS\|FAIL\) TM2\|^check_tm2: [0-9]' "$logs/topmetal2.log"
 echo
 grep -h '^handoff: ' "$logs/handoff.log"
 grep -h '^PASS pins kept\|^FAIL pins kept\|^check_outline:' "$logs/handoff.log" || true
+} | sed "${relative[@]}"
