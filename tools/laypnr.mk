@@ -6,14 +6,17 @@
 LAYOUT_TOOL ?= /usr/local/bin/laypnr
 PICTURE_TOOL ?= $(shell command -v openroad)
 LAYOUT_CORES := 8
-# The speed grade's revisions fast and fast-strip take the grade's netlist (fast/fast.mk)
-LAYOUT_NETLIST ?= $(if $(filter fast fast-strip,$(FLOW_VARIANT)),$(BUILD)/fast/synth/psch.v,$(BUILD)/synth/psch.v)
-LAYOUT_SDC ?= flow/psch_func.sdc
-FLOW_WORK ?= $(BUILD)/flow
+# The speed grade's revisions fast and fast-strip take the grade's netlist (fast/fast.mk), and
+# the derivative deep its own (deep/deep.mk), in a work folder of its own with its own floorplan
 FLOW_VARIANT ?= base
+LAYOUT_NETLIST ?= $(if $(filter fast fast-strip,$(FLOW_VARIANT)),$(BUILD)/fast/synth/psch.v,$(if $(filter deep,$(FLOW_VARIANT)),$(BUILD)/deep/synth/psch.v,$(BUILD)/synth/psch.v))
+LAYOUT_SDC ?= flow/psch_func.sdc
+FLOW_WORK ?= $(if $(filter deep,$(FLOW_VARIANT)),$(BUILD)/flow-deep,$(BUILD)/flow)
+FLOORPLAN_LAYOUT = $(if $(filter deep,$(FLOW_VARIANT)),deep,base)
 # Cell area of the outline in um2, frozen at the routed cell area of the first
-# full pass, or "netlist" for an estimate from the synthesized netlist
-FLOORPLAN_CELL_AREA ?= 884261
+# full pass, or "netlist" for an estimate from the synthesized netlist; the
+# derivative's is DEEP_CELL_AREA (deep/deep.mk)
+FLOORPLAN_CELL_AREA ?= $(if $(filter deep,$(FLOW_VARIANT)),$(DEEP_CELL_AREA),884261)
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 FLOW_ROOT = $(abspath $(FLOW_WORK))
@@ -46,7 +49,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 # Derive the floorplan; a changed outline restarts the flow at the floorplan,
 # and changed scan stitching at global placement
 floorplan-data: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(PYTHON) flow/floorplan.py $(if $(filter netlist,$(FLOORPLAN_CELL_AREA)),,--cell-area $(FLOORPLAN_CELL_AREA)) \
+	$(PYTHON) flow/floorplan.py --layout $(FLOORPLAN_LAYOUT) $(if $(filter netlist,$(FLOORPLAN_CELL_AREA)),,--cell-area $(FLOORPLAN_CELL_AREA)) \
 	  --netlist $(LAYOUT_NETLIST) --out $(FLOW_ROOT)
 	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_ROOT)/floorplan.tcl -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
 	  echo "floorplan changed: restarting at 2_1_floorplan"; rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
@@ -112,7 +115,7 @@ flow-ci: floorplan-data
 	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=global_place_def \
 	  LAYOUT_DB=3_3_place_gp.odb LAYOUT_DEF=global_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_RESULTS)/global_place.def \
-	  --floorplan $(FLOW_ROOT)/floorplan.json --config flow/config.mk
+	  --floorplan $(FLOW_ROOT)/floorplan.json --config flow/config.mk --placed
 
 # Netlist of the globally placed design, for the equivalence check
 placed-netlist:

@@ -9,9 +9,20 @@ file mkdir $out_dir
 puts "synth: $by_unit run of [llength $rtl_words] RTL words into $out_dir"
 
 # read libraries, slow corner, macros last
+#
+# A derivative names its own macros (PSCH_SYNTH_MACROS) and the standard-cell Liberty that its
+# layout and sign-off time with (PSCH_SYNTH_CELL_LIB); the releases keep the kit's defaults.
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[info exists env(PSCH_SYNTH_MACROS)] && $env(PSCH_SYNTH_MACROS) ne ""} {
+    set macros $env(PSCH_SYNTH_MACROS)
+}
+set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+if {[info exists env(PSCH_SYNTH_CELL_LIB)] && $env(PSCH_SYNTH_CELL_LIB) ne ""} {
+    set cell_lib $env(PSCH_SYNTH_CELL_LIB)
+}
+puts "synth: cells from $cell_lib, macros $macros"
+read_liberty $cell_lib
 foreach macro $macros {
     read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
