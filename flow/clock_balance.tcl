@@ -15,6 +15,11 @@
 # ns at slow, and PSCH_SRAM_ADVANCE, the lead under which an SRAM clock moves up
 # its tree (the 135 MHz grade: 0.75 0.96 1.2 and 0.90, from the plan's section
 # Speed grade 135 MHz); the default is 0.5 0.7 0.8, moving SRAMs under 0.5 ns.
+#
+# With PSCH_SRAM_PIN_BUFFER = 1 (the derivative deep), an SRAM clock moved up its tree
+# also gets a buffer at its A_CLK pin. An earlier net can lie far from the SRAM, and its
+# long wire then ran straight into the pin: on the derivative's first routed pass the east
+# bank lost 0.30 ns of lead from this step's reading to the extracted layout.
 
 # The SRAM lead window at slow: low end, aim of the delay buffers, high end
 proc psch_lead_window {} {
@@ -52,6 +57,10 @@ proc psch_crossing_offset {pairs scene} {
 proc psch_advance_sram_clock {sram scene early} {
   set name [$sram getName]
   set iterm [$sram findITerm A_CLK]
+  set pin_buffer [expr {[info exists ::env(PSCH_SRAM_PIN_BUFFER)] && $::env(PSCH_SRAM_PIN_BUFFER) eq "1"}]
+  if {$pin_buffer} {
+    set early [expr {$early + 0.15}]
+  }
   set net [$iterm getNet]
   set start [clock_arrival "$name/A_CLK" $scene]
   set inversions 0
@@ -74,9 +83,17 @@ proc psch_advance_sram_clock {sram scene early} {
     if {$inversions % 2 == 0 && $arrival ne "" && $start - $arrival >= $early && $loads < 8} {
       $iterm disconnect
       $iterm connect $net
+      if {$pin_buffer} {
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        lassign [$iterm getAvgXY] found x y
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "$name/A_CLK"] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name psch_sram_pin -net_name psch_sram_pin]
+        set_dont_touch $buffer
+      }
       psch_estimate
-      puts [format "clock balance: %s clock moved %d levels up to %s (%.3f ns earlier)" \
-        $name [expr {$level + 1}] [$net getName] [expr {$start - $arrival}]]
+      puts [format "clock balance: %s clock moved %d levels up to %s (%.3f ns earlier)%s" \
+        $name [expr {$level + 1}] [$net getName] [expr {$start - $arrival}] [expr {$pin_buffer ? ", buffer at the pin" : ""}]]
       break
     }
   }

@@ -53,6 +53,7 @@ TRACK_Y = 0.42
 GRID = 0.005
 
 UTILIZATION = 0.42
+UTILIZATION_FLOOR = 0.415
 STRIP_UTILIZATION = 0.48
 ASPECT = 1.6
 CELL_AREA = 700000.0
@@ -69,8 +70,10 @@ STRIP_PIN_CLEARANCE = 50.0
 
 SEGMENT = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 BIN = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-MACRO_SIZE = {SEGMENT: (784.48, 64.36), BIN: (784.48, 191.34)}
-GROUP_PATTERN = {SEGMENT: r"u_segment\W+g_bank\W+(\d+)\W", BIN: r"u_bins\W+g_bank\W+(\d+)\W"}
+DEEP_BIN = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+MACRO_SIZE = {SEGMENT: (784.48, 64.36), BIN: (784.48, 191.34), DEEP_BIN: (784.48, 336.46)}
+GROUP_PATTERN = {SEGMENT: r"u_segment\W+g_bank\W+(\d+)\W", BIN: r"u_bins\W+g_bank\W+(\d+)\W",
+                 DEEP_BIN: r"u_bins\W+g_bank\W+(\d+)\W"}
 
 WEST_PITCH = 3.78
 NORTH_PITCH = 3.84
@@ -157,6 +160,81 @@ def netlist_cell_area(netlist, lef):
         if re.match(r"sg13g2_s?dfrbpq?_", master):
             flops += 1
     return area, flops
+
+
+def place_pins(ports, core, die, east_floor, west_floor, field_top):
+    # group the ports
+    known = {name: width for name, width in ports}
+    groups = []
+    used = set()
+    for name, edge, patterns, centre in PIN_GROUPS:
+        members = []
+        for pattern in patterns:
+            for port, width in ports:
+                if port in used or not re.fullmatch(pattern, port):
+                    continue
+                used.add(port)
+                members.append((port, width))
+        count = sum(width for _, width in members)
+        groups.append({"name": name, "edge": edge, "patterns": patterns, "ports": [port for port, _ in members],
+                       "count": count, "centre": centre})
+    missing = [port for port in known if port not in used]
+    if missing:
+        fail(f"ports in no pin group: {' '.join(missing)}")
+
+    # lay out the west and east pins, top down, clear of the segment store
+    span_top = snap(core[3] - PIN_CLEARANCE, TRACK_Y, mode="down")
+    by_name = {group["name"]: group for group in groups}
+    through = by_name["through_in"]["count"]
+    pitch = min(WEST_PITCH, snap((span_top - east_floor) / max(through - 1, 1), TRACK_Y, mode="down"))
+    if pitch < 2 * TRACK_Y:
+        fail(f"through-bus pins need {through} places between {east_floor:.2f} and {span_top:.2f} um")
+    pins = []
+    for name in ["through_in", "through_out"]:
+        group = by_name[name]
+        group.update(start=span_top, pitch=-pitch, layer="Metal3",
+                     span=[round(span_top - pitch * (group["count"] - 1), 4), span_top])
+    samples = by_name["samples"]
+    samples_top = round(by_name["through_in"]["span"][0] - 2 * pitch, 4)
+    samples.update(start=samples_top, pitch=-pitch, layer="Metal3",
+                   span=[round(samples_top - pitch * (samples["count"] - 1), 4), samples_top])
+    if samples["span"][0] < west_floor:
+        fail(f"west pins reach down to {samples['span'][0]:.2f} um, under {west_floor:.2f}")
+
+    # lay out the north pins around their centres
+    for name in ["control", "clocks", "reports"]:
+        group = by_name[name]
+        length = NORTH_PITCH * (group["count"] - 1)
+        start = snap(die[2] * group["centre"] - length / 2, TRACK_X)
+        group.update(start=start, pitch=NORTH_PITCH, layer="Metal2", span=[start, round(start + length, 4)])
+    north = sorted((by_name[name]["span"] for name in ["control", "clocks", "reports"]))
+    for (low, high), (next_low, _) in zip(north, north[1:]):
+        if next_low - high < NORTH_PITCH:
+            fail("north pin groups overlap")
+    if north[0][0] < core[0] or north[-1][1] > core[2]:
+        fail("north pins run past the core")
+
+    for group in groups:
+        if group["edge"] == "west":
+            group["fixed"] = 0.0
+        elif group["edge"] == "east":
+            group["fixed"] = die[2]
+        else:
+            group["fixed"] = die[3]
+
+    # keep the through-bus stages near 0.3 W and 0.7 W
+    bus_low, bus_high = by_name["through_in"]["span"]
+    regions = []
+    for stage, share in THROUGH_STAGES.items():
+        centre = die[2] * share
+        regions.append({"name": f"thru_{stage}", "pattern": f"u_thru*{stage}*",
+                        "box": [snap(centre - THROUGH_HALF_WIDTH, TRACK_X), snap(bus_low - 10, ROW_HEIGHT, core[1], "down"),
+                                snap(centre + THROUGH_HALF_WIDTH, TRACK_X), snap(bus_high + 10, ROW_HEIGHT, core[1], "up")]})
+    for region in regions:
+        if region["box"][1] < field_top:
+            fail(f"{region['name']} reaches into the macro field")
+
+    return groups, regions
 
 
 def build(cell_area, ports, sizes):
@@ -257,79 +335,10 @@ def build(cell_area, ports, sizes):
     x0 = round(columns[0] + bin_width, 4)
     blockages.append({"kind": "soft", "box": [x0, lower_high, columns[1], round(upper_low + bin_height, 4)]})
 
-    # group the ports
-    known = {name: width for name, width in ports}
-    groups = []
-    used = set()
-    for name, edge, patterns, centre in PIN_GROUPS:
-        members = []
-        for pattern in patterns:
-            for port, width in ports:
-                if port in used or not re.fullmatch(pattern, port):
-                    continue
-                used.add(port)
-                members.append((port, width))
-        count = sum(width for _, width in members)
-        groups.append({"name": name, "edge": edge, "patterns": patterns, "ports": [port for port, _ in members],
-                       "count": count, "centre": centre})
-    missing = [port for port in known if port not in used]
-    if missing:
-        fail(f"ports in no pin group: {' '.join(missing)}")
-
-    # lay out the west and east pins, top down, clear of the segment store
-    span_top = snap(core[3] - PIN_CLEARANCE, TRACK_Y, mode="down")
+    # place the pins and the through-bus regions
     east_floor = segment_top + PIN_CLEARANCE
     west_floor = max(upper_top + PIN_CLEARANCE, strip + STRIP_PIN_CLEARANCE)
-    by_name = {group["name"]: group for group in groups}
-    through = by_name["through_in"]["count"]
-    pitch = min(WEST_PITCH, snap((span_top - east_floor) / max(through - 1, 1), TRACK_Y, mode="down"))
-    if pitch < 2 * TRACK_Y:
-        fail(f"through-bus pins need {through} places between {east_floor:.2f} and {span_top:.2f} um")
-    pins = []
-    for name in ["through_in", "through_out"]:
-        group = by_name[name]
-        group.update(start=span_top, pitch=-pitch, layer="Metal3",
-                     span=[round(span_top - pitch * (group["count"] - 1), 4), span_top])
-    samples = by_name["samples"]
-    samples_top = round(by_name["through_in"]["span"][0] - 2 * pitch, 4)
-    samples.update(start=samples_top, pitch=-pitch, layer="Metal3",
-                   span=[round(samples_top - pitch * (samples["count"] - 1), 4), samples_top])
-    if samples["span"][0] < west_floor:
-        fail(f"west pins reach down to {samples['span'][0]:.2f} um, under {west_floor:.2f}")
-
-    # lay out the north pins around their centres
-    for name in ["control", "clocks", "reports"]:
-        group = by_name[name]
-        length = NORTH_PITCH * (group["count"] - 1)
-        start = snap(die_width * group["centre"] - length / 2, TRACK_X)
-        group.update(start=start, pitch=NORTH_PITCH, layer="Metal2", span=[start, round(start + length, 4)])
-    north = sorted((by_name[name]["span"] for name in ["control", "clocks", "reports"]))
-    for (low, high), (next_low, _) in zip(north, north[1:]):
-        if next_low - high < NORTH_PITCH:
-            fail("north pin groups overlap")
-    if north[0][0] < core[0] or north[-1][1] > core[2]:
-        fail("north pins run past the core")
-
-    for group in groups:
-        if group["edge"] == "west":
-            group["fixed"] = 0.0
-        elif group["edge"] == "east":
-            group["fixed"] = die_width
-        else:
-            group["fixed"] = die_height
-
-    # keep the through-bus stages near 0.3 W and 0.7 W
-    bus_low, bus_high = by_name["through_in"]["span"]
-    regions = []
-    for stage, share in THROUGH_STAGES.items():
-        centre = die_width * share
-        regions.append({"name": f"thru_{stage}", "pattern": f"u_thru*{stage}*",
-                        "box": [snap(centre - THROUGH_HALF_WIDTH, TRACK_X), snap(bus_low - 10, ROW_HEIGHT, core[1], "down"),
-                                snap(centre + THROUGH_HALF_WIDTH, TRACK_X), snap(bus_high + 10, ROW_HEIGHT, core[1], "up")]})
-    for region in regions:
-        if region["box"][1] < segment_top:
-            fail(f"{region['name']} reaches into the macro field")
-
+    groups, regions = place_pins(ports, core, die, east_floor, west_floor, segment_top)
     return {
         "cell_area_um2": round(cell_area, 1),
         "macro_area_um2": round(macro_area, 1),
@@ -351,6 +360,130 @@ def build(cell_area, ports, sizes):
         "pin_groups": groups,
         "regions": regions,
         "strip_pin_clearance": STRIP_PIN_CLEARANCE,
+        "through_stages": THROUGH_STAGES,
+    }
+
+
+def build_deep(cell_area, ports, sizes):
+    for master in (SEGMENT, DEEP_BIN):
+        if master in sizes and sizes[master] != MACRO_SIZE[master]:
+            fail(f"{master} is {sizes[master]} in its LEF, not {MACRO_SIZE[master]}")
+    segment_width, segment_height = MACRO_SIZE[SEGMENT]
+    bin_width, bin_height = MACRO_SIZE[DEEP_BIN]
+    macro_area = 5 * segment_width * segment_height + 5 * bin_width * bin_height
+    total_area = cell_area + macro_area
+
+    # size the core and die
+    core_area = total_area / UTILIZATION
+    core_width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH, mode="up")
+    core_height = snap(core_area / core_width, ROW_HEIGHT, mode="up")
+    die_width = round(core_width + 2 * MARGIN_X, 4)
+    die_height = round(core_height + 2 * MARGIN_Y, 4)
+    core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 4), round(MARGIN_Y + core_height, 4)]
+    die = [0.0, 0.0, die_width, die_height]
+    utilization = total_area / (core_width * core_height)
+
+    # place the columns
+    field_width = 3 * bin_width + 2 * COLUMN_CHANNEL
+    side = (core_width - field_width) / 2
+    if side < 0:
+        fail(f"core width {core_width} um is under the macro field's {field_width} um")
+    columns = [snap(core[0] + side + index * (bin_width + COLUMN_CHANNEL), TRACK_X) for index in range(3)]
+
+    macros = []
+    blockages = []
+
+    def add_macro(master, index, x, y, orient):
+        width, height = MACRO_SIZE[master]
+        macros.append({"master": master, "pattern": GROUP_PATTERN[master], "index": index,
+                       "x": x, "y": y, "orient": orient, "box": [x, y, round(x + width, 4), round(y + height, 4)],
+                       "pin_edge": "south" if orient == "R0" else "north"})
+
+    def below(top, height, spacing=0.0):
+        return snap(top - spacing - height, ROW_HEIGHT, core[1], "down")
+
+    # Stack the east column from the bottom up, so that the tallest column sets the
+    # logic band: bank 4 (MX, pins up) under its 80 um channel, then the segment store
+    # as in the base, its top SRAM facing the logic band.
+    bank4_y = snap(core[1] + FIELD_CLEARANCE, ROW_HEIGHT, core[1], "up")
+    segment_y = [0.0] * 5
+    segment_y[4] = snap(bank4_y + bin_height + PIN_CHANNEL, ROW_HEIGHT, core[1], "up")
+    segment_y[3] = snap(segment_y[4] + segment_height + 2 * PIN_CHANNEL, ROW_HEIGHT, core[1], "up")
+    segment_y[2] = snap(segment_y[3] + segment_height + BACK_GAP, ROW_HEIGHT, core[1], "up")
+    segment_y[1] = snap(segment_y[2] + segment_height + 2 * PIN_CHANNEL, ROW_HEIGHT, core[1], "up")
+    segment_y[0] = snap(segment_y[1] + segment_height + BACK_GAP, ROW_HEIGHT, core[1], "up")
+    field_top = snap(segment_y[0] + segment_height, ROW_HEIGHT, core[1], "up")
+    logic_band = round(core[3] - field_top, 4)
+    if logic_band < LOGIC_BAND:
+        fail(f"logic band of {logic_band:.2f} um is under {LOGIC_BAND} um")
+    add_macro(DEEP_BIN, 4, columns[2], bank4_y, "MX")
+    for index, orient in enumerate(["MX", "R0", "MX", "R0", "MX"]):
+        add_macro(SEGMENT, index, columns[2], segment_y[index], orient)
+
+    # west and centre columns: bank 2c on top (R0, pins down), bank 2c+1 under it (MX, pins up)
+    high = below(field_top, bin_height)
+    low = below(high, bin_height, 2 * PIN_CHANNEL)
+    for column in range(2):
+        add_macro(DEEP_BIN, 2 * column, columns[column], high, "R0")
+        add_macro(DEEP_BIN, 2 * column + 1, columns[column], low, "MX")
+
+    # block the slits between back-to-back segment SRAMs
+    for upper, lower in ((0, 1), (2, 3)):
+        blockages.append({"kind": "hard", "box": [columns[2], round(segment_y[lower] + segment_height, 4),
+                                                  round(columns[2] + bin_width, 4), segment_y[upper]]})
+
+    # keep cells out of the mouths where the bank channels open into the column channels
+    mouth = (round(low + bin_height, 4), high)
+    for left in range(2):
+        blockages.append({"kind": "soft", "box": [round(columns[left] + bin_width, 4), mouth[0], columns[left + 1], mouth[1]]})
+
+    # place the pins and the through-bus regions
+    groups, regions = place_pins(ports, core, die, field_top + PIN_CLEARANCE, field_top + PIN_CLEARANCE, field_top)
+
+    # Spread the spare islands: a grid over the logic band, three down each column
+    # channel, one in each bank channel and one in each side strip.
+    spares = []
+    band_rows = 2
+    band_columns = 7
+    for row in range(band_rows):
+        y = field_top + logic_band * (row + 0.5) / band_rows
+        for column in range(band_columns):
+            spares.append(("logic band", core[0] + core_width * (column + 0.5) / band_columns, y))
+    field_bottom = bank4_y
+    for left in range(2):
+        x = (columns[left] + bin_width + columns[left + 1]) / 2
+        for row in range(3):
+            spares.append(("column channel", x, field_bottom + (field_top - field_bottom) * (row + 0.5) / 3))
+    for column in range(2):
+        spares.append(("bank channel", columns[column] + bin_width / 2, (low + bin_height + high) / 2))
+    spares.append(("bank channel", columns[2] + bin_width / 2, (bank4_y + bin_height + segment_y[4]) / 2))
+    middle = (field_bottom + field_top) / 2
+    spares.append(("side strip", (core[0] + columns[0]) / 2, middle))
+    spares.append(("side strip", (columns[2] + bin_width + core[2]) / 2, middle))
+    spares = [{"region": region, "x": snap(x, SITE_WIDTH, core[0]), "y": snap(y, ROW_HEIGHT, core[1], "down")}
+              for region, x, y in spares]
+
+    return {
+        "layout": "deep",
+        "cell_area_um2": round(cell_area, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "utilization": round(utilization, 4),
+        "utilization_window": [UTILIZATION_FLOOR, UTILIZATION],
+        "aspect": round(core_width / core_height, 4),
+        "die": die,
+        "core": core,
+        "strip": None,
+        "logic_band": logic_band,
+        "field_top": field_top,
+        "pin_channel": PIN_CHANNEL,
+        "column_channel": round(columns[1] - columns[0] - bin_width, 4),
+        "column_width": bin_width,
+        "columns": columns,
+        "macros": macros,
+        "blockages": blockages,
+        "pin_groups": groups,
+        "regions": regions,
+        "spares": spares,
         "through_stages": THROUGH_STAGES,
     }
 
@@ -382,19 +515,27 @@ def write_outputs(plan, folder):
     os.makedirs(folder, exist_ok=True)
     die = plan["die"]
     core = plan["core"]
-    make = [
-        "# written by flow/floorplan.py",
-        "ifneq ($(filter strip fast-strip,$(FLOW_VARIANT)),)",
-        f"export DIE_AREA = {tcl_list(plan['strip_die'])}",
-        f"export CORE_AREA = {tcl_list(plan['strip_core'])}",
-        "else",
-        f"export DIE_AREA = {tcl_list(die)}",
-        f"export CORE_AREA = {tcl_list(core)}",
-        "endif",
-        "",
-    ]
+    if plan.get("layout") == "deep":
+        make = [
+            "# written by flow/floorplan.py",
+            f"export DIE_AREA = {tcl_list(die)}",
+            f"export CORE_AREA = {tcl_list(core)}",
+            "",
+        ]
+    else:
+        make = [
+            "# written by flow/floorplan.py",
+            "ifneq ($(filter strip fast-strip,$(FLOW_VARIANT)),)",
+            f"export DIE_AREA = {tcl_list(plan['strip_die'])}",
+            f"export CORE_AREA = {tcl_list(plan['strip_core'])}",
+            "else",
+            f"export DIE_AREA = {tcl_list(die)}",
+            f"export CORE_AREA = {tcl_list(core)}",
+            "endif",
+            "",
+        ]
     lines = ["# written by flow/floorplan.py", f"set floorplan_die {{{tcl_list(die)}}}",
-             f"set floorplan_strip {plan['strip']}", "set floorplan_macros {"]
+             f"set floorplan_strip {plan['strip'] or 0}", "set floorplan_macros {"]
     for macro in plan["macros"]:
         lines.append("  {" + tcl_list([macro["master"], macro["pattern"], macro["index"],
                                        macro["x"], macro["y"], macro["orient"]]) + "}")
@@ -409,7 +550,13 @@ def write_outputs(plan, folder):
     lines += ["}", "set floorplan_regions {"]
     for region in plan["regions"]:
         lines.append("  {" + tcl_list([region["name"], region["pattern"], region["box"]]) + "}")
-    lines += ["}", ""]
+    lines += ["}"]
+    if "spares" in plan:
+        lines.append("set floorplan_spares {")
+        for index, spare in enumerate(plan["spares"]):
+            lines.append("  {" + tcl_list([f"i{index:02d}", spare["x"], spare["y"]]) + "}")
+        lines.append("}")
+    lines.append("")
     changed = write_if_changed(os.path.join(folder, "floorplan.mk"), "\n".join(make))
     changed |= write_if_changed(os.path.join(folder, "floorplan.tcl"), "\n".join(lines))
     changed |= write_if_changed(os.path.join(folder, "floorplan.json"), json.dumps(plan, indent=1) + "\n")
@@ -426,7 +573,9 @@ def main():
                                                            "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"))
     parser.add_argument("--macro-lef", nargs="*", default=[
         os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef", name + ".lef")
-        for name in (SEGMENT, BIN)])
+        for name in (SEGMENT, BIN, DEEP_BIN)])
+    parser.add_argument("--layout", choices=["base", "deep"], default="base",
+                        help="base: the releases' macro field; deep: the derivative's five 1024x64 banks")
     parser.add_argument("--out", required=True, help="folder for floorplan.mk, .tcl and .json")
     args = parser.parse_args()
 
@@ -444,6 +593,15 @@ def main():
         cell_area = CELL_AREA
     sizes = read_lef_sizes([path for path in args.macro_lef if os.path.exists(path)])
 
+    if args.layout == "deep":
+        plan = build_deep(cell_area, ports, sizes)
+        changed = write_outputs(plan, args.out)
+        die = plan["die"]
+        print(f"floorplan: cells {cell_area:.0f} um2, die {die[2]:.2f} x {die[3]:.2f} um "
+              f"({die[2] * die[3]:.0f} um2), utilization {100 * plan['utilization']:.2f}%, "
+              f"logic band {plan['logic_band']:.2f} um, {len(plan['spares'])} spare islands")
+        print(f"floorplan: {'wrote' if changed else 'unchanged'} {args.out}/floorplan.{{mk,tcl,json}}")
+        return
     plan = build(cell_area, ports, sizes)
     changed = write_outputs(plan, args.out)
     die = plan["die"]

@@ -39,7 +39,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # the 64x64's short VDDARRAY! (45.5 to 64.4 um in R0, 0 to 18.9 um in MX)
 # included. The grid's check in hooks/post_pdn.tcl confirms it shape by shape.
 define_pdn_grid -name sram -macro -voltage_domains CORE -halo {2.0 2.0} \
-  -cells {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+  -cells $::env(PSCH_SRAM_MASTERS)
 add_pdn_stripe -grid sram -layer Metal5 -width 2.1 -pitch 21.42 -offset 7.56 -spacing 8.61 -starts_with POWER
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -74,6 +74,12 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+
+  # Spare flops carry no function and join no chain: their scan inputs are tied, so a change
+  # that takes one into use also stitches it.
+  if {[string match spare_* $name]} {
+    continue
+  }
   if {[$inst findITerm SCD] eq "NULL"} {
     if {[string match sg13g2_slgcp_* [$master getName]]} {
       continue
