@@ -16,6 +16,7 @@ UTILIZATION_LIMIT = 0.42
 STRIP_UTILIZATION_LIMIT = 0.48
 STAGE_TOLERANCE = 0.05
 COLUMN_TOLERANCE = 0.95
+SPARE_PREFIX = "spare_"
 
 results = []
 
@@ -142,9 +143,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json from flow/floorplan.py")
     parser.add_argument("--config", required=True, help="flow/config.mk")
+    parser.add_argument("--placed", action="store_true",
+                        help="a placed DEF, before the tree and repair: hold a utilization window to its high end only")
     parser.add_argument("--lef", nargs="*", default=[CELL_LEF] + [
         os.path.join(SRAM_LEF, name + ".lef")
-        for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist")])
+        for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
+                     "RM_IHPSG13_1P_1024x64_c2_bm_bist")])
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}", flush=True)
@@ -165,10 +169,12 @@ def main():
 
     # outline
     die = design["die"]
+    # A derivative's plan has no strip, and its utilization has a window with both ends checked.
+    has_strip = plan.get("strip") is not None
     check("outline", all(abs(a - b) < 0.01 for a, b in zip(die, plan["die"]) ) or
-          all(abs(a - b) < 0.01 for a, b in zip(die, plan["strip_die"])),
+          (has_strip and all(abs(a - b) < 0.01 for a, b in zip(die, plan["strip_die"]))),
           f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
-    strip_revision = abs(die[1] - plan["strip"]) < 0.01
+    strip_revision = has_strip and abs(die[1] - plan["strip"]) < 0.01
     core = plan["strip_core"] if strip_revision else plan["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
@@ -190,9 +196,21 @@ def main():
     check("all placed", unplaced == 0, f"{unplaced} components unplaced")
     limit = STRIP_UTILIZATION_LIMIT if strip_revision else UTILIZATION_LIMIT
     utilization = (cell_area + macro_area) / core_area
-    check("utilization", utilization <= limit,
-          f"{100 * utilization:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), limit {100 * limit:.0f}%")
-    if not strip_revision:
+    if "utilization_window" in plan:
+        floor, ceiling = plan["utilization_window"]
+        if args.placed:
+            print(f"check_floorplan: placed design, so the window's low end of {100 * floor:.1f}% "
+                  "is left to the routed layout", flush=True)
+            floor = 0.0
+        check("utilization", floor <= utilization <= ceiling,
+              f"{100 * utilization:.2f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), "
+              f"window {100 * floor:.1f}% to {100 * ceiling:.1f}%, "
+              f"{cell_area - (floor * core_area - macro_area):.0f} um2 of cells over the low end and "
+              f"{ceiling * core_area - macro_area - cell_area:.0f} um2 under the high end")
+    else:
+        check("utilization", utilization <= limit,
+              f"{100 * utilization:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), limit {100 * limit:.0f}%")
+    if has_strip and not strip_revision:
         strip_core = plan["strip_core"]
         strip_utilization = (cell_area + macro_area) / ((strip_core[2] - strip_core[0]) * (strip_core[3] - strip_core[1]))
         check("strip utilization", strip_utilization <= STRIP_UTILIZATION_LIMIT,
@@ -224,7 +242,7 @@ def main():
     for name, box in boxes.items():
         if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
             faults.append(f"{name} outside the core")
-        if box[1] < plan["strip"] + 1e-6:
+        if has_strip and box[1] < plan["strip"] + 1e-6:
             faults.append(f"{name} in the strip")
         for other, other_box in boxes.items():
             if other < name and overlaps(box, other_box):
@@ -260,8 +278,8 @@ def main():
           f"narrowest {narrowest:.2f} um, planned {plan['column_channel']:.2f} um")
 
     # pins: sides and heights
-    strip_line = plan["strip"]
-    clearance = plan["strip_pin_clearance"]
+    strip_line = plan["strip"] if has_strip else die[1]
+    clearance = plan["strip_pin_clearance"] if has_strip else 0.0
     expected = {}
     for group in plan["pin_groups"]:
         for port in group["ports"]:
@@ -305,8 +323,14 @@ def main():
     high = re.findall(r"\b(TopMetal1|TopMetal2)\b", design["nets"])
     check("signals on Metal1 to Metal5", not high, f"{len(high)} signal shapes above Metal5")
 
-    # scan
-    flops = [component for component in design["components"] if re.match(r"sg13g2_s?df", component["master"])]
+    # Count the functional flops only: spare flops join no chain, since their scan inputs are
+    # tied until a change takes one into use.
+    spares = [component for component in design["components"]
+              if component["name"].startswith(SPARE_PREFIX) and re.match(r"sg13g2_s?df", component["master"])]
+    if spares:
+        print(f"check_floorplan: {len(spares)} spare flops ({SPARE_PREFIX}*) left out of the scan count", flush=True)
+    flops = [component for component in design["components"]
+             if re.match(r"sg13g2_s?df", component["master"]) and not component["name"].startswith(SPARE_PREFIX)]
     plain = [component for component in flops if not component["master"].startswith("sg13g2_sdf")]
     check("scan flops", bool(flops) and not plain,
           f"{len(flops) - len(plain)} scan flops, {len(plain)} plain" + (f", such as {plain[0]['name']} ({plain[0]['master']})" if plain else ""))

@@ -12,6 +12,7 @@ from check_floorplan import check, read_text  # noqa: E402
 
 PIN_CLEARANCE = 50.0
 KEPT_SIDES = ("north", "west", "east")
+EDGES = ("north", "west", "east", "south")
 
 
 def read_site(paths, name="CoreSite"):
@@ -86,7 +87,7 @@ def read_design(path, label, cells, site):
     return design
 
 
-def utilization(label, design, cells, limit):
+def utilization(label, design, cells, limit=None):
     cell_area = 0.0
     macro_area = 0.0
     unknown = set()
@@ -105,6 +106,8 @@ def utilization(label, design, cells, limit):
     share = (cell_area + macro_area) / core_area
     check(f"{label} masters known", not unknown,
           f"{len(unknown)} masters without a LEF" + (f": {' '.join(sorted(unknown)[:5])}" if unknown else ""))
+    if limit is None:
+        return
     check(f"{label} utilization", share <= limit,
           f"{100 * share:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"core {core_area:.0f} um2), limit {100 * limit:.0f}%")
@@ -116,16 +119,139 @@ def side_of(pin, die):
     return min(distances, key=distances.get)
 
 
+def edge_pins(design, label, faults):
+    pins = {}
+    for pin in design["pins"]:
+        if pin["supply"]:
+            continue
+        if pin["x"] is None:
+            faults.append(f"{pin['name']} unplaced in the {label}")
+            pins[pin["name"]] = None
+            continue
+        pins[pin["name"]] = {"edge": side_of(pin, design["die"]), "layer": pin["layer"], "x": pin["x"], "y": pin["y"]}
+    return pins
+
+
+def edge_order(pins):
+    order = {edge: [] for edge in EDGES}
+    for name, pin in pins.items():
+        if pin is not None:
+            order[pin["edge"]].append(name)
+    for edge, names in order.items():
+        axis = "x" if edge in ("north", "south") else "y"
+        names.sort(key=lambda name: (pins[name][axis], name))
+    return order
+
+
+def write_positions(path, base_pins, derivative_pins):
+    base_order = edge_order(base_pins)
+    derivative_order = edge_order(derivative_pins)
+    rank = {}
+    for order in (derivative_order, base_order):
+        for edge, names in order.items():
+            for index, name in enumerate(names):
+                rank[name] = (EDGES.index(edge), index)
+    names = sorted(set(base_pins) | set(derivative_pins), key=lambda name: (rank.get(name, (len(EDGES), 0)), name))
+
+    # write one line per signal pin, base values first
+    rows = [("pin", "edge", "layer", "base_x", "base_y", "derivative_x", "derivative_y")]
+    for name in names:
+        base = base_pins.get(name)
+        derivative = derivative_pins.get(name)
+        edges = []
+        layers = []
+        for pin in (base, derivative):
+            if pin is not None:
+                edges.append(pin["edge"])
+                layers.append(pin["layer"] or "-")
+        rows.append((name, "/".join(dict.fromkeys(edges)) or "-", "/".join(dict.fromkeys(layers)) or "-",
+                     *(f"{pin[axis]:.3f}" if pin else "-" for pin in (base, derivative) for axis in ("x", "y"))))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    try:
+        with open(path, "w") as handle:
+            handle.write("# signal pins of the base and the derivative, positions in um\n")
+            for row in rows:
+                cells = [value.ljust(width) if column < 3 else value.rjust(width)
+                         for column, (value, width) in enumerate(zip(row, widths))]
+                handle.write("  ".join(cells).rstrip() + "\n")
+    except OSError as error:
+        check("pin positions", False, f"cannot write {path}: {error.strerror}")
+        return
+    print(f"check_outline: wrote {len(names)} pin positions to {path}", flush=True)
+
+
+def compare_derivative(base, derivative, cells, positions):
+    # hold only the base to its limit
+    utilization("base", base, cells, floorplan.UTILIZATION_LIMIT)
+    utilization("derivative", derivative, cells)
+    print("check_outline: the derivative's utilization is held to its own floorplan's limit elsewhere, "
+          "not to the strip limit here", flush=True)
+
+    # match names, edges and layers
+    faults = []
+    base_pins = edge_pins(base, "base", faults)
+    derivative_pins = edge_pins(derivative, "derivative", faults)
+    for name in sorted(set(base_pins) - set(derivative_pins)):
+        faults.append(f"{name} missing in the derivative")
+    for name in sorted(set(derivative_pins) - set(base_pins)):
+        faults.append(f"{name} only in the derivative")
+    matched = {}
+    for name in sorted(set(base_pins) & set(derivative_pins)):
+        first, second = base_pins[name], derivative_pins[name]
+        if first is None or second is None:
+            continue
+        if second["edge"] != first["edge"]:
+            faults.append(f"{name} on the {second['edge']} edge, base {first['edge']}")
+        elif second["layer"] != first["layer"]:
+            faults.append(f"{name} on {second['layer']}, base {first['layer']}")
+        else:
+            matched[name] = first
+
+    # compare the order along each edge
+    base_order = edge_order(base_pins)
+    derivative_order = edge_order(derivative_pins)
+    for edge in EDGES:
+        first = [name for name in base_order[edge] if name in matched]
+        second = [name for name in derivative_order[edge] if name in matched]
+        moved = [name for name, other in zip(first, second) if name != other]
+        if moved:
+            faults.append(f"{len(moved)} of {len(first)} {edge} pins out of order, first {' '.join(moved[:4])}")
+
+    counts = {edge: sum(1 for pin in matched.values() if pin["edge"] == edge) for edge in EDGES}
+    supplies = sum(1 for pin in base["pins"] if pin["supply"])
+    check("pins kept", bool(matched) and not faults,
+          f"{len(base_pins)} base and {len(derivative_pins)} derivative signal pins, {len(matched)} on the same edge "
+          "and layer (" + ", ".join(f"{count} {edge}" for edge, count in counts.items())
+          + f"), order along each edge compared, {supplies} supply pins left out"
+          + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+
+    if positions:
+        write_positions(positions, base_pins, derivative_pins)
+    failed = floorplan.results.count(False)
+    print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the base and strip revisions of the placed block")
     parser.add_argument("--base", required=True, help="DEF of the base revision")
-    parser.add_argument("--strip", required=True, help="DEF of the strip revision")
+    parser.add_argument("--strip", "--other", dest="strip", required=True,
+                        help="DEF of the strip revision, or of the derivative with --derivative")
     parser.add_argument("--same-outline", action="store_true",
                         help="the second DEF is a change of the base that keeps its outline and utilization limit")
+    parser.add_argument("--derivative", action="store_true",
+                        help="the second DEF is a derivative on its own die: compare pin names, edges, layers and order")
+    parser.add_argument("--positions", help="with --derivative, write the signal pin positions of both DEFs here")
     parser.add_argument("--lef", nargs="+", default=[floorplan.CELL_LEF] + [
         os.path.join(floorplan.SRAM_LEF, name + ".lef")
-        for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist")])
+        for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
+                     "RM_IHPSG13_1P_1024x64_c2_bm_bist")])
     args = parser.parse_args()
+    if args.derivative and args.same_outline:
+        parser.error("--derivative and --same-outline exclude each other")
+    if args.positions and not args.derivative:
+        parser.error("--positions needs --derivative")
+    label = "derivative" if args.derivative else "changed" if args.same_outline else "strip"
 
     cells = floorplan.read_lef(args.lef)
     site = read_site(args.lef)
@@ -134,11 +260,13 @@ def main():
     base = strip = None
     if cells and site:
         base = read_design(args.base, "base", cells, site)
-        strip = read_design(args.strip, "changed" if args.same_outline else "strip", cells, site)
+        strip = read_design(args.strip, label, cells, site)
     if base is None or strip is None:
         failed = floorplan.results.count(False)
         print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
         return 1
+    if args.derivative:
+        return compare_derivative(base, strip, cells, args.positions)
 
     # compare the outlines; the north edge stays put and the strip is whole rows
     die = base["die"]

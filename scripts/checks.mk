@@ -24,4 +24,5 @@ check-outline: outline-defs
 checks-selftest:
 	$(CHECK_PYTHON) tests/test_check_tm2.py
 	$(CHECK_PYTHON) tests/test_check_outline.py
+	$(CHECK_PYTHON) tests/test_check_spares.py
 	$(CHECK_PYTHON) tests/test_handoff.py

@@ -15,8 +15,10 @@ PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELL_LIB = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIBS = [
     PDK_ROOT / f"ihp-sg13g2/libs.ref/sg13g2_sram/lib/{name}_typ_1p20V_25C.lib"
-    for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist")
+    for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
+                 "RM_IHPSG13_1P_1024x64_c2_bm_bist")
 ]
+SPARE_PREFIX = "spare_"
 CHAINS = 8
 
 
@@ -64,8 +66,12 @@ def main():
     # Read the chain lengths and count the scan flops of the netlist
     lengths = read_chains(args.chains)
     netlist_text = Path(args.netlist).read_text()
-    scan_flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", netlist_text, re.MULTILINE))
-    log(f"{scan_flops} scan flops in {args.netlist}, {sum(lengths)} in the chains")
+    # Leave the spare flops out of the count: their scan inputs are tied and they join no chain.
+    instances = re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)", netlist_text, re.MULTILINE)
+    spares = sum(1 for name in instances if name.startswith(SPARE_PREFIX))
+    scan_flops = len(instances) - spares
+    log(f"{scan_flops} scan flops in {args.netlist}, {sum(lengths)} in the chains"
+        + (f", {spares} spare flops ({SPARE_PREFIX}*) left out" if spares else ""))
     if scan_flops != sum(lengths):
         sys.exit("scan_flush: FAIL, the chains do not hold every scan flop")
     if args.lengths:

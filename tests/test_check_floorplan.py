@@ -21,7 +21,11 @@ def port_bits():
     return bits
 
 
-def write_def(plan, path, south_pin=None, plain_flop=False):
+FILL_MASTER = "sg13g2_buf_16"
+FILL_AREA = 12.0 * 3.78
+
+
+def write_def(plan, path, south_pin=None, plain_flop=False, cell_area=0.0):
     scale = 1000
 
     def dbu(value):
@@ -39,6 +43,9 @@ def write_def(plan, path, south_pin=None, plain_flop=False):
             master = "sg13g2_dfrbpq_1" if plain_flop and index == 0 else "sg13g2_sdfrbpq_1"
             y = y0 + 3.78 * (index % int((y1 - y0) / 3.78))
             components.append(f"- u_thru.{stage}\\[{index}\\]$_DFF_P_ {master} + PLACED ( {dbu((x0 + x1) / 2)} {dbu(y)} ) N ;")
+    core = plan["core"]
+    for index in range(int(cell_area / FILL_AREA)):
+        components.append(f"- logic_{index} {FILL_MASTER} + PLACED ( {dbu(core[0])} {dbu(core[1])} ) N ;")
 
     bits = port_bits()
     die = plan["die"]
@@ -70,15 +77,16 @@ def write_def(plan, path, south_pin=None, plain_flop=False):
         handle.write("NETS 0 ;\nEND NETS\nEND DESIGN\n")
 
 
-def run_check(folder, def_file):
+def run_check(folder, def_file, *options):
     command = [sys.executable, os.path.join(ROOT, "scripts/check_floorplan.py"), "--def", def_file,
-               "--floorplan", os.path.join(folder, "floorplan.json"), "--config", os.path.join(ROOT, "flow/config.mk")]
+               "--floorplan", os.path.join(folder, "floorplan.json"), "--config", os.path.join(ROOT, "flow/config.mk"),
+               *options]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
-def make_plan(folder):
-    subprocess.run([sys.executable, os.path.join(ROOT, "flow/floorplan.py"), "--out", folder], check=True,
+def make_plan(folder, *options):
+    subprocess.run([sys.executable, os.path.join(ROOT, "flow/floorplan.py"), "--out", folder, *options], check=True,
                    capture_output=True)
     with open(os.path.join(folder, "floorplan.json")) as handle:
         return json.load(handle)
@@ -117,8 +125,42 @@ def test_missing_def_fails():
         assert code != 0 and "missing file" in output, output
 
 
+# The derivative's outline from 820,000 um2 of cells; each layout adds fill cells to the through-bus flops
+DEEP_OPTIONS = ("--layout", "deep", "--cell-area", "820000")
+
+
+def deep_check(cell_area, *options):
+    with tempfile.TemporaryDirectory() as folder:
+        plan = make_plan(folder, *DEEP_OPTIONS)
+        write_def(plan, os.path.join(folder, "deep.def"), cell_area=cell_area)
+        return run_check(folder, os.path.join(folder, "deep.def"), *options)
+
+
+def test_deep_window_passes():
+    code, output = deep_check(790000)
+    assert code == 0, output
+    assert "PASS utilization" in output and "window 41.5% to 42.0%" in output, output
+
+
+def test_deep_under_window_fails():
+    code, output = deep_check(760000)
+    assert code != 0 and "FAIL utilization" in output, output
+
+
+def test_deep_over_window_fails():
+    code, output = deep_check(815000)
+    assert code != 0 and "FAIL utilization" in output, output
+
+
+def test_deep_placed_under_window_passes():
+    code, output = deep_check(760000, "--placed")
+    assert code == 0 and "left to the routed layout" in output, output
+
+
 if __name__ == "__main__":
-    tests = [test_good_layout_passes, test_pin_moved_south_fails, test_plain_flop_fails, test_missing_def_fails]
+    tests = [test_good_layout_passes, test_pin_moved_south_fails, test_plain_flop_fails, test_missing_def_fails,
+             test_deep_window_passes, test_deep_under_window_fails, test_deep_over_window_fails,
+             test_deep_placed_under_window_passes]
     failed = 0
     for test in tests:
         try:

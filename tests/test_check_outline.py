@@ -11,6 +11,7 @@ SCALE = 1000
 WIDTH = 400.0
 HEIGHT = 300.0
 STRIP = 37.8
+SHRINK = 0.9
 
 LEF = """VERSION 5.8 ;
 SITE CoreSite
@@ -36,15 +37,15 @@ def dbu(value):
     return int(round(value * SCALE))
 
 
-def write_def(path, bottom, pins, macros=1, cells=200):
-    core = (10.08, bottom + 11.34, WIDTH - 10.08, HEIGHT - 11.34)
+def write_def(path, bottom, pins, macros=1, cells=200, width=WIDTH, height=HEIGHT):
+    core = (10.08, bottom + 11.34, width - 10.08, height - 11.34)
     rows = int((core[3] - core[1]) / 3.78)
     sites = int((core[2] - core[0]) / 0.48)
     components = [f"- sram_{index} sram_a + FIXED ( {dbu(20 + 70 * index)} {dbu(60 + 40 * index)} ) N ;" for index in range(macros)]
     components += [f"- cell_{index} cell_a + PLACED ( {dbu(20 + 4.8 * (index % 50))} {dbu(core[1] + 3.78 * (index // 50))} ) N ;"
                    for index in range(cells)]
     lines = ["VERSION 5.8 ;", "DESIGN psch ;", f"UNITS DISTANCE MICRONS {SCALE} ;",
-             f"DIEAREA ( 0 {dbu(bottom)} ) ( {dbu(WIDTH)} {dbu(HEIGHT)} ) ;"]
+             f"DIEAREA ( 0 {dbu(bottom)} ) ( {dbu(width)} {dbu(height)} ) ;"]
     lines += [f"ROW ROW_{index} CoreSite {dbu(core[0])} {dbu(core[1] + 3.78 * index)} N DO {sites} BY 1 STEP 480 0 ;"
               for index in range(rows)]
     lines.append(f"COMPONENTS {len(components)} ;")
@@ -55,7 +56,7 @@ def write_def(path, bottom, pins, macros=1, cells=200):
         lines.append(f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
                      f"  + PORT + LAYER {layer} ( -150 -150 ) ( 150 150 ) + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
     lines.append("- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n"
-                 f"  + PORT + LAYER TopMetal1 ( -2000 0 ) ( 2000 {dbu(HEIGHT - bottom)} ) + FIXED ( 300000 {dbu(bottom)} ) N ;")
+                 f"  + PORT + LAYER TopMetal1 ( -2000 0 ) ( 2000 {dbu(height - bottom)} ) + FIXED ( 300000 {dbu(bottom)} ) N ;")
     lines += ["END PINS", "SPECIALNETS 0 ;", "END SPECIALNETS", "NETS 0 ;", "END NETS", "END DESIGN", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -79,8 +80,35 @@ def run_only(folder, same_outline=False):
                "--strip", os.path.join(folder, "strip.def"), "--lef", os.path.join(folder, "cells.lef")]
     if same_outline:
         command.append("--same-outline")
+    return run(command)
+
+
+def run(command):
+    print("  running " + " ".join(os.path.basename(part) if os.sep in part else part for part in command), flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
-    return result.returncode, result.stdout + result.stderr
+    output = result.stdout + result.stderr
+    for line in output.splitlines():
+        if line.startswith("FAIL") or line.startswith("check_outline: ") and " passed, " in line:
+            print(f"    {line}", flush=True)
+    return result.returncode, output
+
+
+def run_derivative(folder, pins=None, positions=None, macros=1):
+    with open(os.path.join(folder, "cells.lef"), "w") as handle:
+        handle.write(LEF)
+    write_def(os.path.join(folder, "base.def"), 0.0, PINS)
+    write_def(os.path.join(folder, "derivative.def"), 0.0, scaled(PINS) if pins is None else pins, macros=macros,
+              width=SHRINK * WIDTH, height=SHRINK * HEIGHT)
+    command = [sys.executable, os.path.join(ROOT, "scripts/check_outline.py"), "--derivative",
+               "--base", os.path.join(folder, "base.def"), "--other", os.path.join(folder, "derivative.def"),
+               "--lef", os.path.join(folder, "cells.lef")]
+    if positions:
+        command += ["--positions", positions]
+    return run(command)
+
+
+def scaled(pins):
+    return [(name, round(SHRINK * x, 2), round(SHRINK * y, 2), layer) for name, x, y, layer in pins]
 
 
 def moved(name, dx=0.0, dy=0.0, layer=None):
@@ -154,12 +182,58 @@ def test_unparsed_def_fails():
         assert code != 0 and "FAIL parse DEF" in output, output
 
 
+def test_derivative_passes():
+    with tempfile.TemporaryDirectory() as folder:
+        table = os.path.join(folder, "positions.txt")
+        code, output = run_derivative(folder, positions=table, macros=5)
+        assert code == 0 and "PASS pins kept: 4 base and 4 derivative signal pins, 4 on" in output and "strip limit" in output, output
+        assert "outlines" not in output and "derivative utilization" not in output, output
+        with open(table) as handle:
+            lines = handle.read().splitlines()
+        names = [line.split()[0] for line in lines[2:]]
+        assert names == ["north_0", "north_1", "west_0", "east_0"], lines
+        assert lines[2].split()[1:] == ["north", "Metal2", "100.000", "300.000", "90.000", "270.000"], lines
+
+
+def test_derivative_edge_fails():
+    pins = [(name, x, y, layer) if name != "west_0" else (name, 150.0, SHRINK * HEIGHT, layer)
+            for name, x, y, layer in scaled(PINS)]
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_derivative(folder, pins)
+        assert code != 0 and "FAIL pins kept" in output and "west_0 on the north edge, base west" in output, output
+
+
+def test_derivative_layer_fails():
+    pins = [(name, x, y, "Metal4" if name == "east_0" else layer) for name, x, y, layer in scaled(PINS)]
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_derivative(folder, pins)
+        assert code != 0 and "FAIL pins kept" in output and "east_0 on Metal4, base Metal3" in output, output
+
+
+def test_derivative_order_fails():
+    pins = scaled(PINS)
+    pins[0], pins[1] = (pins[0][0],) + pins[1][1:], (pins[1][0],) + pins[0][1:]
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_derivative(folder, pins)
+        assert code != 0 and "2 of 2 north pins out of order, first north_0 north_1" in output, output
+
+
+def test_derivative_missing_pin_fails():
+    pins = [pin for pin in scaled(PINS) if pin[0] != "north_1"]
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_derivative(folder, pins)
+        assert code != 0 and "north_1 missing in the derivative" in output, output
+
+
 if __name__ == "__main__":
     tests = [test_good_pair_passes, test_moved_pin_fails, test_changed_layer_fails, test_pin_near_strip_fails,
              test_pin_in_strip_fails, test_full_strip_core_fails, test_same_outline_passes,
-             test_moved_edge_with_same_outline_fails, test_missing_strip_fails, test_unparsed_def_fails]
+             test_moved_edge_with_same_outline_fails, test_missing_strip_fails, test_unparsed_def_fails,
+             test_derivative_passes, test_derivative_edge_fails, test_derivative_layer_fails, test_derivative_order_fails,
+             test_derivative_missing_pin_fails]
     failed = 0
     for test in tests:
+        print(f"running {test.__name__}", flush=True)
         try:
             test()
             print(f"PASS {test.__name__}", flush=True)
