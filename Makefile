@@ -14,6 +14,7 @@ all: place
 -include scripts/checks.mk
 -include eco/eco.mk
 -include fast/fast.mk
+-include deep/deep.mk
 
 .PHONY: ci signoff
 ci:
@@ -21,9 +22,9 @@ ci:
 
 # Layout from the RTL, the sign-off command and the own checks of one revision; the
 # revisions base-eco and strip-eco are those of release 1.1, fast and fast-strip those of
-# release 1.2
+# release 1.2, deep that of release 1.3
 signoff:
-	$(if $(filter %-eco,$(FLOW_VARIANT)),eco/signoff.sh,$(if $(filter fast%,$(FLOW_VARIANT)),fast/signoff.sh,scripts/signoff.sh)) $(or $(FLOW_VARIANT),base)
+	$(if $(filter %-eco,$(FLOW_VARIANT)),eco/signoff.sh,$(if $(filter fast%,$(FLOW_VARIANT)),fast/signoff.sh,$(if $(filter deep,$(FLOW_VARIANT)),deep/signoff.sh,scripts/signoff.sh))) $(or $(FLOW_VARIANT),base)
 
 # Hand-off of one routed revision: the views, the GDS, the scan chain order, a check of the set and,
 # for the strip revision, the pin comparison against the base
@@ -34,7 +35,12 @@ handoff: views
 	python3 scripts/handoff.py lef --dir $(VIEW_DIR) --def $(FLOW_RESULTS)/6_final.def
 	python3 scripts/handoff.py check --dir $(VIEW_DIR) --def $(FLOW_RESULTS)/6_final.def \
 	  --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
-	set -o pipefail; if [ "$(FLOW_VARIANT)" != base ]; then \
+	set -o pipefail; if [ "$(FLOW_VARIANT)" = deep ]; then \
+	  test -f $(BUILD)/flow/results/ihp-sg13g2/psch/base/6_final.def || { echo "handoff: route release 1.0's base first (make final)"; exit 1; }; \
+	  $(CHECK_PYTHON) scripts/check_outline.py --derivative --base $(BUILD)/flow/results/ihp-sg13g2/psch/base/6_final.def \
+	    --other $(FLOW_RESULTS)/6_final.def --positions $(VIEW_DIR)/pin_positions.txt \
+	    | tee $(VIEW_DIR)/pins_against_base.txt; \
+	elif [ "$(FLOW_VARIANT)" != base ]; then \
 	  test -f $(OUTLINE_RESULTS)/base/6_final.def || { echo "handoff: route the base first (make final)"; exit 1; }; \
 	  $(CHECK_PYTHON) scripts/check_outline.py --base $(OUTLINE_RESULTS)/base/6_final.def \
 	    --strip $(FLOW_RESULTS)/6_final.def $(if $(filter base-% fast,$(FLOW_VARIANT)),--same-outline) \

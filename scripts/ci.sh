@@ -40,6 +40,12 @@ step fast_synth make fast-synth
 step fast_place make flow-ci FLOW_VARIANT=fast
 step fast_early make fast-early
 
+# derivative deep: synthesis, global placement with its spares, and the early sign-off
+step deep_synth make deep-synth
+step deep_place make flow-ci FLOW_VARIANT=deep
+step deep_spares make deep-spares DEEP_DEF=build/flow-deep/results/ihp-sg13g2/psch/deep/global_place.def
+step deep_early make deep-early
+
 step floorplan_fault make check-floorplan-fault
 step checks_selftest make checks-selftest
 step four_state make four-state
