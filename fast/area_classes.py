@@ -32,6 +32,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="another outline's core in um, such as the derivative's, in place of the releases' two")
+    parser.add_argument("--macro-area", type=float, default=MACRO_AREA, help="SRAM area of that outline in um2")
     args = parser.parse_args()
     area_of = sizes(args.lef)
     with open(args.netlist) as handle:
@@ -81,7 +84,9 @@ def main():
         if master not in area_of:
             print(f"area_classes: error: no size for {master}")
             return 1
-        if "clkbuf" in name or "clkload" in name or name.startswith(("psch_sram_delay", "psch_ctrl_delay")) \
+        if name.startswith("spare_"):
+            kind = "spares"
+        elif "clkbuf" in name or "clkload" in name or name.startswith(("psch_sram_delay", "psch_ctrl_delay", "psch_sram_pin")) \
                 or master.startswith("sg13g2_slgcp"):
             kind = "clock"
         elif master.startswith(("sg13g2_sdf", "sg13g2_df")):
@@ -105,6 +110,11 @@ def main():
     for kind, value in area.most_common():
         print(f"{kind:14} {count[kind]:7d} {value:10.0f}")
     print(f"{'total':14} {sum(count.values()):7d} {total:10.0f}")
+    if args.core:
+        core = args.core[0] * args.core[1]
+        print(f"utilization: {100 * (total + args.macro_area) / core:.2f}%")
+        print(f"left under the 42% cap: {0.42 * core - args.macro_area - total:.0f} um2")
+        return 0
     for label, core in (("base", BASE_CORE), ("strip", STRIP_CORE)):
         print(f"utilization {label}: {100 * (total + MACRO_AREA) / core:.2f}%")
     print(f"left under the 48% strip cap: {0.48 * STRIP_CORE - MACRO_AREA - total:.0f} um2")

@@ -117,7 +117,10 @@ def main():
     parser = argparse.ArgumentParser(description="Count and check the spare-cell islands of a placed or routed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json from flow/floorplan.py")
-    parser.add_argument("--lef", nargs="+", default=[floorplan.CELL_LEF])
+    parser.add_argument("--lef", nargs="+", default=[floorplan.CELL_LEF] + [
+        os.path.join(floorplan.SRAM_LEF, name + ".lef")
+        for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
+                     "RM_IHPSG13_1P_1024x64_c2_bm_bist")])
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--max-loads", type=int, default=8, help="most spare inputs one tie may drive")
     args = parser.parse_args()
@@ -327,13 +330,16 @@ def main():
     for name, net_name, use, drivers in clocks:
         print(f"check_spares: {name} {CLOCK_PIN} on {net_name}, a USE {use} net driven by "
               + (", ".join(describe(one, components) for one in drivers) or "nothing"), flush=True)
-        uses[use] += 1
-        if use != "CLOCK" or not drivers:
+        # Before the tree is built, the flops hang on the core_clk port's own net.
+        on_root = drivers == [("PIN", "core_clk")]
+        uses["core_clk root" if on_root else use] += 1
+        if not on_root and (use != "CLOCK" or not drivers):
             wrong.append(f"{name} on {net_name} (USE {use}{', no driver' if not drivers else ''})")
     flops = sum(1 for component in gates if component["master"] == FLOP)
     check("spare flop clocks", bool(clocks) and not wrong,
           f"{flops} spare flops, CLK of "
-          + (", ".join(f"{count} on USE {use} nets" for use, count in sorted(uses.items())) or "none on a net")
+          + (", ".join(f"{count} on the {use} net" if use == "core_clk root" else f"{count} on USE {use} nets"
+                       for use, count in sorted(uses.items())) or "none on a net")
           + (f"; {'; '.join(wrong[:4])}" if wrong else ""))
 
     # check that the spare outputs are open
