@@ -606,6 +606,165 @@ and the strip by up to 0.085 ns at 4. No hold, SRAM, port or crossing path fails
 the SRAM DOUT captures keep +0.150 ns (base) and +0.126 ns (strip). The run record
 *Speed grade 135 MHz closure*, section *Re-timing of release 1.1*, has the table.
 
+Derivative with 1024-word bin banks
+-----------------------------------
+
+Release 1.3 is a derivative of release 1.1 for a chip that wants the block smaller, in
+the revision ``deep``. It keeps release 1.1's function, the WARM interrupt included, its
+ports, registers, reset behaviour and port timing at 117.5 MHz, and the edge, layer and
+order of every pin of release 1.0's base. Only the bin store's memories, the outline and
+the layout change. Its RTL is a patch (``deep/``) that make applies to a copy of release
+1.1's patched sources in ``build/deep/src``, so the released RTL and netlists keep their
+digests. The reference model needs no change, because it models each bin by its slot
+position and not by the memory that holds it. The pipeline from request to word register
+keeps its five stages, and the locked testbench measures 11 cycles a sample as before.
+
+Bin store
+~~~~~~~~~
+
+Five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` replace the ten 512x64, one for each former
+pair. Bank and address follow from the position:
+
+==========  ==================  ==============================================
+Quantity    Value               Note
+==========  ==================  ==============================================
+Bank        ``pos[12:10]``      ``pos / 1024``, banks 0 to 4
+Address     ``pos[9:0]``        ``pos mod 1024``
+Word        as before           four 16-bit energies, hypothesis 0 lowest
+==========  ==================  ==============================================
+
+Each bank has its own enable, address and data registers, which the floorplan places in
+its channel, and each DOUT bit goes straight into a capture register with no logic
+between. The capture register loads on every edge of the bin clock, and the next stage
+(the bank word) loads only when the capture holds a read, one cycle after it. The
+wrapper ``psch_sram_1024x64`` ties the BIST port off, opens every bit mask and ties
+``A_DLY`` to 1.
+
+Synthesis of the derivative (``make deep-synth``) reads the standard-cell Liberty that
+the flow and sign-off time with, the platform's slow view, and the two macros' slow
+views. Releases 1.0 to 1.2 keep the kit's cell Liberty.
+
+Read and clock budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The 1024x64 has the 512x64's input timing and a longer read. At a clock slew of 0.06 to
+0.11 ns and a DOUT load of 5 to 15 fF its clock-to-DOUT is 7.19 to 7.37 ns at slow
+(2.64 to 2.70 ns at fast). With the derate applied once, to the data, the capture
+register's 0.32 to 0.35 ns setup and the 0.25 ns setup uncertainty, a rising DOUT needs
+1.05 x 7.37 + 0.35 + 0.25 = 8.34 ns of the 8.51 ns period, so the read keeps 0.17 ns at
+zero lead before the clock OCV on the lead. The read therefore sets no low end. Input
+hold does, as in the speed grade: 0.71 ns at slow and 0.28 ns at fast, from the A_DIN
+hold of 1.06 ns (0.41 ns) and the channel register's clock-to-Q. From above, an SRAM
+input path keeps 8.51 - 0.25 - 1.2 - 1.05 x 0.50 - 0.64 = 5.9 ns at a lead of 1.2 ns.
+
+The window is that of the speed grade, 0.75 to 1.2 ns at slow and at least 0.30 ns at
+fast, and ``make clock-insertion`` judges it at both corners on the extracted layout.
+The flow aims at 1.05 ns: on the frozen outline's first pass, repair and routing moved
+the leads by -0.18 to +0.06 ns from the tree's reading, and an aim of 0.96 ns left one
+bank at 0.741 ns. An SRAM clock moved up its tree gets a buffer at its pin, because the
+earlier net can lie far from the SRAM (run record *Derivative with 1024-word bin banks
+closure*).
+
+Floorplan
+~~~~~~~~~
+
+From north to south:
+
+- **Logic band**: as in the base, the AXI slave and register file under the
+  ``s_axil_*`` pins and the datapath in data-flow order from west to east, with the
+  through bus straight across the band and its stages near 0.3 W and 0.7 W.
+- **Macro field**: three columns 784.48 um wide, 200 um apart and centred in the core,
+  top-aligned under the logic band. The west and centre columns each hold two banks
+  facing one 160 um channel (banks 0 and 1, banks 2 and 3, the upper one R0 and the
+  lower one MX). The east column holds the segment store as in release 1.0, its top
+  SRAM facing the logic band, and bank 4 below it (MX), facing its own 80 um channel
+  under the segment store. Soft blockages keep cells out of the mouths where the two
+  160 um channels open into the column channels.
+
+The segment store is 662 um tall as built, so the east column with bank 4 and its
+channel (83 um after rounding to rows) is 1,081 um, the tallest, and it sets the logic
+band at about 800 um. The west and centre columns (835 um, with 162.5 um between the
+pin edges) leave 253 um of rows under them in the south. The pins keep
+release 1.0's groups and order at positions that ``flow/floorplan.py --layout deep``
+derives from the outline: the west and east pins from 20 um under the north edge down
+at 3.78 um, the north groups around 0.25, 0.5 and 0.88 W.
+
+Outline
+~~~~~~~
+
+The utilization of 42% of release 1.0 gives the outline, with a window of 41.5% to
+42.0% that the floorplan check holds on the routed layout at both ends. The locked goal
+caps the die at 5,960,000 um2. The first full pass ran on a provisional outline from
+856,000 um2 of cells. The outline was then frozen at that pass's routed cell area,
+816,652 um2, plus a margin of 4,000 um2, since rebuilds and repairs of this block have
+moved the routed area by 725 to 3,141 um2:
+
+=====================================  ==================  ==================
+Quantity                               Provisional         Frozen
+=====================================  ==================  ==================
+Standard cells                         856,000 um2         820,652 um2
+SRAMs (5 x 1024x64, 5 x 64x64)         1,572,176 um2       1,572,176 um2
+Core at 42%, 1.6 : 1, rows and sites   3041.76 x 1901.34   3019.20 x 1890.00
+Die, margins 10.08 and 11.34 um        3061.92 x 1924.02   3039.36 x 1912.68
+Die area                               5,891,195 um2       5,813,323 um2
+Logic band                             808.92 um           797.58 um
+=====================================  ==================  ==================
+
+The netlist estimate of the floorplan script (about 5% high) and release 1.0's frozen
+cell area would both give a die over the goal, so neither serves as the outline. The
+routed layout at the frozen outline is held to the window by the floorplan check,
+and the run records give its figure.
+
+Spare cells
+~~~~~~~~~~~
+
+A later change can be made in metal only with the spare islands of the derivative. The
+floorplan script places 25 islands: 14 on a grid of two rows over the logic band, three
+down each column channel, one in each bank channel and one in each side strip. Each
+island holds these cells, named ``spare_iNN_*``:
+
+=====================  =====  =========================================
+Cell                   Count  Inputs
+=====================  =====  =========================================
+``sg13g2_inv_1``       2      tied low
+``sg13g2_nand2_1``     2      tied low
+``sg13g2_nor2_1``      2      tied low
+``sg13g2_a21oi_1``     1      tied low
+``sg13g2_mux2_1``      1      tied low
+``sg13g2_buf_1``       1      tied low
+``sg13g2_buf_2``       1      tied low
+``sg13g2_sdfrbpq_1``   1      D, SCD and SCE low, RESET_B high, CLK on core_clk
+``sg13g2_tielo``       3      at most 8 loads each
+``sg13g2_tiehi``       1      the flop's RESET_B
+=====================  =====  =========================================
+
+That is 176 um2 an island, 4,400 um2 in all, about 0.5% of the cell area. Outputs stay
+open. The islands are added by ``flow/hooks/spares.tcl`` after the scan chains are
+stitched at global placement. The gates and ties are ``dont_touch``, so that repair
+neither removes nor resizes them. The spare flop is not, because the tree builder stops
+on a ``dont_touch`` sink. Its clock is on ``core_clk``, so the tree builds it into a leaf
+with its skew and slew timed. A leaf drives at most eight sinks (the library's fanout
+limit), and a change that takes a spare flop would otherwise have to add a sink to a
+full leaf and rebalance the tree in metal. The spare flops hold no place in a chain:
+their scan inputs are tied, and the stitching, the scan flush count and the floorplan
+check leave the prefix ``spare_`` out for that reason and stay strict for every
+functional flop. ``make deep-spares`` counts the spares by type and region and fails if
+one connects to anything but its ties, the supplies and, for a flop's clock, a leaf of
+the clock tree.
+
+Sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/psch-deep.toml`` includes the locked limits of the derivative and freezes the
+ports and the pin order against release 1.0's routed base from the same build folder.
+The other frozen items do not apply, because the derivative has its own die, pins and
+netlist. ``make signoff FLOW_VARIANT=deep`` rebuilds release 1.0's base, checks its
+routed netlist against the release 1.0 record, synthesizes and lays out the derivative,
+signs it off and runs the own steps: utilization at both ends, the SRAM lead and
+crossing targets at both corners, TopMetal2, the scan flush, the four-state reset on the
+derivative's RTL, the bin store's unit test, the spare census and the hand-off set with
+its pin comparison against release 1.0's base.
+
 Sign-off scope
 --------------
 
