@@ -41,6 +41,11 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# Release 1.0's routed base, the start of [frozen], holds the 512x64; its views are named
+# so that the start loads. The derivative holds none.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
