@@ -40,6 +40,10 @@ grep -h '^insertion .*\(leads\|crossing\|verdict\)' "$logs/clock_insertion.log" 
 grep -h 'utilization' "$logs/floorplan.log"
 grep -h '^scan_flush: \(PASS\|FAIL\)' "$logs/scan_flush.log"
 grep -h '^\(PASS\|FAIL\) TM2\|^check_tm2: [0-9]' "$logs/topmetal2.log"
+if [ -f "$logs/spares.log" ]; then
+    grep -h '^\(PASS\|FAIL\) spare\|^check_spares: [0-9]' "$logs/spares.log"
+    grep -h '^\(PASS\|FAIL\) psch_bin_store' "$logs/bin_store.log"
+fi
 echo
 grep -h '^handoff: ' "$logs/handoff.log"
 grep -h '^PASS pins kept\|^FAIL pins kept\|^check_outline:' "$logs/handoff.log" || true
