@@ -25,6 +25,19 @@ psch-base-eco,setup_slack_ns,0.953187
 psch-base-eco,synth_cells,41207
 psch-base-eco,timed_endpoints,37903
 psch-base-eco,wire_length_um,3.71804e+06
+psch-deep,bench_cycles_per_sample,11
+psch-deep,cell_area_um2,820415
+psch-deep,core_area_um2,5.70629e+06
+psch-deep,die_area_um2,5.81332e+06
+psch-deep,excepted_endpoints,0
+psch-deep,exceptions,1
+psch-deep,hold_slack_ns,0.076499
+psch-deep,period_ns,8.51
+psch-deep,power_mw,49.227
+psch-deep,setup_slack_ns,0.826633
+psch-deep,synth_cells,39052
+psch-deep,timed_endpoints,35453
+psch-deep,wire_length_um,3.35413e+06
 psch-fast,bench_cycles_per_sample,11
 psch-fast,cell_area_um2,882386
 psch-fast,core_area_um2,6.29166e+06
