@@ -6,8 +6,9 @@ each hunted one kind of failure: ordinary operation; limits, errors and mode cha
 and the area, pin, timing, routing, clock and power budgets. A second read of the
 plan added cases S1 to S4, a review of the layout of both revisions added L1 to L5,
 a reproduction of release 1.0 and a review of the change of release 1.1 added E1 to E5,
-a review of the targets of the 135 MHz speed grade added G1 to G3 and E6, and a
-review of release 1.2 added E7 and E8.
+a review of the targets of the 135 MHz speed grade added G1 to G3 and E6, a
+review of release 1.2 added E7 and E8, and a review of the derivative's budgets added
+D1 to D5.
 Each row gives the failing case, its severity, the fix in
 the specification, and the test or run that covers it. Testbench runs are named by
 their ``+test`` argument, and flow runs by their record in runs/.
@@ -394,7 +395,7 @@ These cases were found in the README and the run excerpts of release 1.2.
        the main targets, and the tools. How each release is built, the counts that a
        checkout gives and the other targets are in *Pinyon-PSCH integration notes*,
        section *Building the releases*.
-     - README: 7,205 characters (``wc -c README.md``)
+     - README: 7,205 characters after the change, 7,578 with release 1.3 added (``wc -c README.md``)
    * - E8
      - low
      - The release and sign-off excerpts in runs/ quoted absolute paths of the build
@@ -403,3 +404,73 @@ These cases were found in the README and the run excerpts of release 1.2.
        relative to the checkout (``build/handoff/fast/psch_slow.spef``), and the
        existing excerpts are written the same way.
      - ``grep -rIE '(^|[ =:(])/[A-Za-z]' runs/`` finds no absolute path
+
+Derivative review
+-----------------
+
+These cases were found in the budgets of the derivative with 1024-word bin banks, before
+its first layout. The runs named are in the run record *Derivative with 1024-word bin banks
+closure*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - At 856,000 um2 of cells the rounded outline sits at 41.985%, 860 um2 under the
+       cap, while rebuilds and repairs have moved the routed area by 725 to 3,141 um2, so
+       a rebuild would fail the 42% step. At 41.5% with that cell area the die would be
+       5,961,218 um2, over the goal, and only the 42% end was checked.
+     - The outline is frozen at the first full pass's routed cell area (816,652 um2)
+       plus a stated margin of 4,000 um2, and the floorplan check holds the routed layout
+       between 41.5% and 42.0% (*Pinyon-PSCH design plan*, section *Derivative with
+       1024-word bin banks*).
+     - Own step ``floorplan`` of the frozen outline's second pass: 41.93%, 24,482 um2 of
+       cells over the low end and 4,049 um2 under the high end.
+       ``tests/test_check_floorplan.py`` fails a layout under the window and one over it.
+   * - D2
+     - medium
+     - The floorplan script's netlist estimate (about 5% high) gives a die of
+       5,974,723 um2, and release 1.0's frozen cell area 5,960,289 um2, both over the goal.
+     - The first pass runs on a provisional outline from 856,000 um2 of cells (die
+       5,891,195 um2), and the outline is then frozen at the derivative's own routed area
+       (die 3039.36 x 1912.68 um, 5,813,323 um2).
+     - Sign-off ``goals``: ``die_area_um2`` 5,813,323 against at most 5,960,000.
+   * - D3
+     - medium
+     - Spare scan flops present at stitching stop it (a flop clocked from no port, or a
+       plain flop). Added afterwards, they fail the flush count and the CI scan check, and a
+       ``dont_touch`` spare flop stops the tree builder.
+     - The islands are added after stitching. Gates and ties are ``dont_touch``, spare
+       flops are not and hang on ``core_clk`` leaves. The stitching, the flush count and
+       the floorplan check leave the prefix ``spare_`` out and stay strict for every
+       functional flop.
+     - Own steps ``spares`` (25 islands, 375 cells, every input on a spare tie, every
+       spare flop on a leaf of the tree) and ``scan_flush`` (8 chains, 6,731 flops, the
+       25 spare flops left out). CI ``deep_place`` and ``deep_spares`` on the globally
+       placed derivative. ``tests/test_check_spares.py`` fails on each bad island.
+   * - D4
+     - low
+     - The segment store is about 662 um tall as built, so the east column with the fifth
+       bank and its channel is about 1,086 um, not 980.
+     - The plan gives the east column as built, 1,081 um with bank 4's channel rounded
+       to 83 um, top-aligned under the logic band, which it sets at about 800 um.
+     - Own step ``floorplan``: macro slots, keep-outs and every pin edge facing 80 um of
+       free channel. The global-route trial of the macro field: overflow 0.
+   * - D5
+     - low
+     - The read needs 0.10 to 0.19 ns of lead plus clock OCV at 8.51 ns, with the
+       derate applied once.
+     - The plan derives the 1024x64's read with the derate applied once, to the data:
+       it keeps 0.17 ns at zero lead, so input hold sets the window's low end (0.75 ns at
+       slow, 0.30 ns at fast) and the read sets none.
+     - Sign-off ``slack``, with the DOUT captures at +1.944 ns at slow (``fast/retime.sh``
+       on the sign-off run's layout and parasitics). Own step ``clock_insertion``: leads
+       0.886 to 1.066 ns at slow and 0.374 to 0.463 ns at fast.
+

@@ -144,6 +144,8 @@ File                       Content
 ``scan_chains.txt``        The order of the flip-flops in each of the eight chains
 ``pins_against_base.txt``  Every revision but the base: its pins compared with the
                            base's
+``pin_positions.txt``      The derivative only: every signal pin's position in
+                           release 1.0's base and in the derivative
 =========================  ======================================================
 
 The modes are ``func`` (both clocks at their periods, ``scan_en`` at 0) and
@@ -253,6 +255,56 @@ The figures above come from the grade's runs in *Pinyon-PSCH release 1.2*, secti
 *Figures*, and release 1.0's from that release's layouts rebuilt in the same build
 folder.
 
+Release 1.3
+-----------
+
+Release 1.3 is the derivative ``deep``: release 1.1's function at 117.5 MHz with the bin
+store in five 1024x64 SRAMs, in a smaller die of its own, with spare cells.
+``make signoff FLOW_VARIANT=deep`` writes its hand-off set into ``build/handoff/deep``, with
+the files of section *Hand-off views* and ``pin_positions.txt``.
+
+What changes for the chip:
+
+- The die. It is 3039.36 x 1912.68 um (5,813,323 um2), against release 1.0's base of
+  3190.56 x 2007.18 um, with the same margins of 10.08 and 11.34 um around the core. There
+  is no strip revision.
+- The pin positions. The pin script places each group from the new outline: the west
+  and east pins from 20 um under the north edge down at 3.78 um (the through bus from
+  y = 1881.18 um down to 1461.60 um, the samples under it down to 1393.56 um), the north
+  groups around 0.25, 0.5 and 0.88 of the width at 3.84 um.
+  ``pin_positions.txt`` lists every signal pin's position in release 1.0's base and in the
+  derivative.
+- The macros. Five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and the five
+  ``RM_IHPSG13_1P_64x64_c2_bm_bist``. The chip's DRC and LVS must read the 1024x64's
+  views from the kit, in place of the 512x64's.
+- The power. The sign-off reads 49.2 mW on the bench's workload run at the typical
+  corner, against 50.9 mW of release 1.1's base, and a static drop of 0.064% on VDD and
+  0.044% on VSS, fed from the TopMetal2 crossings of section *Power* at the derivative's
+  own strap positions (``signoff/psch-deep.power.toml``).
+- The clock insertion. On the extracted layout at the slow corner, ``core_clk`` reaches
+  its registers 2.890 to 3.201 ns after the pin and ``ctrl_clk`` 3.094 to 3.100 ns,
+  against 2.984 to 3.336 ns and 3.093 to 3.103 ns in release 1.0's base. The hold entries
+  of the input pins' tables in the functional views lie between 1.53 and 3.28 ns at slow
+  and between 0.53 and 1.50 ns at fast (release 1.0's base: 1.71 to 3.28 ns and 0.60 to
+  1.50 ns).
+- The scan chain order. Chains 0 and 3 have 946 flops, chains 1, 2, 4, 5 and 6 have 947,
+  and chain 7 (``ctrl_clk``) 104, 6,731 in all, so the chip's scan patterns must use the
+  derivative's ``scan_chains.txt``.
+- The spares. 25 islands named ``spare_iNN_*`` (each two ``inv_1``, two ``nand2_1``, two
+  ``nor2_1``, an ``a21oi_1``, a ``mux2_1``, a ``buf_1``, a ``buf_2`` and an
+  ``sdfrbpq_1``, with three ``tielo`` and a ``tiehi``), 4,400 um2, spread over the logic
+  band, the column and bank channels and the side strips. Their inputs are tied and their
+  outputs open, and each spare flop sits on a leaf of the ``core_clk`` tree in no chain.
+  The netlist and the timing views hold them, and a metal-only change of the block can
+  take them into use.
+
+What does not change: the function, the registers and their reset values, the port
+list, the port timing budgets at 117.5 MHz, and the edge, layer and order of every pin.
+The sign-off freezes the ports and the pin order against release 1.0's routed base, and
+``pins_against_base.txt`` compares names, edges, layers and order (409 of 409 kept).
+
+The figures above come from the release run in *Pinyon-PSCH release 1.3*.
+
 What the chip's runs must cover
 -------------------------------
 
@@ -260,7 +312,8 @@ The block's sign-off does not check these, so the chip's own runs must:
 
 - Density: the block's DRC ran without the density rules, and the chip's fill and
   density check must cover the block's area.
-- SRAM interiors: DRC and LVS treat the 15 SRAMs as the kit's black boxes.
+- SRAM interiors: DRC and LVS treat the SRAMs (15 in releases 1.0 to 1.2, 10 in release
+  1.3) as the kit's black boxes.
 - The skew between the two clock pins, in both directions (section *Clocks*).
 - The chip's own grid and its share of the IR-drop budget: the block's figure counts
   its own grid from the TopMetal2 crossings only.
@@ -284,6 +337,7 @@ own:
 ``strip-eco``       1.1      ``eco/signoff.sh``       ``signoff/psch-strip-eco.toml``
 ``fast``            1.2      ``fast/signoff.sh``      ``signoff/psch-fast.toml``
 ``fast-strip``      1.2      ``fast/signoff.sh``      ``signoff/psch-fast-strip.toml``
+``deep``            1.3      ``deep/signoff.sh``      ``signoff/psch-deep.toml``
 ==================  =======  =======================  ================================
 
 ``SIGNOFF_ARGS=--release`` signs off with the release bars. Build results go to
@@ -321,6 +375,17 @@ outline against the release 1.0 layout. The own checks and the hand-off views fo
 as for release 1.0, with the clock-insertion check judging the grade's window at both
 corners. The strip revision also compares its pins with the grade's base.
 
+For release 1.3, ``deep/signoff.sh`` rebuilds release 1.0's base and checks its routed
+netlist against the record, since the derivative's frozen ports and pin order start from
+it and its hand-off compares pins with it. It then copies release 1.1's patched sources
+to ``build/deep/src``, applies the patch in ``deep/``, synthesizes the copy against the
+flow's cell Liberty (``make deep-synth``) and lays the derivative out in its own work
+folder, ``build/flow-deep`` (``make final FLOW_VARIANT=deep``, about two minutes). The own
+checks add the bin store's unit test (``make deep-bin-test``) and the spare census
+(``make deep-spares``), and the floorplan check holds the utilization window at both
+ends. ``make deep-power-sources`` writes the supply feed points of the derivative's die
+into ``signoff/psch-deep.power.toml`` from its routed DEF.
+
 Your checkout will count a little differently from the release runs. The
 sign-off's lock check compares the limits file with the locked copy beside the
 checkout, which a checkout on its own does not have. The check is then not
@@ -332,6 +397,7 @@ Release  Checks passed, base    Checks passed, strip   Own steps, strip, empty b
 1.0      29                     30                     11
 1.1      30                     30                     13
 1.2      30                     30                     15
+1.3      30 (one revision)      none                   none
 =======  =====================  =====================  ==============================
 
 A run of a strip revision in an empty build folder lays out the base first as an
@@ -358,6 +424,9 @@ and ends with a line ``N passed, N failed``:
 - the speed grade's synthesis at 7.40 ns, its flow through global placement
   (``make flow-ci FLOW_VARIANT=fast``) and ``signoff run --early`` of
   ``signoff/psch-fast.toml`` on its placed DEF (``make fast-early``),
+- the derivative's synthesis, its flow through global placement with the spare islands
+  (``make flow-ci FLOW_VARIANT=deep``), the spare census on its placed DEF and
+  ``signoff run --early`` of ``signoff/psch-deep.toml`` on it (``make deep-early``),
 - the floorplan, TopMetal2, outline and hand-off checks on deliberately bad inputs,
 - the four-state reset simulation.
 
@@ -366,5 +435,7 @@ The other targets are ``make cases`` (test cases from the model), ``make bench``
 ``make final``, ``make clock-insertion``, ``make grt-trial``, ``make slack``,
 ``make picture``, ``make picture-final``, ``make picture-eco``, ``make views``,
 ``make handoff``, ``make eco-source``, ``make eco-synth``, ``make eco-layout``,
-``make fast-source``, ``make fast-synth``, ``make fast-bench``, ``make fast-retime``
-and ``make fast-early``.
+``make fast-source``, ``make fast-synth``, ``make fast-bench``, ``make fast-retime``,
+``make fast-early``, ``make deep-source``, ``make deep-synth``, ``make deep-bench``,
+``make deep-bin-test``, ``make deep-spares``, ``make deep-early`` and
+``make deep-power-sources``.

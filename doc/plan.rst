@@ -660,7 +660,7 @@ input path keeps 8.51 - 0.25 - 1.2 - 1.05 x 0.50 - 0.64 = 5.9 ns at a lead of 1.
 The window is that of the speed grade, 0.75 to 1.2 ns at slow and at least 0.30 ns at
 fast, and ``make clock-insertion`` judges it at both corners on the extracted layout.
 The flow aims at 1.05 ns: on the frozen outline's first pass, repair and routing moved
-the leads by -0.18 to +0.06 ns from the tree's reading, and an aim of 0.96 ns left one
+the leads by -0.12 to +0.07 ns from the tree's reading, and an aim of 0.96 ns left one
 bank at 0.741 ns. An SRAM clock moved up its tree gets a buffer at its pin, because the
 earlier net can lie far from the SRAM (run record *Derivative with 1024-word bin banks
 closure*).

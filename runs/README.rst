@@ -258,6 +258,51 @@ give the reports and the diagnosis.
      - 4
      - 0 and 0
      - 881,114
+   * - Derivative, provisional pass
+     - before 9ddf37e (outline from 856,000 um2, SRAM aim 0.96 ns)
+     - GDS, flow's final report, clock-insertion check failed
+     - +0.43 (flow)
+     - 0
+     - +0.04 (flow)
+     - not kept
+     - 0, decks not run
+     - 816,652
+   * - Derivative, frozen pass 1
+     - before 9ddf37e (outline from 820,652 um2, pin buffers)
+     - GDS, flow's final report, clock-insertion check failed
+     - +0.65 (flow)
+     - 0
+     - +0.05 (flow)
+     - 1
+     - 0, decks not run
+     - 820,740
+   * - Derivative, frozen pass 2, first release run
+     - f4266f4
+     - whole sign-off run with the release bars, hand-off views; frozen and record failed
+     - +0.827
+     - 0
+     - +0.077
+     - 11
+     - 0 and 0
+     - 820,415
+   * - Record of release 1.3
+     - 441437a
+     - whole sign-off run, every DRC rule
+     - +0.827
+     - 0
+     - +0.077
+     - 11
+     - 0 and 0
+     - 820,415
+   * - Release 1.3
+     - a044298
+     - whole sign-off run with the release bars, hand-off views
+     - +0.827
+     - 0
+     - +0.077
+     - 11
+     - 0 and 0
+     - 820,415
 
 Sizing and first placement
 --------------------------
@@ -368,6 +413,14 @@ store's sample register loaded in every cycle (its inputs hold between samples);
 and the reset of the bin read pipeline, whose stale entries reach an idle search.
 The testbench shows the guard against a ctrl reset only together with the bridge's
 own protection.
+
+The derivative of release 1.3 draws its own mutants from its bin store and keeps the
+bars (27 of 30, 15 of 20). The pair-address survivor is gone with the pairs, and a new
+one survives: the write address of a bank cut from ``sample_pos[9:0]`` to 9 bits, which
+no case of the locked testbench tells apart, since no case compares a bin of a bank's
+upper half with the bin 512 below it. The bin store's unit test ``deep/bin_store_tb.sv``
+(own step ``bin_store``) fails on that mutant, on bit 9 inverted and on the read
+address cut to 9 bits (run record *Derivative with 1024-word bin banks closure*).
 
 First full pass
 ---------------
@@ -784,3 +837,21 @@ The release runs at a96ff7b then gave ``SIGNOFF PASS psch-fast: 31 passed`` and
 ``SIGNOFF PASS psch-fast-strip: 31 passed`` from an empty build folder, with 12 of 12
 and 13 of 13 own steps and the figures of the record runs. The release record,
 *Pinyon-PSCH release 1.2*, gives the verdicts, the figures and the digests.
+
+Release 1.3: the derivative with 1024-word bin banks
+----------------------------------------------------
+
+The derivative's budget, floorplan and outline are in the plan's section *Derivative with
+1024-word bin banks*, and its runs, with the area classes, the path classes, the SRAM
+window and the worst paths, in the run record *Derivative with 1024-word bin banks
+closure*. A provisional pass on an outline from 856,000 um2 of cells routed 816,652 um2,
+and the outline was frozen at 820,652 um2. Two passes in the frozen outline closed the
+SRAM clock window: a buffer at each moved SRAM clock pin, then the aim raised from 0.96 to
+1.05 ns. The first release run at f4266f4 failed the frozen check (release 1.0's base, its
+start, holds the 512x64, whose views were not named) and the record check (no rows yet).
+With the views named, the record run at 441437a gave ``SIGNOFF PASS psch-deep: 30 passed``
+with every DRC rule and wrote the rows of ``runs/signoff.csv``. The release run at
+a044298 then gave ``SIGNOFF PASS psch-deep: 31 passed`` from an empty build folder, with 14 of 14
+own steps and the figures of the record run. The release record,
+*Pinyon-PSCH release 1.3*, gives the verdict, the figures and the digests.
+

@@ -5,7 +5,8 @@ Pinyon-PSCH is delivered in two revisions that share one synthesized netlist. Th
 base has a die of 3190.56 × 2007.18 um, and the strip revision leaves out a strip of
 66 rows (249.48 um) in the south. A release is a commit at which both revisions were
 built from the RTL in an empty build folder and signed off with the release bars, the
-base first and the strip revision once the base's layout was written. Each release
+base first and the strip revision once the base's layout was written. The derivative
+of release 1.3 has one revision in a die of its own. Each release
 has its own record with the verdicts, the figures and the digests, and the runs that
 led to each release are recorded in *Pinyon-PSCH runs*.
 
@@ -144,6 +145,40 @@ antenna lines. The RTL of release 1.1 is unchanged: the grade adds no patch to i
 At fd59a6a, after the grade's release runs, release 1.1's release runs gave ``SIGNOFF
 PASS`` again for both revisions, with the routed netlists of its record (*Pinyon-PSCH
 release 1.2*, section *Release 1.1 at fd59a6a*).
+
+Release 1.3
+-----------
+
+Release 1.3 is commit a044298, and the commits after it change documents and run
+records only. Its record is *Pinyon-PSCH release 1.3*, and the run record *Derivative with
+1024-word bin banks closure* gives the runs that led to it. Release 1.3 is a derivative
+of release 1.1 at 117.5 MHz in one revision, ``deep``: the bin store in five 1024x64
+SRAMs in place of ten 512x64, a die of 3039.36 x 1912.68 um, release 1.0's pin names,
+edges, layers and order at new positions, and 25 spare islands. The release run at
+a044298 was::
+
+    make signoff FLOW_VARIANT=deep SIGNOFF_ARGS=--release
+
+==============================  ===================================  ======  =========
+Run                             Verdict                              Passed  Own steps
+==============================  ===================================  ======  =========
+Release run at a044298          ``SIGNOFF PASS psch-deep``           31      14 of 14
+==============================  ===================================  ======  =========
+
+Release 1.3 changes these items from release 1.1:
+
+- the bin store's memories and their registers, as a patch on release 1.1's sources
+  (``deep/``), with a unit test of its own,
+- synthesis against the flow's cell Liberty,
+- the outline, the floorplan, the pin positions and the layout, with the SRAM clock
+  window of the speed grade and spare cells,
+- the power, 49.2 mW at 117.5 MHz (*Pinyon-PSCH integration notes*, section *Release
+  1.3*).
+
+The function, the registers, the ports and the port budgets stay. In the same checkout
+and a build folder of its own, the layouts of releases 1.1 (``base-eco``, ``strip-eco``)
+and 1.2 (``fast``, ``fast-strip``) rebuilt with the routed netlists and DEFs of their
+records (*Pinyon-PSCH release 1.3*, section *Earlier releases*).
 
 Scope of the figures
 --------------------
