@@ -11,7 +11,7 @@ LAYOUT_CORES := 8
 FLOW_VARIANT ?= base
 LAYOUT_NETLIST ?= $(if $(filter fast fast-strip,$(FLOW_VARIANT)),$(BUILD)/fast/synth/psch.v,$(if $(filter deep,$(FLOW_VARIANT)),$(BUILD)/deep/synth/psch.v,$(BUILD)/synth/psch.v))
 LAYOUT_SDC ?= flow/psch_func.sdc
-FLOW_WORK ?= $(if $(filter deep,$(FLOW_VARIANT)),$(BUILD)/flow-deep,$(BUILD)/flow)
+FLOW_WORK ?= $(if $(filter deep deep-eco,$(FLOW_VARIANT)),$(BUILD)/flow-deep,$(BUILD)/flow)
 FLOORPLAN_LAYOUT = $(if $(filter deep,$(FLOW_VARIANT)),deep,base)
 # Cell area of the outline in um2, frozen at the routed cell area of the first
 # full pass, or "netlist" for an estimate from the synthesized netlist; the
@@ -175,3 +175,21 @@ picture-eco:
 	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE="$(PICTURE_TOOL) -gui" run \
 	  RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=picture_eco
 	@echo "picture: $(FLOW_REPORTS)/eco_placed.png"
+
+# Release 1.4: STATUS.SAT from spare cells of release 1.3's routed derivative (eco/sat_flag.tcl), as
+# the revision deep-eco, then the final report and the GDS of the stock flow, with fixed dates
+.PHONY: sat-layout
+sat-layout:
+	@test "$(FLOW_VARIANT)" = deep-eco || { echo "sat-layout: give FLOW_VARIANT=deep-eco"; exit 1; }
+	@test -f $(ECO_START)/6_final.odb || { echo "sat-layout: no routed layout in $(ECO_START), run make final FLOW_VARIANT=deep first"; exit 1; }
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/eco/sat_flag.tcl RUN_LOG_NAME_STEM=sat_flag ECO_START=$(ECO_START) SAT_TAPS=$(abspath $(SAT_TAPS)) SAT_SPARES=$(CURDIR)/eco/sat_spares.txt
+	cp $(ECO_START)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(LAYPNR) do-6_report do-gds
+	$(PYTHON) scripts/gds_dates.py $(FLOW_RESULTS)/6_final.gds
+
+# Picture of release 1.4's used spares and new nets on the routed layout
+picture-sat:
+	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE="$(PICTURE_TOOL) -gui" run \
+	  RUN_SCRIPT=$(CURDIR)/eco/sat_picture.tcl RUN_LOG_NAME_STEM=picture_sat SAT_SPARES=$(CURDIR)/eco/sat_spares.txt
+	@echo "picture: $(FLOW_REPORTS)/sat_spares.png"

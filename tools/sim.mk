@@ -44,3 +44,16 @@ deep-bin-test: deep-source
 	poppy sim -f $(DEEP_BIN_TEST_BUILD)/files.f --top $(DEEP_BIN_TEST_TOP) --timescale 1ns/1ps \
 	    --seed $(DEEP_BIN_TEST_SEED) --cache $(DEEP_BIN_TEST_BUILD)/cache \
 	    +period_ns=$$(jq -r '.clocks[0].period_ns' $(DEEP_DESIGN))
+
+# Bin store of release 1.4's patched copy on its own, four-state
+SAT_BIN_TEST_BUILD := $(BUILD)/deep-eco/bin-test
+
+.PHONY: sat-bin-test
+
+sat-bin-test: sat-source
+	mkdir -p $(SAT_BIN_TEST_BUILD)
+	printf '%s\n' -DFUNCTIONAL $(BENCH_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(BENCH_CELLS) $(addprefix $(SAT_SRC)/rtl/,$(DEEP_BIN_TEST_RTL)) deep/bin_store_tb.sv > $(SAT_BIN_TEST_BUILD)/files.f
+	poppy sim -f $(SAT_BIN_TEST_BUILD)/files.f --top $(DEEP_BIN_TEST_TOP) --timescale 1ns/1ps \
+	    --seed $(DEEP_BIN_TEST_SEED) --cache $(SAT_BIN_TEST_BUILD)/cache \
+	    +period_ns=$$(jq -r '.clocks[0].period_ns' $(SAT_DESIGN))
