@@ -15,6 +15,8 @@ all: place
 -include eco/eco.mk
 -include fast/fast.mk
 -include deep/deep.mk
+-include eco/sat.mk
+-include eco/sat_bench.mk
 
 .PHONY: ci signoff
 ci:
@@ -22,12 +24,12 @@ ci:
 
 # Layout from the RTL, the sign-off command and the own checks of one revision; the
 # revisions base-eco and strip-eco are those of release 1.1, fast and fast-strip those of
-# release 1.2, deep that of release 1.3
+# release 1.2, deep that of release 1.3 and deep-eco that of release 1.4
 signoff:
-	$(if $(filter %-eco,$(FLOW_VARIANT)),eco/signoff.sh,$(if $(filter fast%,$(FLOW_VARIANT)),fast/signoff.sh,$(if $(filter deep,$(FLOW_VARIANT)),deep/signoff.sh,scripts/signoff.sh))) $(or $(FLOW_VARIANT),base)
+	$(if $(filter deep-eco,$(FLOW_VARIANT)),eco/sat_signoff.sh,$(if $(filter %-eco,$(FLOW_VARIANT)),eco/signoff.sh,$(if $(filter fast%,$(FLOW_VARIANT)),fast/signoff.sh,$(if $(filter deep,$(FLOW_VARIANT)),deep/signoff.sh,scripts/signoff.sh)))) $(or $(FLOW_VARIANT),base)
 
-# Hand-off of one routed revision: the views, the GDS, the scan chain order, a check of the set and,
-# for the strip revision, the pin comparison against the base
+# Hand-off of one routed revision: the views, the GDS, the scan chain order, a check of the set and
+# the pin comparison against the layout that the revision keeps its pins from
 .PHONY: handoff
 handoff: views
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/psch.gds
@@ -35,7 +37,10 @@ handoff: views
 	python3 scripts/handoff.py lef --dir $(VIEW_DIR) --def $(FLOW_RESULTS)/6_final.def
 	python3 scripts/handoff.py check --dir $(VIEW_DIR) --def $(FLOW_RESULTS)/6_final.def \
 	  --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)"
-	set -o pipefail; if [ "$(FLOW_VARIANT)" = deep ]; then \
+	set -o pipefail; if [ "$(FLOW_VARIANT)" = deep-eco ]; then \
+	  $(CHECK_PYTHON) scripts/check_outline.py --same-die --base $(BUILD)/flow-deep/results/ihp-sg13g2/psch/deep/6_final.def \
+	    --other $(FLOW_RESULTS)/6_final.def | tee $(VIEW_DIR)/pins_against_deep.txt; \
+	elif [ "$(FLOW_VARIANT)" = deep ]; then \
 	  test -f $(BUILD)/flow/results/ihp-sg13g2/psch/base/6_final.def || { echo "handoff: route release 1.0's base first (make final)"; exit 1; }; \
 	  $(CHECK_PYTHON) scripts/check_outline.py --derivative --base $(BUILD)/flow/results/ihp-sg13g2/psch/base/6_final.def \
 	    --other $(FLOW_RESULTS)/6_final.def --positions $(VIEW_DIR)/pin_positions.txt \

@@ -6,19 +6,24 @@ You control Pinyon-PSCH over an AXI4-Lite slave on ``ctrl_clk``, feed it samples
 gives every port and register and the outcome wherever two requests can meet on one
 register or resource. The design itself is described in *Pinyon-PSCH design plan*.
 
-This is the interface of release 1.1. It differs from release 1.0 only in the WARM
-interrupt (bit 4 of IRQ_ENABLE and IRQ_STATUS), which release 1.1 adds as an ECO on
-the routed layouts of release 1.0. The ports, the other registers and their timing
-are those of release 1.0.
+This is the interface of releases 1.0 to 1.4. They share the ports, the register map
+and its timing, and differ only in the two flags in the table below. Release 1.2 is a
+speed grade and release 1.3 a derivative with other SRAMs, both with release 1.1's
+interface. Release 1.4 adds STATUS.SAT to the derivative ``deep`` alone, as a
+metal-only change of release 1.3's layout.
 
-==============================  ==============================  ==============================
-Item                            Release 1.0                     Release 1.1
-==============================  ==============================  ==============================
-IRQ_ENABLE                      bits 3:0; bit 4 reads 0 and is  bits 4:0
-                                ignored on write
-IRQ_STATUS                      bits 3:0; bit 4 reads 0 and is  bits 4:0; bit 4 WARM is set
-                                ignored on write                when STATUS.WARM rises
-==============================  ==============================  ==============================
+=======  ===============================  ===================================================
+Release  Revisions                        Difference from the release before
+=======  ===============================  ===================================================
+1.0      ``base``, ``strip``              IRQ_ENABLE and IRQ_STATUS bits 3:0; bit 4 reads 0
+                                          and is ignored on write
+1.1      ``base-eco``, ``strip-eco``      IRQ_ENABLE and IRQ_STATUS bits 4:0; bit 4 WARM is
+                                          set when STATUS.WARM rises
+1.2      ``fast``, ``fast-strip``         none (135 MHz grade of release 1.1)
+1.3      ``deep``                         none (derivative of release 1.1)
+1.4      ``deep-eco``                     STATUS bit 7 SAT; it reads 0 in every other
+                                          release and revision
+=======  ===============================  ===================================================
 
 Ports
 -----
@@ -120,7 +125,26 @@ Bit  Name       Meaning
 4    SEARCHING  the peak search is running
 5    REPORTING  reports are waiting to be taken
 6    BUSY       any of bits 1 to 5
+7    SAT        a bin write of the current or last dwell was clamped at
+                65,535 (release 1.4 only)
 ===  =========  ==============================================================
+
+Each bin holds 16 bits. In each slot after the first of a dwell, the bin store adds the
+new energy to the stored bin, and a sum above 65,535 is written as 65,535. SAT is set
+when such a clamped write occurs in any of the four hypotheses. The first slot writes
+the energies as they are and never sets SAT, so a dwell of one slot never sets it.
+SAT stays 1 until a START is accepted or a core reset starts. A refused START, an
+ABORT, a drop and a ctrl reset leave it as it is. After DONE, SAT = 1 tells you that
+the dwell just reported may have lost energy in a bin, and that CONFIG.SHIFT should be
+raised for the next dwell.
+
+SAT follows a clamped write with a fixed delay. Let W be the ``core_clk`` edge at which
+the bin store registers the clamped word for its bank. SAT is 1 after edge W + 1. A
+STATUS read returns SAT = 1 if the core registers its read data at edge W + 2 or
+later, and the earlier value if it registers them at edge W + 1 or before. The bin
+write of a sample is registered 31 edges after the edge T at which the engine takes the
+sample from the input FIFO, once a frame (design plan, *Input bursts*), so W = T + 31
+and the first read that can return the clamp is registered at T + 33.
 
 IRQ_STATUS bits are set by the block and cleared by writing 1. ``irq`` is high while
 any bit of IRQ_STATUS AND IRQ_ENABLE is 1, one to three ``ctrl_clk`` cycles after the
@@ -207,6 +231,21 @@ is taken                                      the status, so both read 0 after i
 ctrl reset while IRQ_STATUS.WARM is 1         the bit and its enable are kept (core domain);
                                               ``irq`` is low during the reset and follows the
                                               bits again 1 to 3 ``ctrl_clk`` cycles after it
+START accepted while a clamped write is in    the START clears SAT at the edge S that accepts
+flight (release 1.4)                          it, unless the clamp register holds 1 there (W =
+                                              S - 1): a set wins over the clear. A clamped
+                                              write registered at edge S or later sets SAT
+                                              again at its W + 1
+ABORT followed at once by START               the samples that the aborted dwell had taken
+(release 1.4)                                 still reach their bin writes, up to 30 edges
+                                              after the edge that accepts the ABORT, and a
+                                              clamped one among them sets SAT in the new
+                                              dwell. Wait 16 ``ctrl_clk`` cycles after the
+                                              ABORT's response before START if SAT must
+                                              describe the new dwell alone
+Core reset in the cycle of a clamped write    the reset clears SAT and empties the pipeline,
+(release 1.4)                                 so SAT reads 0 after a reset of the minimum
+                                              length, whatever write was in flight
 ============================================  ===================================================
 
 AXI4-Lite behaviour

@@ -765,6 +765,138 @@ crossing targets at both corners, TopMetal2, the scan flush, the four-state rese
 derivative's RTL, the bin store's unit test, the spare census and the hand-off set with
 its pin comparison against release 1.0's base.
 
+Metal-only change: bin saturation flag
+--------------------------------------
+
+Release 1.4 adds STATUS bit 7 SAT (design interface, *STATUS bits*) to the derivative
+``deep`` of release 1.3. It is made in metal only on release 1.3's routed layout: every
+cell keeps its master, place and orientation, and the ports, pins, outline, power grid
+and clock tree stay as they are. Only spare cells already in the layout are rewired.
+The revision is ``deep-eco``. The base, the strip and the 135 MHz grade hold no spares
+and do not get the flag.
+
+RTL
+~~~
+
+``eco/sat_flag_rtl.patch`` applies to a copy of the derivative's patched sources in
+``build/deep-eco/src`` and adds two registers:
+
+============  ===================================================  ==============  =====
+Register      Next state                                           Clock           Reset
+============  ===================================================  ==============  =====
+``clamp``     ``write_go & ~sample_first & |carry[3:0]``           ``core_clk``    none
+``sat``       ``clamp | (sat & ~(cmd_start & start_ok))``          ``core_clk``    0
+============  ===================================================  ==============  =====
+
+``carry[h]`` is bit 16 of the bin sum of hypothesis h. ``clamp`` sits in the bin store
+and ``sat`` in the register block, which returns it in bit 7 of a STATUS read. Both run
+on the ungated ``core_clk``, the clock of the spare flops. On the bin path's gated
+clock, ``clamp`` would keep a 1 from a clamp at position 5,119 of the last slot once
+the gate closes, and set SAT again after the next START. ``clamp`` needs no reset,
+because the first cycle of a core reset clears ``rmw_pipe``, so the term is 0 from the
+second cycle, and the shortest core reset lasts four. A clamp registered in the cycle
+of an accepted START wins over its clear, as an IRQ_STATUS set wins over a clear.
+
+Synthesis of the copy (``make sat-synth``) is the reference netlist of the change. The
+logic difference against release 1.3's synthesized netlist is found by comparing the
+fan-in cones of the changed registers (``make sat-cones``). ``ack_rdata[7]`` and the
+logic that only it uses come to 26 cells in release 1.3, and the three registers and
+their own logic to 34 cells in the reference.
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+The change taps nets of release 1.3's routed netlist by their function.
+``eco/sat_taps.py`` evaluates every net in the fan-in of the registers that use a
+function, whose support lies within the function's registers, and lists those that equal
+the function or its complement. Where the support has at most 24 registers it tries
+every state of them, so the accepted START's two parts, the STATUS select (address 4
+without a write) and the pending request are proved. The carries depend on 30 to 32
+registers and are matched over 16,384 random states. A first version biased random
+states towards an accepted START and took a net that also rises when a running dwell's
+slot counter steps, which the sign-off's equivalence check found, so the START is now
+built from its two proved parts. The script also lists the buffered and inverted copies
+of ``write_go``, ``sample_first``, bit 31 of the stored and new words and
+``core_rst_q``. Hypothesis 1's carry exists only inside its top bit's logic, so it is
+rebuilt from that bit's carry in c and the net ``stored | c``, as ``~carry1 = energy ?
+~(stored | c) : ~(stored & c)``.
+
+Each function is built from the island types (two inv, two nand2, two nor2, one a21oi,
+one mux2, buf_1, buf_2 and the flop):
+
+=================================================  =====================================
+Net                                                Spares
+=================================================  =====================================
+``~carry1``                                        nand2, inv, mux2
+``p = carry0 | carry1``, ``~p & (carry2 | carry3)``  nand2, a21oi
+no carry in any hypothesis                         nor2 of the two above
+``~(write_go & ~sample_first)``                    inv, nand2
+clamp term                                         nor2 of the two above, into the flop
+taken STATUS read                                  nand2 of pending and select, inv
+bit 7 read data                                    mux2 of the old D and ``sat``
+``~(start command & start_ok)``                    inv of ``~start command``, nand2
+``~(clamp | sat & ~accept)``                       a21oi
+``sat`` next state                                 nor2 with ``core_rst_q``, into the flop
+=================================================  =====================================
+
+In a taken STATUS read the old read data of bit 7 is 0, so the mux can replace it with
+``sat``. The Q nets of the two flops are named ``u_bins.clamp`` and ``u_regs.sat``, as in
+the reference netlist, because the equivalence check pairs a register whose next state
+holds its own value only by name, and a net can be named freely in a metal-only change.
+
+The clamp term and its register take the island nearest the carry nets, and the sticky
+bit and the read data the island nearest ``ack_rdata[7]``. The clamp island has no third
+nand2, so the write term goes to the island that needs the least wire from
+``write_go``, ``sample_first`` and the clamp island. A spare drives x1 or x2, so a net
+over about 400 um gets a buffer from an island on its way: the script repeats a net
+while its two ends lie more than 450 um apart (Manhattan), through the island nearest
+the far end within 450 um. A tap takes the copy of its function nearest its island that
+has room for a load under the library's fanout limit of 8.
+
+Each new flop joins a different one of the two 946-flop ``core_clk`` chains, after the
+chain flop whose link is cheapest to break (wire from the link's driver to the new flop
+and on to the flop that the link fed), with the assignment of the two flops to the two
+chains that needs the least wire. The chains become 7 x 947 ``core_clk`` flops and 104
+``ctrl_clk`` flops. ``SCE`` takes the nearest scan-enable net with room. Scan links are
+not repeated, because shift runs at 20 ns. The script confirms that each used flop's
+clock is a ``core_clk`` leaf that reaches the port through buffers and an even number
+of inverters, with no clock gate.
+
+Layout
+~~~~~~
+
+``make sat-layout FLOW_VARIANT=deep-eco`` runs ``eco/sat_flag.tcl`` on release 1.3's
+``6_final.odb`` of the same build: incremental global route, the used spares' inputs
+taken off their ties and connected, the wires of every touched net destroyed, detailed
+route, then ``6_1_fill.odb`` with its SDC, the final report and the GDS. The used gates
+are ``dont_touch`` again afterwards. Unused spares stay tied. The script writes the
+chain order with the new flops and the list of used spares with the net of each signal
+pin, and stops if that list differs from the committed ``eco/sat_spares.txt``. The
+census, the scan flush and the floorplan and scan check read the same list and count
+its flops as functional.
+
+The change routes 49 nets: 21 new nets, 19 existing nets that gain a pin (15 taps, the
+two chain links and two scan-enable nets) and nine tie nets that only lose pins. Two
+tie cells are left with no load (``spare_i08_tielo_0`` and ``spare_i16_tielo_1``) and
+stay in place. The goal ``nets_rerouted`` allows those 49 nets and one neighbour for
+each of the 21 used spares, 70 nets in all, because the router may push a neighbouring
+wire aside where a new pin access crosses it.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/psch-deep-eco.toml`` includes the derivative's locked limits. ``[frozen]``
+starts from release 1.3's routed DEF of the same build and keeps the ports, pins, pin
+order, outline, placement, base layers and clock tree, with the layers TopMetal1 and
+TopVia1 (the grid). The goals hold ``cells_added``, ``cells_removed``, ``cells_resized``
+and ``cells_moved`` to 0 and ``nets_rerouted`` to 70. ``make signoff
+FLOW_VARIANT=deep-eco`` rebuilds release 1.0's two revisions and the derivative, checks
+their routed netlists and the derivative's DEF against the records, makes the change,
+signs it off and runs release 1.3's own steps with the used-spare list, the four-state
+reset on the patched RTL, a pin comparison against release 1.3 in which every pin keeps
+its shape and position, and the mask list. The mask list compares the two GDS files
+layer by layer and fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs.
+
 Sign-off scope
 --------------
 

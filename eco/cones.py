@@ -22,8 +22,7 @@ def load(path):
             match = INSTANCE.match(line)
             if match:
                 current = (match.group(1), match.group(2).strip())
-                text = [line]
-                continue
+                text = []
             if current is None:
                 continue
             text.append(line)

@@ -28,8 +28,8 @@ endif
 # 0.30 ns at fast, re-derived for the 1024x64, whose input hold sets the low end as the
 # 512x64's does. The aim sits at 1.05 ns, because repair and routing moved the leads by
 # -0.18 to +0.06 ns from the tree's reading on the frozen outline's first pass. A moved
-# SRAM clock gets a buffer at its pin.
-ifeq ($(FLOW_VARIANT),deep)
+# SRAM clock gets a buffer at its pin. Release 1.4's metal-only change deep-eco keeps them.
+ifneq ($(filter deep deep-eco,$(FLOW_VARIANT)),)
 export PSCH_SRAM_LEAD = 0.75 1.05 1.2
 export PSCH_SRAM_ADVANCE = 1.00
 export PSCH_SRAM_LEAD_FAST = 0.30
@@ -42,7 +42,7 @@ export PLATFORM_TCL = $(DESIGN_DIR)/hooks/load.tcl
 # SRAMs
 PDK_ROOT ?= /opt/pdk
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist $(if $(filter deep,$(FLOW_VARIANT)),RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist $(if $(filter deep deep-eco,$(FLOW_VARIANT)),RM_IHPSG13_1P_1024x64_c2_bm_bist,RM_IHPSG13_1P_512x64_c2_bm_bist)
 export PSCH_SRAM_MASTERS = $(SRAMS)
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
