@@ -133,6 +133,34 @@ def pin_side(cell, orient):
     return "south" if bottom else "north"
 
 
+def read_used(path):
+    # read a change's used spares with the net of each signal pin
+    text = read_text(path, "used-spare list")
+    if text is None:
+        return None
+    used = {}
+    faults = []
+    for number, line in enumerate(text.splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        name, pins = fields[0], {}
+        for field in fields[1:]:
+            pin, sign, net = field.partition("=")
+            if not sign or not re.fullmatch(r"[A-Za-z_]\w*", pin) or not net or pin in pins:
+                pins = None
+                break
+            pins[pin] = net
+        if not pins or "=" in name or name in used:
+            faults.append(f"line {number}: {line.strip()[:60]}")
+            continue
+        used[name] = pins
+    check("read used-spare list", bool(used) and not faults,
+          f"{len(used)} spares with {sum(len(pins) for pins in used.values())} pins in {path}"
+          + (f"; {len(faults)} lines not understood, {'; '.join(faults[:3])}" if faults else ""))
+    return used if used and not faults else None
+
+
 def config_value(text, name):
     match = re.search(rf"^\s*(?:export\s+)?{name}\s*[:?]?=\s*(\S+)", text, re.M)
     return match.group(1) if match else None
@@ -149,6 +177,7 @@ def main():
         os.path.join(SRAM_LEF, name + ".lef")
         for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
                      "RM_IHPSG13_1P_1024x64_c2_bm_bist")])
+    parser.add_argument("--used", help="used-spare list of a change, whose spare flops count as scan flops")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}", flush=True)
@@ -324,13 +353,28 @@ def main():
     check("signals on Metal1 to Metal5", not high, f"{len(high)} signal shapes above Metal5")
 
     # Count the functional flops only: spare flops join no chain, since their scan inputs are
-    # tied until a change takes one into use.
+    # tied until a change takes one into use. The flops that a change uses are in chains and count.
+    used = {}
+    if args.used:
+        print(f"check_floorplan: reading the used-spare list {args.used}", flush=True)
+        used = read_used(args.used) or {}
     spares = [component for component in design["components"]
               if component["name"].startswith(SPARE_PREFIX) and re.match(r"sg13g2_s?df", component["master"])]
-    if spares:
+    taken = [component for component in spares if component["name"] in used]
+    spares = [component for component in spares if component["name"] not in used]
+    if args.used:
+        names = {component["name"] for component in design["components"]}
+        strange = sorted(name for name in used if name not in names or not name.startswith(SPARE_PREFIX))
+        check("used spare flops", bool(used) and not strange,
+              f"{len(used)} used spares listed, {len(taken)} of them flops counted as scan flops"
+              + (f" ({' '.join(component['name'] for component in taken[:4])})" if taken else "")
+              + (f"; not a spare of this DEF: {' '.join(strange[:4])}" if strange else ""))
+        print(f"check_floorplan: {len(spares)} other spare flops ({SPARE_PREFIX}*) left out of the scan count, "
+              "since their scan inputs stay tied and they join no chain", flush=True)
+    elif spares:
         print(f"check_floorplan: {len(spares)} spare flops ({SPARE_PREFIX}*) left out of the scan count", flush=True)
-    flops = [component for component in design["components"]
-             if re.match(r"sg13g2_s?df", component["master"]) and not component["name"].startswith(SPARE_PREFIX)]
+    flops = taken + [component for component in design["components"]
+                     if re.match(r"sg13g2_s?df", component["master"]) and not component["name"].startswith(SPARE_PREFIX)]
     plain = [component for component in flops if not component["master"].startswith("sg13g2_sdf")]
     check("scan flops", bool(flops) and not plain,
           f"{len(flops) - len(plain)} scan flops, {len(plain)} plain" + (f", such as {plain[0]['name']} ({plain[0]['master']})" if plain else ""))

@@ -232,6 +232,40 @@ def compare_derivative(base, derivative, cells, positions):
     return 1 if failed else 0
 
 
+def compare_same_die(start, changed):
+    # compare the die and the core
+    check("outline kept", start["die"] == changed["die"] and start["core"] == changed["core"],
+          f"die {' '.join(f'{value:.3f}' for value in changed['die'])}, core "
+          f"{' '.join(f'{value:.3f}' for value in changed['core'])} against the start's "
+          f"{' '.join(f'{value:.3f}' for value in start['die'])} and {' '.join(f'{value:.3f}' for value in start['core'])}")
+
+    # compare every signal pin's layer and shape
+    faults = []
+    start_pins = {pin["name"] for pin in start["pins"] if not pin["supply"]}
+    changed_pins = {pin["name"] for pin in changed["pins"] if not pin["supply"]}
+    for name in sorted(start_pins - changed_pins):
+        faults.append(f"{name} missing in the changed layout")
+    for name in sorted(changed_pins - start_pins):
+        faults.append(f"{name} only in the changed layout")
+    compared = 0
+    for name in sorted(start_pins & changed_pins):
+        first, second = start["shapes"].get(name), changed["shapes"].get(name)
+        if first is None or second is None:
+            faults.append(f"{name} has no placed shape")
+            continue
+        compared += 1
+        if first["layer"] != second["layer"] or first["box"] != second["box"]:
+            faults.append(f"{name} is {second['layer']} {' '.join(f'{value:.3f}' for value in second['box'])}, "
+                          f"was {first['layer']} {' '.join(f'{value:.3f}' for value in first['box'])}")
+    supplies = sum(1 for pin in start["pins"] if pin["supply"])
+    check("pins kept", compared > 0 and not faults,
+          f"{compared} signal pins compared in layer, shape and position, {supplies} supply pins left out"
+          + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+    failed = floorplan.results.count(False)
+    print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the base and strip revisions of the placed block")
     parser.add_argument("--base", required=True, help="DEF of the base revision")
@@ -241,17 +275,19 @@ def main():
                         help="the second DEF is a change of the base that keeps its outline and utilization limit")
     parser.add_argument("--derivative", action="store_true",
                         help="the second DEF is a derivative on its own die: compare pin names, edges, layers and order")
+    parser.add_argument("--same-die", action="store_true",
+                        help="the second DEF is a metal-only change of the first: compare die, core and every pin's shape")
     parser.add_argument("--positions", help="with --derivative, write the signal pin positions of both DEFs here")
     parser.add_argument("--lef", nargs="+", default=[floorplan.CELL_LEF] + [
         os.path.join(floorplan.SRAM_LEF, name + ".lef")
         for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
                      "RM_IHPSG13_1P_1024x64_c2_bm_bist")])
     args = parser.parse_args()
-    if args.derivative and args.same_outline:
-        parser.error("--derivative and --same-outline exclude each other")
+    if sum([args.derivative, args.same_outline, args.same_die]) > 1:
+        parser.error("--derivative, --same-outline and --same-die exclude each other")
     if args.positions and not args.derivative:
         parser.error("--positions needs --derivative")
-    label = "derivative" if args.derivative else "changed" if args.same_outline else "strip"
+    label = "derivative" if args.derivative else "changed" if args.same_outline or args.same_die else "strip"
 
     cells = floorplan.read_lef(args.lef)
     site = read_site(args.lef)
@@ -267,6 +303,8 @@ def main():
         return 1
     if args.derivative:
         return compare_derivative(base, strip, cells, args.positions)
+    if args.same_die:
+        return compare_same_die(base, strip)
 
     # compare the outlines; the north edge stays put and the strip is whole rows
     die = base["die"]

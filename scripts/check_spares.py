@@ -18,6 +18,8 @@ TIES = {"sg13g2_tielo": "tielo", "sg13g2_tiehi": "tiehi"}
 KINDS = ("inv", "nand2", "nor2", "a21oi", "mux2", "buf", "sdfrbpq")
 FLOP = "sg13g2_sdfrbpq_1"
 CLOCK_PIN = "CLK"
+CLOCK_PORT = "core_clk"
+HIGH_PIN = "RESET_B"
 COLUMNS = ("west column", "centre column", "east column")
 REGIONS = ("logic band", "west side", "west column", "channel west-centre", "centre column",
            "channel centre-east", "east column", "east side")
@@ -113,6 +115,134 @@ def describe(connection, components):
     return f"{instance} {pin} ({components[instance]['master'] if instance in components else 'no such instance'})"
 
 
+def clock_path(net_name, every, components, instance_pins, direction):
+    # Walk from a clock net up the tree to its port, through each cell's one clock input.
+    cells = []
+    while len(cells) < 100:
+        drivers = [connection for connection in every[net_name]["pins"]
+                   if direction(connection) in ("OUTPUT", "INOUT", "PORT", None)]
+        if len(drivers) != 1:
+            return None, cells, f"{net_name} has {len(drivers)} drivers"
+        instance, pin = drivers[0]
+        if instance == "PIN":
+            return pin, cells, None
+        cells.append(instance)
+        inputs = [net for input_pin, net in instance_pins.get(instance, {}).items()
+                  if direction((instance, input_pin)) == "INPUT" and every[net]["use"] == "CLOCK"]
+        if len(inputs) != 1:
+            return None, cells, f"{describe(drivers[0], components)} has {len(inputs)} inputs on clock nets"
+        net_name = inputs[0]
+    return None, cells, f"no port after {len(cells)} cells"
+
+
+def check_used(used, components, spare_names, island_pattern, directions, net_of, direction, every):
+    instance_pins = {}
+    for net_name, net in every.items():
+        for instance, pin in net["pins"]:
+            if instance not in ("PIN", "*"):
+                instance_pins.setdefault(instance, {})[pin] = net_name
+
+    # know each listed spare
+    strange = []
+    for name in used:
+        component = components.get(name)
+        if component is None:
+            strange.append(f"{name} is not in the DEF")
+        elif name not in spare_names or not island_pattern.match(name):
+            strange.append(f"{name} is no spare of an island")
+        elif component["master"] in TIES:
+            strange.append(f"{name} is a tie cell")
+        elif component["master"] not in GATES:
+            strange.append(f"{name} is a {component['master']}, no spare type")
+    check("used spares known", not strange, f"{len(used)} used spares listed: "
+          + ", ".join(f"{kind} {count}" for kind, count in sorted(Counter(
+              GATES.get(components[name]["master"]) or TIES.get(components[name]["master"]) or components[name]["master"]
+              for name in used if name in components).items()))
+          + (f"; {'; '.join(strange[:4])}" if strange else ""))
+
+    # compare every signal pin with the list
+    faults = []
+    outputs = []
+    flops = []
+    tied = 0
+    for name, listed in used.items():
+        component = components.get(name)
+        if component is None or component["master"] not in GATES:
+            continue
+        found = island_pattern.match(name)
+        island = found.group(1) if found else None
+        pins = directions.get(component["master"], {})
+        for pin in listed:
+            if pin not in pins:
+                faults.append(f"{name} has no signal pin {pin}")
+        for pin, kind in pins.items():
+            net_name = net_of(name, pin)
+            if pin not in listed:
+                faults.append(f"{name} {pin} on {net_name or 'no net'} is not listed")
+                continue
+            want = listed[pin]
+            if want == "tie":
+                kind_wanted = "tiehi" if pin == HIGH_PIN else "tielo"
+                drivers = [connection for connection in every[net_name]["pins"]
+                           if connection != (name, pin) and direction(connection) != "INPUT"] if net_name else []
+                owner = drivers[0][0] if len(drivers) == 1 else None
+                owner_island = island_pattern.match(owner) if owner else None
+                if kind != "INPUT":
+                    faults.append(f"{name} {pin} is an output, listed as tied")
+                elif owner is None or owner not in spare_names or TIES.get(components[owner]["master"]) != kind_wanted:
+                    faults.append(f"{name} {pin} on {net_name or 'no net'}, not on a {kind_wanted} spare tie")
+                elif not owner_island or owner_island.group(1) != island:
+                    faults.append(f"{name} {pin} on {net_name}, a tie of island {owner_island.group(1) if owner_island else '?'}")
+                else:
+                    tied += 1
+                continue
+            if net_name != want:
+                faults.append(f"{name} {pin} on {net_name or 'no net'}, listed on {want}")
+                continue
+            others = [connection for connection in every[net_name]["pins"] if connection != (name, pin)]
+            if kind == "INPUT":
+                drivers = [connection for connection in others if direction(connection) != "INPUT"]
+                if len(drivers) != 1:
+                    faults.append(f"{name} {pin} on {net_name} with {len(drivers)} drivers")
+                if component["master"] == FLOP and pin == CLOCK_PIN:
+                    flops.append((name, net_name))
+            else:
+                outputs.append((name, pin, net_name, others))
+    check("used pins", not faults, f"{sum(len(pins) for pins in used.values())} pins listed, {tied} of them tied "
+          f"in their islands" + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+
+    # check that each used output drives a load
+    idle = []
+    for name, pin, net_name, loads in outputs:
+        print(f"check_spares: {name} {pin} on {net_name} drives {len(loads)} loads"
+              + (f", such as {describe(loads[0], components)}" if loads else ""), flush=True)
+        if not loads:
+            idle.append(f"{name} {pin} on {net_name}")
+    check("used outputs loaded", bool(outputs) and not idle, f"{len(outputs) - len(idle)} of {len(outputs)} outputs "
+          "drive a load" + (f"; without a load: {', '.join(idle[:4])}" if idle else ""))
+
+    # check that each used flop's clock is a leaf of the core_clk tree
+    if not flops:
+        return
+    wrong = []
+    for name, net_name in flops:
+        port, cells, fault = clock_path(net_name, every, components, instance_pins, direction)
+        # A leaf net feeds sinks only, no cell that drives another clock net.
+        branches = [instance for instance, pin in every[net_name]["pins"] if direction((instance, pin)) == "INPUT"
+                    and any(every[net]["use"] == "CLOCK" and direction((instance, other)) != "INPUT"
+                            for other, net in instance_pins.get(instance, {}).items())]
+        print(f"check_spares: {name} {CLOCK_PIN} on {net_name}, a USE {every[net_name]['use']} net "
+              + (f"under {port} through {len(cells)} tree cells" if port else f"off the tree ({fault})")
+              + (f", {len(branches)} of its loads drive clock nets" if branches else ""), flush=True)
+        if every[net_name]["use"] != "CLOCK" or port != CLOCK_PORT or not cells:
+            wrong.append(f"{name} on {net_name}, " + (f"under the port {port}" if port else fault)
+                         + ("" if cells or not port else " with no tree cell"))
+        elif branches:
+            wrong.append(f"{name} on {net_name}, no leaf: it also feeds {branches[0]}")
+    check("used flop clocks", not wrong, f"{len(flops)} used flops on leaf nets of the {CLOCK_PORT} tree"
+          + (f"; {'; '.join(wrong[:4])}" if wrong else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count and check the spare-cell islands of a placed or routed DEF")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -123,6 +253,7 @@ def main():
                      "RM_IHPSG13_1P_1024x64_c2_bm_bist")])
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--max-loads", type=int, default=8, help="most spare inputs one tie may drive")
+    parser.add_argument("--used", help="used-spare list of a change: each spare it takes, with the net of every signal pin")
     args = parser.parse_args()
     prefix = args.prefix
 
@@ -152,6 +283,12 @@ def main():
     if nets is None or special is None:
         return finish()
     check("parse DEF", True, f"{len(design['components'])} components, {len(nets)} nets, {len(special)} special nets")
+    used = {}
+    if args.used:
+        print(f"check_spares: reading the used-spare list {args.used}", flush=True)
+        used = floorplan.read_used(args.used)
+        if used is None:
+            return finish()
 
     # index pins by instance
     components = {component["name"]: component for component in design["components"]}
@@ -291,6 +428,13 @@ def main():
     check("island contents", bool(kinds_of) and not short, f"{len(kinds_of)} islands, each with "
           + (" ".join(common) or "no common type") + (f"; {'; '.join(short[:4])}" if short else ""))
 
+    # check the used spares and hold the others to the census's rules
+    if used:
+        check_used(used, components, spare_names, island_pattern, directions, net_of, direction, every)
+        kept = [component for component in gates if component["name"] not in used]
+        print(f"check_spares: {len(gates) - len(kept)} used spares left out of the checks of unused spares below", flush=True)
+        gates = kept
+
     # check the spare inputs
     floating = []
     untied = []
@@ -375,6 +519,9 @@ def main():
             most = max(most, len(loads))
             if not loads:
                 unused += 1
+                if used:
+                    print(f"check_spares: note: {name} is left with no load"
+                          + (f" on {net_name}" if net_name else ", its output unconnected"), flush=True)
             if len(loads) > args.max_loads:
                 heavy.append(f"{name} drives {len(loads)} loads on {net_name}")
             for load in loads:

@@ -26,3 +26,5 @@ checks-selftest:
 	$(CHECK_PYTHON) tests/test_check_outline.py
 	$(CHECK_PYTHON) tests/test_check_spares.py
 	$(CHECK_PYTHON) tests/test_handoff.py
+	$(CHECK_PYTHON) tests/test_mask_list.py
+	$(CHECK_PYTHON) tests/test_scan_flush.py

@@ -10,6 +10,9 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_used  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 CELL_LIB = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -34,21 +37,55 @@ def run(command, log_path):
         sys.exit(f"scan_flush: {command[0]} failed, see {log_path}")
 
 
-def read_chains(path):
+def plain_name(name):
+    return name.lstrip("\\").replace("\\[", "[").replace("\\]", "]")
+
+
+def read_chains(path, members=None):
     lengths = {}
     flops = 0
+    chain = None
     for line in Path(path).read_text().splitlines():
         fields = line.split()
         if fields[:1] == ["chain"]:
             lengths[int(fields[1])] = int(fields[3])
+            chain = int(fields[1])
             log(f"chain {fields[1]} on {fields[2]}: {fields[3]} flops")
         elif fields and not line.startswith("#"):
             flops += 1
+            if members is not None:
+                members.setdefault(chain, []).append(plain_name(fields[0]))
     if sorted(lengths) != list(range(CHAINS)):
         sys.exit(f"scan_flush: {path} lists chains {sorted(lengths)}, not 0 to {CHAINS - 1}")
     if flops != sum(lengths.values()):
         sys.exit(f"scan_flush: {path} names {flops} flops against lengths adding to {sum(lengths.values())}")
     return [lengths[chain] for chain in range(CHAINS)]
+
+
+def count_used(path, netlist_text, instances, members, lengths):
+    # count the spare flops that a change links into chains, and hold the others out of them
+    log(f"reading the used-spare list {path}")
+    used = read_used(path)
+    if used is None:
+        sys.exit(f"scan_flush: FAIL, no used spares read from {path}")
+    cells = {plain_name(name) for name in re.findall(r"^\s*sg13g2_\w+\s+(\\?\S+)\s*\(", netlist_text, re.MULTILINE)}
+    flops = {plain_name(name) for name in instances}
+    chain_of = {name: chain for chain, names in members.items() for name in names}
+    faults = [f"{name} is not in the netlist" for name in used if plain_name(name) not in cells]
+    taken = [plain_name(name) for name in used if plain_name(name) in flops]
+    faults += [f"{name} is in no chain" for name in taken if name not in chain_of]
+    others = sorted(name for name in flops if name.startswith(SPARE_PREFIX) and name not in taken)
+    faults += [f"{name} is in chain {chain_of[name]}, but not in the used-spare list" for name in others if name in chain_of]
+    faults += [f"chain {chain} lists {len(members.get(chain, []))} flops, its header {length}"
+               for chain, length in enumerate(lengths) if len(members.get(chain, [])) != length]
+    log(f"{len(instances) - len(others)} scan flops in the netlist with {len(taken)} used spare flops, "
+        f"{sum(lengths)} in the chains; " + ", ".join(f"{name} in chain {chain_of.get(name, 'none')}" for name in taken))
+    log(f"{len(others)} other spare flops ({SPARE_PREFIX}*) left out: their scan inputs stay tied and they join no chain")
+    if faults:
+        for fault in faults:
+            log(f"FAIL {fault}")
+        sys.exit(f"scan_flush: FAIL, {len(faults)} faults in the used spare flops and the chains")
+    return len(taken)
 
 
 def main():
@@ -57,6 +94,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain file written by the stitching step")
     parser.add_argument("--work", default=str(ROOT / "build/scan-flush"))
     parser.add_argument("--lengths", help="comma-separated lengths that replace those of the chain file")
+    parser.add_argument("--used", help="used-spare list of a change, whose spare flops are in the chains")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -64,14 +102,18 @@ def main():
     start = time.monotonic()
 
     # Read the chain lengths and count the scan flops of the netlist
-    lengths = read_chains(args.chains)
+    members = {} if args.used else None
+    lengths = read_chains(args.chains, members)
     netlist_text = Path(args.netlist).read_text()
     # Leave the spare flops out of the count: their scan inputs are tied and they join no chain.
     instances = re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)", netlist_text, re.MULTILINE)
     spares = sum(1 for name in instances if name.startswith(SPARE_PREFIX))
     scan_flops = len(instances) - spares
-    log(f"{scan_flops} scan flops in {args.netlist}, {sum(lengths)} in the chains"
-        + (f", {spares} spare flops ({SPARE_PREFIX}*) left out" if spares else ""))
+    if args.used:
+        scan_flops += count_used(args.used, netlist_text, instances, members, lengths)
+    else:
+        log(f"{scan_flops} scan flops in {args.netlist}, {sum(lengths)} in the chains"
+            + (f", {spares} spare flops ({SPARE_PREFIX}*) left out" if spares else ""))
     if scan_flops != sum(lengths):
         sys.exit("scan_flush: FAIL, the chains do not hold every scan flop")
     if args.lengths:
@@ -97,7 +139,7 @@ def main():
     log("verilating the netlist")
     run(
         [
-            "verilator", "--cc", "--exe", "--build", "-j", "8",
+            "verilator", "--cc", "--exe", "--build", "-j", "4",
             "--top-module", "psch", "--Mdir", str(build),
             "-O1", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
             "-CFLAGS", "-O1",

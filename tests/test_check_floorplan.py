@@ -3,6 +3,7 @@
 
 import json
 import os
+import re
 import subprocess
 import sys
 import tempfile
@@ -25,7 +26,7 @@ FILL_MASTER = "sg13g2_buf_16"
 FILL_AREA = 12.0 * 3.78
 
 
-def write_def(plan, path, south_pin=None, plain_flop=False, cell_area=0.0):
+def write_def(plan, path, south_pin=None, plain_flop=False, cell_area=0.0, spares=0):
     scale = 1000
 
     def dbu(value):
@@ -46,6 +47,8 @@ def write_def(plan, path, south_pin=None, plain_flop=False, cell_area=0.0):
     core = plan["core"]
     for index in range(int(cell_area / FILL_AREA)):
         components.append(f"- logic_{index} {FILL_MASTER} + PLACED ( {dbu(core[0])} {dbu(core[1])} ) N ;")
+    for index in range(spares):
+        components.append(f"- spare_i{index:02d}_sdfrbpq_1_0 sg13g2_sdfrbpq_1 + PLACED ( {dbu(core[0])} {dbu(core[1])} ) N ;")
 
     bits = port_bits()
     die = plan["die"]
@@ -157,10 +160,54 @@ def test_deep_placed_under_window_passes():
     assert code == 0 and "left to the routed layout" in output, output
 
 
+USED = """# spares of the test change
+spare_i00_sdfrbpq_1_0 D=tie SCD=scan_link SCE=scan_en CLK=clknet_leaf_0_core_clk RESET_B=tie Q=sat_flag
+"""
+
+
+def used_check(used, spares=2, write=True):
+    with tempfile.TemporaryDirectory() as folder:
+        plan = make_plan(folder)
+        write_def(plan, os.path.join(folder, "spares.def"), spares=spares)
+        if write:
+            with open(os.path.join(folder, "used.txt"), "w") as handle:
+                handle.write(used)
+        return run_check(folder, os.path.join(folder, "spares.def"), "--used", os.path.join(folder, "used.txt"))
+
+
+def test_spares_left_out_passes():
+    with tempfile.TemporaryDirectory() as folder:
+        plan = make_plan(folder)
+        write_def(plan, os.path.join(folder, "spares.def"), spares=2)
+        code, output = run_check(folder, os.path.join(folder, "spares.def"))
+        assert code == 0 and "2 spare flops (spare_*) left out of the scan count" in output, output
+
+
+def test_used_spare_flop_counted_passes():
+    code, output = used_check(USED)
+    assert code == 0, output
+    assert "PASS used spare flops: 1 used spares listed, 1 of them flops counted as scan flops (spare_i00" in output, output
+    assert "1 other spare flops (spare_*) left out of the scan count, since their scan inputs stay tied" in output, output
+    counted = int(re.search(r"PASS scan flops: (\d+) scan flops", output).group(1))
+    code, output = used_check(USED.replace("spare_i00", "spare_i01") + USED)
+    assert code == 0 and f"PASS scan flops: {counted + 1} scan flops" in output, output
+
+
+def test_used_spare_not_in_def_fails():
+    code, output = used_check(USED.replace("spare_i00", "spare_i07"))
+    assert code != 0 and "FAIL used spare flops" in output and "not a spare of this DEF: spare_i07_sdfrbpq_1_0" in output, output
+
+
+def test_missing_used_list_fails():
+    code, output = used_check(USED, write=False)
+    assert code != 0 and "FAIL read used-spare list: missing file" in output, output
+
+
 if __name__ == "__main__":
     tests = [test_good_layout_passes, test_pin_moved_south_fails, test_plain_flop_fails, test_missing_def_fails,
              test_deep_window_passes, test_deep_under_window_fails, test_deep_over_window_fails,
-             test_deep_placed_under_window_passes]
+             test_deep_placed_under_window_passes, test_spares_left_out_passes, test_used_spare_flop_counted_passes,
+             test_used_spare_not_in_def_fails, test_missing_used_list_fails]
     failed = 0
     for test in tests:
         try:

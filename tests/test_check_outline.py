@@ -225,12 +225,34 @@ def test_derivative_missing_pin_fails():
         assert code != 0 and "north_1 missing in the derivative" in output, output
 
 
+def run_same_die(folder, pins=PINS):
+    with open(os.path.join(folder, "cells.lef"), "w") as handle:
+        handle.write(LEF)
+    write_def(os.path.join(folder, "start.def"), 0.0, PINS)
+    write_def(os.path.join(folder, "changed.def"), 0.0, pins)
+    return run([sys.executable, os.path.join(ROOT, "scripts/check_outline.py"), "--same-die",
+                "--base", os.path.join(folder, "start.def"), "--other", os.path.join(folder, "changed.def"),
+                "--lef", os.path.join(folder, "cells.lef")])
+
+
+def test_same_die_passes():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_same_die(folder)
+        assert code == 0 and "PASS pins kept: 4 signal pins compared" in output, output
+
+
+def test_same_die_moved_pin_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_same_die(folder, pins=moved("north_0", dx=0.005))
+        assert code != 0 and "FAIL pins kept" in output and "north_0 is Metal2" in output, output
+
+
 if __name__ == "__main__":
     tests = [test_good_pair_passes, test_moved_pin_fails, test_changed_layer_fails, test_pin_near_strip_fails,
              test_pin_in_strip_fails, test_full_strip_core_fails, test_same_outline_passes,
              test_moved_edge_with_same_outline_fails, test_missing_strip_fails, test_unparsed_def_fails,
              test_derivative_passes, test_derivative_edge_fails, test_derivative_layer_fails, test_derivative_order_fails,
-             test_derivative_missing_pin_fails]
+             test_derivative_missing_pin_fails, test_same_die_passes, test_same_die_moved_pin_fails]
     failed = 0
     for test in tests:
         print(f"running {test.__name__}", flush=True)

@@ -149,13 +149,17 @@ def write_def(path, design, net_count=None):
         handle.write("\n".join(lines))
 
 
-def run_check(folder, design=None, net_count=None, plan=True):
+def run_check(folder, design=None, net_count=None, plan=True, used=None):
     write_lef(os.path.join(folder, "cells.lef"))
     if plan:
         write_plan(os.path.join(folder, "floorplan.json"))
     write_def(os.path.join(folder, "spares.def"), make_design() if design is None else design, net_count)
     command = [sys.executable, os.path.join(ROOT, "scripts/check_spares.py"), "--def", os.path.join(folder, "spares.def"),
                "--floorplan", os.path.join(folder, "floorplan.json"), "--lef", os.path.join(folder, "cells.lef")]
+    if used is not None:
+        with open(os.path.join(folder, "used.txt"), "w") as handle:
+            handle.write(used)
+        command += ["--used", os.path.join(folder, "used.txt")]
     print("  running " + " ".join(os.path.basename(part) if os.sep in part else part for part in command), flush=True)
     result = subprocess.run(command, capture_output=True, text=True)
     output = result.stdout + result.stderr
@@ -272,11 +276,133 @@ def test_unparsed_nets_fail():
         assert code != 0 and "FAIL parse DEF: NETS declares" in output, output
 
 
+# A change on island 01 that takes every load of its second tielo
+USED = """# spares of the test change
+spare_i01_buf_1 A=func_n X=sat_buf
+
+spare_i01_mux2_1 A0=in_a A1=sat_buf S=func_n X=sat_go
+spare_i01_sdfrbpq_1 CLK=clknet_0 D=sat_go RESET_B=tie SCD=in_a SCE=in_a Q=sat_q
+"""
+
+
+def make_used_design():
+    design = make_design()
+    for name, pins in (("spare_i01_buf_1", {"A": "func_n", "X": "sat_buf"}),
+                       ("spare_i01_mux2_1", {"A0": "in_a", "A1": "sat_buf", "S": "func_n", "X": "sat_go"}),
+                       ("spare_i01_sdfrbpq_1", {"D": "sat_go", "SCD": "in_a", "SCE": "in_a", "Q": "sat_q"})):
+        for pin, net in pins.items():
+            rewire(design, (name, pin), net)
+    rewire(design, ("u_logic_reg", "SCD"), "sat_q")
+    return design
+
+
+def test_used_spares_pass():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, make_used_design(), used=USED)
+        assert code == 0 and ", 0 failed" in output, output
+        assert "PASS used pins: 12 pins listed, 1 of them tied" in output, output
+        assert "PASS used outputs loaded: 3 of 3" in output and "PASS used flop clocks: 1 used flops" in output, output
+        assert "note: spare_i01_tielo_1 is left with no load" in output, output
+        assert "PASS spare inputs tied: 56 inputs of 25 spares" in output, output
+
+
+def test_used_spare_left_tied_fails():
+    design = make_used_design()
+    rewire(design, ("spare_i01_mux2_1", "A0"), "spare_i01_tielo_1_out")
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, design, used=USED)
+        assert code != 0 and "FAIL used pins" in output, output
+        assert "spare_i01_mux2_1 A0 on spare_i01_tielo_1_out, listed on in_a" in output, output
+
+
+def test_used_pin_on_other_net_fails():
+    design = make_used_design()
+    rewire(design, ("spare_i01_mux2_1", "S"), "in_a")
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, design, used=USED)
+        assert code != 0 and "spare_i01_mux2_1 S on in_a, listed on func_n" in output, output
+
+
+def test_unlisted_pin_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, make_used_design(), used=USED.replace(" A1=sat_buf", ""))
+        assert code != 0 and "spare_i01_mux2_1 A1 on sat_buf is not listed" in output, output
+
+
+def test_tie_of_other_island_fails():
+    design = make_used_design()
+    rewire(design, ("spare_i01_sdfrbpq_1", "RESET_B"), "spare_i00_tiehi_0_out")
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, design, used=USED)
+        assert code != 0 and "spare_i01_sdfrbpq_1 RESET_B on spare_i00_tiehi_0_out, a tie of island 00" in output, output
+
+
+def test_tie_of_wrong_kind_fails():
+    design = make_used_design()
+    rewire(design, ("spare_i01_sdfrbpq_1", "RESET_B"), "spare_i01_tielo_1_out")
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, design, used=USED)
+        assert code != 0 and "RESET_B on spare_i01_tielo_1_out, not on a tiehi spare tie" in output, output
+
+
+def test_used_output_without_load_fails():
+    design = make_used_design()
+    rewire(design, ("u_logic_reg", "SCD"), "in_a")
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, design, used=USED)
+        assert code != 0 and "FAIL used outputs loaded" in output and "spare_i01_sdfrbpq_1 Q on sat_q" in output, output
+
+
+def test_used_flop_on_clock_root_fails():
+    design = make_used_design()
+    rewire(design, ("spare_i01_sdfrbpq_1", "CLK"), "core_clk")
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, design, used=USED.replace("CLK=clknet_0", "CLK=core_clk"))
+        assert code != 0 and "FAIL used flop clocks" in output, output
+        assert "spare_i01_sdfrbpq_1 on core_clk, under the port core_clk with no tree cell" in output, output
+
+
+def test_used_flop_on_branch_fails():
+    design = make_used_design()
+    design["components"].append(("clkbuf_1", "sg13g2_buf_1", 520.0, 650.0, "PLACED"))
+    design["nets"]["clknet_0"]["pins"].append(("clkbuf_1", "A"))
+    design["nets"]["clknet_1"] = {"pins": [("clkbuf_1", "X")], "use": "CLOCK"}
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, design, used=USED)
+        assert code != 0 and "spare_i01_sdfrbpq_1 on clknet_0, no leaf: it also feeds clkbuf_1" in output, output
+
+
+def test_other_spare_untied_fails():
+    design = make_used_design()
+    rewire(design, ("spare_i02_nand2_1", "B"), "func_n")
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, design, used=USED)
+        assert code != 0 and "FAIL spare inputs tied" in output and "spare_i02_nand2_1 B on func_n" in output, output
+
+
+def test_unknown_used_spare_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, make_used_design(),
+                                 used=USED + "spare_i07_nor2_1 A=tie B=tie Y=sat_none\nspare_i01_tielo_0 L_LO=tie\n")
+        assert code != 0 and "FAIL used spares known" in output, output
+        assert "spare_i07_nor2_1 is not in the DEF" in output and "spare_i01_tielo_0 is a tie cell" in output, output
+
+
+def test_unparsed_used_line_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_check(folder, make_used_design(), used=USED + "spare_i01_inv_1 A tie\n")
+        assert code != 0 and "FAIL read used-spare list" in output and "line 6: spare_i01_inv_1 A tie" in output, output
+
+
 if __name__ == "__main__":
     tests = [test_good_islands_pass, test_functional_net_fails, test_loaded_output_fails, test_heavy_tie_fails,
              test_floating_input_fails, test_missing_type_fails, test_no_spares_fails, test_short_island_fails,
              test_functional_load_on_tie_fails, test_signal_clock_fails, test_missing_floorplan_fails,
-             test_unparsed_nets_fail]
+             test_unparsed_nets_fail, test_used_spares_pass, test_used_spare_left_tied_fails,
+             test_used_pin_on_other_net_fails, test_unlisted_pin_fails, test_tie_of_other_island_fails,
+             test_tie_of_wrong_kind_fails, test_used_output_without_load_fails, test_used_flop_on_clock_root_fails,
+             test_used_flop_on_branch_fails, test_other_spare_untied_fails, test_unknown_used_spare_fails,
+             test_unparsed_used_line_fails]
     failed = 0
     for test in tests:
         print(f"running {test.__name__}", flush=True)
