@@ -32,6 +32,9 @@ module psch_bin_store_tb;
   wire         rd_valid;
   wire  [63:0] rd_word;
 
+  // Release 1.4's bin store also drives the clamp flag, which this test leaves unchecked
+  wire         clamp;
+
   psch_bin_store dut (.*);
 
   // Clock and cycle count

@@ -14,8 +14,9 @@ SAT_SYNTH := $(SAT_DIR)/synth
 .PHONY: sat-source sat-synth sat-bench sat-four-state sat-cones
 
 # Copy the derivative's sources and the model, apply the patches in order, and name the copy's
-# files, model and added bench runs in its design description
-SAT_JQ := .files |= map(sub("^" + $$from; $$to)) | .bench.files |= map(sub("^" + $$from; $$to)) | .model = ($$to + "model/psch_model.py") | .bench.plusargs += ($$runs | split(";") | map(select(length > 0)))
+# files and model in its design description. The bench allows twelve runs, which the
+# derivative has, so the SAT tests join the run SAT_BENCH_RUN with the plusarg SAT_BENCH_THEN.
+SAT_JQ := .files |= map(sub("^" + $$from; $$to)) | .bench.files |= map(sub("^" + $$from; $$to)) | .model = ($$to + "model/psch_model.py") | if (.bench.plusargs | index($$run)) == null then error("no bench run " + $$run) else .bench.plusargs |= map(if . == $$run then . + " " + $$then else . end) end
 $(SAT_DESIGN): $(DEEP_DESIGN) $(SAT_PATCHES) $(wildcard model/*.py) eco/sat.mk $(wildcard eco/sat_bench.mk)
 	rm -rf $(SAT_SRC)
 	mkdir -p $(SAT_SRC)
@@ -23,7 +24,7 @@ $(SAT_DESIGN): $(DEEP_DESIGN) $(SAT_PATCHES) $(wildcard model/*.py) eco/sat.mk $
 	rm -rf $(SAT_SRC)/model/__pycache__
 	set -e; for patch in $(SAT_PATCHES); do echo "deep-eco: applying $$patch"; \
 	  patch -d $(SAT_SRC) -p1 --no-backup-if-mismatch < $$patch; done
-	jq --arg from "$(DEEP_SRC)/" --arg to "$(SAT_SRC)/" --arg runs "$(SAT_BENCH_RUNS)" '$(SAT_JQ)' $(DEEP_DESIGN) > $(SAT_DESIGN).new
+	jq --arg from "$(DEEP_SRC)/" --arg to "$(SAT_SRC)/" --arg run "$(SAT_BENCH_RUN)" --arg then "$(SAT_BENCH_THEN)" '$(SAT_JQ)' $(DEEP_DESIGN) > $(SAT_DESIGN).new
 	mv $(SAT_DESIGN).new $(SAT_DESIGN)
 
 sat-source: $(SAT_DESIGN)

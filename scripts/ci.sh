@@ -46,6 +46,10 @@ step deep_place make flow-ci FLOW_VARIANT=deep
 step deep_spares make deep-spares DEEP_DEF=build/flow-deep/results/ihp-sg13g2/psch/deep/global_place.def
 step deep_early make deep-early
 
+# release 1.4: the patched testbench and the four-state reset on the derivative's patched RTL
+step sat_bench make sat-bench
+step sat_four_state make sat-four-state
+
 step floorplan_fault make check-floorplan-fault
 step checks_selftest make checks-selftest
 step four_state make four-state
