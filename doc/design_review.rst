@@ -7,8 +7,8 @@ and the area, pin, timing, routing, clock and power budgets. A second read of th
 plan added cases S1 to S4, a review of the layout of both revisions added L1 to L5,
 a reproduction of release 1.0 and a review of the change of release 1.1 added E1 to E5,
 a review of the targets of the 135 MHz speed grade added G1 to G3 and E6, a
-review of release 1.2 added E7 and E8, and a review of the derivative's budgets added
-D1 to D5.
+review of release 1.2 added E7 and E8, a review of the derivative's budgets added
+D1 to D5, and a review of the plan of release 1.4's metal-only change added M1 to M3.
 Each row gives the failing case, its severity, the fix in
 the specification, and the test or run that covers it. Testbench runs are named by
 their ``+test`` argument, and flow runs by their record in runs/.
@@ -474,3 +474,63 @@ closure*.
        on the sign-off run's layout and parasitics). Own step ``clock_insertion``: leads
        0.886 to 1.066 ns at slow and 0.374 to 0.463 ns at fast.
 
+Metal-only change review
+------------------------
+
+These cases were found in the plan of release 1.4's metal-only change, before the change
+was made. The runs named are in the run record *Bin saturation flag in metal only*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - A clamp register on the bin path's gated clock cannot be built from a spare flop,
+       which sits on an ungated ``core_clk`` leaf that the frozen tree keeps, and
+       equivalence then fails. Kept gated, it can hold a 1 across the gap between dwells
+       and set SAT again after the next START, and after power-up it holds X into
+       STATUS bit 7.
+     - Both new registers run on the ungated ``core_clk``. The change script confirms by
+       query that each used flop's clock is a ``core_clk`` leaf that reaches the port
+       through buffers and an even number of inverters, with no clock gate.
+     - The change script (both flops on ungated leaves). Sign-off ``equiv`` pairs both
+       spare flops with the reference's registers. Bench run ``regmap,then=sat``: a
+       clamp at position 5,119 of the last slot, then START, and ABORT then START with a
+       clamped write in flight. A scratch copy with the clamp register on ``gclk`` fails
+       the SAT tests in the ABORT case ("expects SAT = 0 after START, the last write of the
+       aborted dwell clamped"). With this RTL the case at position 5,119 does not show the
+       fault, because the bin clock stays open through draining and the search.
+   * - M2
+     - medium
+     - With only the RTL patched, the model and bench never look at STATUS bit 7, so a
+       patch without ``~sample_first``, one cleared by a refused START, or a gated clamp
+       register passes every step, and any mutant on a new line survives. A bench that
+       compares all of STATUS with release 1.1's model fails on the first later-slot
+       clamp.
+     - ``eco/sat_flag_bench.patch`` adds SAT to the model and the testbench, which
+       predicts bit 7 in every STATUS read that no change meets, with cases written from
+       the interface.
+     - Bench run ``regmap,then=sat`` (cases ``sat_clamp``, ``sat_first`` and ``sat_last``)
+       and the clamp list of ``table_clamp`` in ``reset_ctrl,seed=4,case=table_clamp``.
+       Scratch copies without ``~sample_first`` and with a refused START that clears SAT
+       fail the SAT tests. The sign-off's mutant draw put no mutant on a line that the
+       RTL patch adds or changes.
+   * - M3
+     - medium
+     - The used spares keep their names, but the stitching, the flush count and the
+       floorplan and scan check skip the spare prefix, so a flop linked into a chain
+       makes it shift one more than the flush expects. A link to the nearest flop near
+       the register block may join the ``ctrl_clk`` chain.
+     - One list of used spares, ``eco/sat_spares.txt``, is read by the change script
+       (which writes the chain order and stops if what it built differs), the spare
+       census, the scan flush and the floorplan and scan check. Each new flop joins a
+       different 946-flop ``core_clk`` chain.
+     - Own steps ``spares``, ``scan_flush`` (7 x 947 and 104, flushed) and ``floorplan``.
+       ``tests/test_check_spares.py`` (a listed spare left tied fails) and
+       ``tests/test_scan_flush.py`` (a chain one flop short fails).

@@ -38,6 +38,19 @@ psch-deep,setup_slack_ns,0.826633
 psch-deep,synth_cells,39052
 psch-deep,timed_endpoints,35453
 psch-deep,wire_length_um,3.35413e+06
+psch-deep-eco,bench_cycles_per_sample,11
+psch-deep-eco,cell_area_um2,820415
+psch-deep-eco,core_area_um2,5.70629e+06
+psch-deep-eco,die_area_um2,5.81332e+06
+psch-deep-eco,excepted_endpoints,0
+psch-deep-eco,exceptions,1
+psch-deep-eco,hold_slack_ns,0.076499
+psch-deep-eco,period_ns,8.51
+psch-deep-eco,power_mw,49.2298
+psch-deep-eco,setup_slack_ns,0.826633
+psch-deep-eco,synth_cells,39093
+psch-deep-eco,timed_endpoints,35463
+psch-deep-eco,wire_length_um,3.35971e+06
 psch-fast,bench_cycles_per_sample,11
 psch-fast,cell_area_um2,882386
 psch-fast,core_area_um2,6.29166e+06
