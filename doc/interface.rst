@@ -237,7 +237,7 @@ flight (release 1.4)                          it, unless the clamp register hold
                                               write registered at edge S or later sets SAT
                                               again at its W + 1
 ABORT followed at once by START               the samples that the aborted dwell had taken
-(release 1.4)                                 still reach their bin writes, up to 30 edges
+(release 1.4)                                 still reach their bin writes, up to 29 edges
                                               after the edge that accepts the ABORT, and a
                                               clamped one among them sets SAT in the new
                                               dwell. Wait 16 ``ctrl_clk`` cycles after the

@@ -791,11 +791,16 @@ Register      Next state                                           Clock        
 ``carry[h]`` is bit 16 of the bin sum of hypothesis h. ``clamp`` sits in the bin store
 and ``sat`` in the register block, which returns it in bit 7 of a STATUS read. Both run
 on the ungated ``core_clk``, the clock of the spare flops. On the bin path's gated
-clock, ``clamp`` would keep a 1 from a clamp at position 5,119 of the last slot once
-the gate closes, and set SAT again after the next START. ``clamp`` needs no reset,
+clock, ``clamp`` would keep a 1 from the last clamped write of an aborted dwell once
+the gate closes, and set SAT again after the next START. A dwell that ends normally
+keeps the gate open through draining and the search, so its last write does not show
+this. ``clamp`` needs no reset,
 because the first cycle of a core reset clears ``rmw_pipe``, so the term is 0 from the
 second cycle, and the shortest core reset lasts four. A clamp registered in the cycle
-of an accepted START wins over its clear, as an IRQ_STATUS set wins over a clear.
+of an accepted START wins over its clear, as an IRQ_STATUS set wins over a clear. The
+clamp register takes the term at the edge that registers the clamped word for its bank,
+``sat`` follows one edge later, and a STATUS read returns it from the edge after that
+(*Pinyon-PSCH interface*, *STATUS bits*, with the outcomes where requests meet).
 
 Synthesis of the copy (``make sat-synth``) is the reference netlist of the change. The
 logic difference against release 1.3's synthesized netlist is found by comparing the
