@@ -309,6 +309,13 @@ foreach net [list $stored $energy $carry_in $carry_or $no_carry0 $no_carry2 $no_
   lappend loaded [$net getName]
 }
 sat_timing before $loaded
+set length_before {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set length_before [$net getName] [expr {[$wire getLength] / double($dbu)}]
+  }
+}
 
 # Open the routing session before the edits
 source $::env(FASTROUTE_TCL)
@@ -573,6 +580,18 @@ check_placement
 # Time the result: the whole design, the paths through the nets that gained a load, and the
 # new endpoints
 sat_timing after [concat $loaded [lmap net $new_nets {$net getName}]]
+
+# Report the routed length of each new net and of each net that gained a pin
+set channel [open $::report a]
+foreach net [concat $new_nets $tapped] {
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]
+  set before [expr {[dict exists $length_before [$net getName]] ? [dict get $length_before [$net getName]] : 0.0}]
+  set line [format "sat wire %-28s %8.1f um, was %8.1f um, %d loads" [$net getName] $length $before [sat_loads $net]]
+  puts $line
+  puts $channel $line
+}
+close $channel
 
 # List the used spares with the net of each signal pin, and hold the list to the committed one
 set lines {}
