@@ -305,6 +305,61 @@ The sign-off freezes the ports and the pin order against release 1.0's routed ba
 
 The figures above come from the release run in *Pinyon-PSCH release 1.3*.
 
+Release 1.4
+-----------
+
+Release 1.4 is the derivative's revision ``deep-eco``: release 1.3 with STATUS bit 7 SAT
+(*Pinyon-PSCH interface*, *STATUS bits*), made in metal only with 21 of the derivative's
+spare cells. ``make signoff FLOW_VARIANT=deep-eco`` writes its hand-off set into
+``build/handoff/deep-eco``.
+
+What changes for the chip:
+
+- The masks. Every cell keeps its master, place and orientation, and the base layers
+  (Activ to Cont, and fill) are those of release 1.3. These layers differ from release
+  1.3's GDS and must be made again:
+
+  ==========  ================================
+  Layer       Shapes that differ (XOR)
+  ==========  ================================
+  Metal2      1,140
+  Via1        72
+  Via2        429
+  Metal3      647
+  Via3        82
+  Metal4      350
+  Via4        67
+  Metal5      118
+  ==========  ================================
+
+  Metal1, TopVia1, TopMetal1 and every layer below Metal1 are unchanged.
+  ``make sat-masks`` compares the two GDS files and prints each layer with its shape
+  counts.
+- STATUS bit 7 SAT reads the clamp flag. It reads 0 in every other release.
+- The timing views. The Liberty views, SPEF and netlists are written anew from the
+  changed layout, and the chip's timing must read them in place of release 1.3's. The
+  new paths lie inside the block. In the functional views, 72 table values at slow and
+  91 at fast differ from release 1.3's, by at most 9.4 ps (``scan_out[0]``), 3.9 ps
+  (``scan_out[2]``) and 2.3 ps (``core_clk``), because new wires run beside those paths.
+  The abstract LEF is release 1.3's.
+- The scan chains. The two new flops join chains 0 and 3, so chains 0 to 6 have 947
+  flops each and chain 7 (``ctrl_clk``) 104, 6,733 in all. The chip's scan patterns must
+  be generated again from the revision's ``scan_chains.txt``.
+- The spares. 21 spares in islands ``i01``, ``i02``, ``i08`` and ``i16`` are in use and
+  are listed with every pin's net in ``eco/sat_spares.txt``. The other 254 gates and flops
+  stay tied for later changes, and two tie cells of the used islands are left with no
+  load.
+
+What does not change: the die, the pins (every pin's layer, shape and position, 409 of
+409 compared in ``pins_against_deep.txt``), the power grid and the IR-drop figure's feed
+points, the clock tree (``core_clk`` reaches its registers 2.888 to 3.199 ns after the pin
+at slow, against 2.890 to 3.201 ns), the port timing budgets and the function of every
+other register. The sign-off freezes the ports, pins, pin order, outline, placement, base
+layers, clock tree and the TopMetal1 and TopVia1 layers against release 1.3's routed
+layout.
+
+The figures above come from the release run in *Pinyon-PSCH release 1.4*.
+
 What the chip's runs must cover
 -------------------------------
 
@@ -338,6 +393,7 @@ own:
 ``fast``            1.2      ``fast/signoff.sh``      ``signoff/psch-fast.toml``
 ``fast-strip``      1.2      ``fast/signoff.sh``      ``signoff/psch-fast-strip.toml``
 ``deep``            1.3      ``deep/signoff.sh``      ``signoff/psch-deep.toml``
+``deep-eco``        1.4      ``eco/sat_signoff.sh``   ``signoff/psch-deep-eco.toml``
 ==================  =======  =======================  ================================
 
 ``SIGNOFF_ARGS=--release`` signs off with the release bars. Build results go to
@@ -386,6 +442,17 @@ checks add the bin store's unit test (``make deep-bin-test``) and the spare cens
 ends. ``make deep-power-sources`` writes the supply feed points of the derivative's die
 into ``signoff/psch-deep.power.toml`` from its routed DEF.
 
+For release 1.4, ``eco/sat_signoff.sh`` rebuilds release 1.0's two revisions and release
+1.3's derivative and checks their routed netlists, and the derivative's DEF, against the
+records. It then applies the two patches ``eco/sat_flag_rtl.patch`` and
+``eco/sat_flag_bench.patch`` to a copy of the derivative's sources and the model in
+``build/deep-eco/src``, synthesizes the copy (``make sat-synth``), finds the nets that the
+change taps by their function (``eco/sat_taps.py``) and makes the change on the routed
+derivative (``make sat-layout FLOW_VARIANT=deep-eco``, under three minutes). The own
+checks read the used-spare list ``eco/sat_spares.txt`` and add the pin comparison
+against release 1.3 (``make sat-pins``) and the mask list (``make sat-masks``).
+``make sat-cones`` gives the logic difference against release 1.3's synthesized netlist.
+
 Your checkout will count a little differently from the release runs. The
 sign-off's lock check compares the limits file with the locked copy beside the
 checkout, which a checkout on its own does not have. The check is then not
@@ -398,6 +465,7 @@ Release  Checks passed, base    Checks passed, strip   Own steps, strip, empty b
 1.1      30                     30                     13
 1.2      30                     30                     15
 1.3      30 (one revision)      none                   none
+1.4      30 (one revision)      none                   none
 =======  =====================  =====================  ==============================
 
 A run of a strip revision in an empty build folder lays out the base first as an
@@ -427,6 +495,9 @@ and ends with a line ``N passed, N failed``:
 - the derivative's synthesis, its flow through global placement with the spare islands
   (``make flow-ci FLOW_VARIANT=deep``), the spare census on its placed DEF and
   ``signoff run --early`` of ``signoff/psch-deep.toml`` on it (``make deep-early``),
+- the patched testbench of release 1.4 (``make sat-bench``, which runs
+  ``signoff run signoff/psch-deep-eco.toml --only lock,design,bench`` on the patched copy)
+  and the four-state reset simulation on its RTL (``make sat-four-state``),
 - the floorplan, TopMetal2, outline and hand-off checks on deliberately bad inputs,
 - the four-state reset simulation.
 
@@ -437,5 +508,7 @@ The other targets are ``make cases`` (test cases from the model), ``make bench``
 ``make handoff``, ``make eco-source``, ``make eco-synth``, ``make eco-layout``,
 ``make fast-source``, ``make fast-synth``, ``make fast-bench``, ``make fast-retime``,
 ``make fast-early``, ``make deep-source``, ``make deep-synth``, ``make deep-bench``,
-``make deep-bin-test``, ``make deep-spares``, ``make deep-early`` and
-``make deep-power-sources``.
+``make deep-bin-test``, ``make deep-spares``, ``make deep-early``,
+``make deep-power-sources``, ``make sat-source``, ``make sat-synth``, ``make sat-cones``,
+``make sat-layout``, ``make sat-bench``, ``make sat-cases``, ``make sat-four-state``,
+``make sat-bin-test``, ``make sat-pins``, ``make sat-masks`` and ``make picture-sat``.

@@ -829,20 +829,20 @@ rebuilt from that bit's carry in c and the net ``stored | c``, as ``~carry1 = en
 Each function is built from the island types (two inv, two nand2, two nor2, one a21oi,
 one mux2, buf_1, buf_2 and the flop):
 
-=================================================  =====================================
-Net                                                Spares
-=================================================  =====================================
-``~carry1``                                        nand2, inv, mux2
-``p = carry0 | carry1``, ``~p & (carry2 | carry3)``  nand2, a21oi
-no carry in any hypothesis                         nor2 of the two above
-``~(write_go & ~sample_first)``                    inv, nand2
-clamp term                                         nor2 of the two above, into the flop
-taken STATUS read                                  nand2 of pending and select, inv
-bit 7 read data                                    mux2 of the old D and ``sat``
-``~(start command & start_ok)``                    inv of ``~start command``, nand2
-``~(clamp | sat & ~accept)``                       a21oi
-``sat`` next state                                 nor2 with ``core_rst_q``, into the flop
-=================================================  =====================================
+=====================================================  =====================================
+Net                                                    Spares
+=====================================================  =====================================
+``~carry1``                                            nand2, inv, mux2
+``p = carry0 | carry1``, ``~p & (carry2 | carry3)``    nand2, a21oi
+no carry in any hypothesis                             nor2 of the two above
+``~(write_go & ~sample_first)``                        inv, nand2
+clamp term                                             nor2 of the two above, into the flop
+taken STATUS read                                      nand2 of pending and select, inv
+bit 7 read data                                        mux2 of the old D and ``sat``
+``~(start command & start_ok)``                        inv of ``~start command``, nand2
+``~(clamp | sat & ~accept)``                           a21oi
+``sat`` next state                                     nor2 with ``core_rst_q``, into the flop
+=====================================================  =====================================
 
 In a taken STATUS read the old read data of bit 7 is 0, so the mux can replace it with
 ``sat``. The Q nets of the two flops are named ``u_bins.clamp`` and ``u_regs.sat``, as in

@@ -303,6 +303,24 @@ give the reports and the diagnosis.
      - 11
      - 0 and 0
      - 820,415
+   * - Release 1.4 change, partial runs
+     - 47c3165
+     - change stage, sign-off checks in parts, every DRC rule
+     - +0.827
+     - 0
+     - +0.076
+     - incremental route
+     - 0 and 0
+     - 820,415
+   * - Release 1.4
+     - e831791
+     - whole sign-off run with the release bars, hand-off views
+     - +0.827
+     - 0
+     - +0.076
+     - incremental route
+     - 0 and 0
+     - 820,415
 
 Sizing and first placement
 --------------------------
@@ -854,4 +872,18 @@ with every DRC rule and wrote the rows of ``runs/signoff.csv``. The release run 
 a044298 then gave ``SIGNOFF PASS psch-deep: 31 passed`` from an empty build folder, with 14 of 14
 own steps and the figures of the record run. The release record,
 *Pinyon-PSCH release 1.3*, gives the verdict, the figures and the digests.
+
+Release 1.4: bin saturation flag in metal only
+----------------------------------------------
+
+The method is in the plan's section *Metal-only change: bin saturation flag*, and the
+change, its taps, spares, nets and timing in the run record *Bin saturation flag in metal
+only*. Partial sign-off runs on the change's layout found the sticky register unpaired in
+the equivalence check, then a wrong START tap, before 47c3165. At 47c3165 the layout checks
+passed with every DRC rule, and the record run of the figures' checks at 3f7856b wrote the
+rows of ``runs/signoff.csv``. The bench's new run made 13 runs against the sign-off's 12,
+so the SAT tests follow ``regmap`` in its run. The release run at e831791 then gave
+``SIGNOFF PASS psch-deep-eco: 31 passed`` from an empty build folder, with 20 of 20 own
+steps. The release record, *Pinyon-PSCH release 1.4*, gives the verdict, the figures and
+the digests.
 

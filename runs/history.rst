@@ -6,7 +6,8 @@ base has a die of 3190.56 × 2007.18 um, and the strip revision leaves out a str
 66 rows (249.48 um) in the south. A release is a commit at which both revisions were
 built from the RTL in an empty build folder and signed off with the release bars, the
 base first and the strip revision once the base's layout was written. The derivative
-of release 1.3 has one revision in a die of its own. Each release
+of release 1.3 has one revision in a die of its own, and release 1.4 is a metal-only
+change of it. Each release
 has its own record with the verdicts, the figures and the digests, and the runs that
 led to each release are recorded in *Pinyon-PSCH runs*.
 
@@ -192,3 +193,29 @@ crossings that the integration notes ask for, and the chip's grid comes on top. 
 DRC decks ran without a density check, and the SRAMs are the kit's black boxes in DRC
 and LVS. The mutants that survive, and why no test at the ports can see them, are
 listed in *Pinyon-PSCH runs*, section *Mutants*.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit e831791, and the commits after it change documents and run
+records only. Its record is *Pinyon-PSCH release 1.4*. It adds STATUS bit 7 SAT to the
+derivative as the revision ``deep-eco``, made in metal only on release 1.3's routed
+layout with 21 spare cells. The release run at e831791 was::
+
+    make signoff FLOW_VARIANT=deep-eco SIGNOFF_ARGS=--release
+
+==============================  ===================================  ======  =========
+Run                             Verdict                              Passed  Own steps
+==============================  ===================================  ======  =========
+Release run at e831791          ``SIGNOFF PASS psch-deep-eco``       31      20 of 20
+==============================  ===================================  ======  =========
+
+Release 1.4 changes these items from release 1.3:
+
+- STATUS bit 7 SAT: set by a clamped bin write after a dwell's first slot, cleared by an
+  accepted START and by core reset (*Pinyon-PSCH interface*).
+- The masks Metal2 to Metal5 and Via1 to Via4. No cell is added, removed, resized or
+  moved, and the pins, outline, grid and clock tree are release 1.3's.
+- The scan chains: 7 x 947 and 104 flops, so test patterns must be generated again.
+- The timing views, written anew from the changed layout.
+

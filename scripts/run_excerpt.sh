@@ -44,6 +44,10 @@ if [ -f "$logs/spares.log" ]; then
     grep -h '^\(PASS\|FAIL\) spare\|^check_spares: [0-9]' "$logs/spares.log"
     grep -h '^\(PASS\|FAIL\) psch_bin_store' "$logs/bin_store.log"
 fi
+if [ -f "$logs/masks.log" ]; then
+    grep -h '^\(PASS\|FAIL\) \(outline\|pins\) kept\|^check_outline:' "$logs/pins.log"
+    grep -h '^\(PASS\|FAIL\) metal-only\|^mask_list: [0-9]* layers differ\|^mask_list: [0-9]* passed' "$logs/masks.log"
+fi
 echo
 grep -h '^handoff: ' "$logs/handoff.log"
 grep -h '^PASS pins kept\|^FAIL pins kept\|^check_outline:' "$logs/handoff.log" || true
