@@ -395,7 +395,7 @@ These cases were found in the README and the run excerpts of release 1.2.
        the main targets, and the tools. How each release is built, the counts that a
        checkout gives and the other targets are in *Pinyon-PSCH integration notes*,
        section *Building the releases*.
-     - README: 7,205 characters after the change, 7,578 with release 1.3 added and 8878 with release 1.4 (``wc -c README.md``)
+     - README: 7,205 characters after the change, 7,578 with release 1.3 added and 8,878 with release 1.4 (``wc -c README.md``)
    * - E8
      - low
      - The release and sign-off excerpts in runs/ quoted absolute paths of the build

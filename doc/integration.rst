@@ -340,7 +340,7 @@ What changes for the chip:
   changed layout, and the chip's timing must read them in place of release 1.3's. The
   new paths lie inside the block. In the functional views, 72 table values at slow and
   91 at fast differ from release 1.3's, by at most 9.4 ps (``scan_out[0]``), 3.9 ps
-  (``scan_out[2]``) and 2.3 ps (``core_clk``), because new wires run beside those paths.
+  (``scan_out[2]``) and 2.3 ps (``core_clk``), as extracted from the changed layout.
   The abstract LEF is release 1.3's.
 - The scan chains. The two new flops join chains 0 and 3, so chains 0 to 6 have 947
   flops each and chain 7 (``ctrl_clk``) 104, 6,733 in all. The chip's scan patterns must
@@ -351,8 +351,8 @@ What changes for the chip:
   load.
 
 What does not change: the die, the pins (every pin's layer, shape and position, 409 of
-409 compared in ``pins_against_deep.txt``), the power grid and the IR-drop figure's feed
-points, the clock tree (``core_clk`` reaches its registers 2.888 to 3.199 ns after the pin
+409 compared in ``pins_against_deep.txt``), the power grid (the DEF's special nets are
+release 1.3's, line for line) and the IR-drop figure's feed points, the clock tree (``core_clk`` reaches its registers 2.888 to 3.199 ns after the pin
 at slow, against 2.890 to 3.201 ns), the port timing budgets and the function of every
 other register. The sign-off freezes the ports, pins, pin order, outline, placement, base
 layers, clock tree and the TopMetal1 and TopVia1 layers against release 1.3's routed
