@@ -222,6 +222,11 @@ The carries are matched by random states, and the equivalence check proves the w
 change against the reference. The bench brackets W + 2 with two reads, and judges a
 START or ABORT only within its write's window, so the set-wins rule at W = S - 1 and the
 ABORT's last write (29 edges, measured by probes on the RTL) are not tested to the edge.
-The mutant draw put no mutant on a line that the RTL patch adds or changes. The long scan
+The bench finds the read latency from the rise of WARM, so an error of timing shared by
+both bits would not show, and its drop case drops a sample while idle, so no dwell with
+SAT set is cancelled by a drop. A multi-slot dwell on random samples leaves the model
+unsure of SAT until the next core reset or accepted START, and STATUS reads in that span
+are not judged on bit 7. The mutant draw put no mutant on a line that the RTL patch adds
+or changes. The long scan
 links are not repeated, which shift at 20 ns allows (+6.689 ns). The 354 unused spares
 stay tied and are not tested.
