@@ -67,6 +67,7 @@ BACK_GAP = ROW_HEIGHT
 FIELD_CLEARANCE = 2 * ROW_HEIGHT
 PIN_CLEARANCE = 20.0
 STRIP_PIN_CLEARANCE = 50.0
+FRAME_CELL_AREA = 884261.0
 
 SEGMENT = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 BIN = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -488,6 +489,65 @@ def build_deep(cell_area, ports, sizes):
     }
 
 
+def build_lp(cell_area, ports, sizes):
+    # keep release 1.0's frame: north edge, macros, pins, blockages and regions
+    frame = build(FRAME_CELL_AREA, ports, sizes)
+    core = frame["core"]
+    width = core[2] - core[0]
+    height = core[3] - core[1]
+    total_area = cell_area + frame["macro_area_um2"]
+
+    def utilization(rows):
+        return total_area / (width * (height - rows * ROW_HEIGHT))
+
+    # move the south edge north by whole rows
+    base_rows = math.floor((height - total_area / (UTILIZATION * width)) / ROW_HEIGHT + 1e-9)
+    strip_rows = math.floor((height - total_area / (STRIP_UTILIZATION * width)) / ROW_HEIGHT + 1e-9)
+    if base_rows < 0 or utilization(base_rows) < UTILIZATION_FLOOR:
+        fail(f"{cell_area:.0f} um2 of cells gives {100 * utilization(max(base_rows, 0)):.2f}% in release 1.0's frame, "
+             f"outside {100 * UTILIZATION_FLOOR:.1f}% to {100 * UTILIZATION:.1f}%")
+    south = round(base_rows * ROW_HEIGHT, 4)
+    strip = round(strip_rows * ROW_HEIGHT, 4)
+    die_width, die_height = frame["die"][2], frame["die"][3]
+
+    # keep the macros' halo and the side pins clear of either south edge
+    lowest_macro = min(macro["y"] for macro in frame["macros"])
+    lowest_pin = min(min(group["start"], group["start"] + group["pitch"] * (group["count"] - 1))
+                     for group in frame["pin_groups"] if group["edge"] in ("west", "east"))
+    for label, edge in (("lp", south), ("lp-strip", strip)):
+        clearance = lowest_macro - (edge + MARGIN_Y)
+        if clearance < FIELD_CLEARANCE:
+            fail(f"{label}: the core's south edge at {edge + MARGIN_Y:.2f} um comes within {clearance:.2f} um "
+                 f"of the lowest macro, under its halo of {FIELD_CLEARANCE} um")
+        if lowest_pin - edge < STRIP_PIN_CLEARANCE:
+            fail(f"{label}: the lowest west or east pin at {lowest_pin:.2f} um lies {lowest_pin - edge:.2f} um "
+                 f"above the south edge, under {STRIP_PIN_CLEARANCE} um")
+
+    plan = dict(frame)
+    plan.update({
+        "layout": "lp",
+        "cell_area_um2": round(cell_area, 1),
+        "frame_die": frame["die"],
+        "frame_cell_area_um2": FRAME_CELL_AREA,
+        "south": south,
+        "south_rows": base_rows,
+        "die": [0.0, south, die_width, die_height],
+        "core": [core[0], round(core[1] + south, 4), core[2], core[3]],
+        "utilization": round(utilization(base_rows), 4),
+        "utilization_window": [UTILIZATION_FLOOR, UTILIZATION],
+        "strip": strip,
+        "strip_rows": strip_rows,
+        "strip_die": [0.0, strip, die_width, die_height],
+        "strip_core": [core[0], round(core[1] + strip, 4), core[2], core[3]],
+        "strip_utilization": round(utilization(strip_rows), 4),
+        "strip_utilization_next_row": round(utilization(strip_rows + 1), 4),
+        "macro_halo": FIELD_CLEARANCE,
+        "macro_clearance": round(lowest_macro - (strip + MARGIN_Y), 4),
+        "lowest_side_pin": lowest_pin,
+    })
+    return plan
+
+
 def tcl_list(values):
     parts = []
     for value in values:
@@ -525,7 +585,7 @@ def write_outputs(plan, folder):
     else:
         make = [
             "# written by flow/floorplan.py",
-            "ifneq ($(filter strip fast-strip,$(FLOW_VARIANT)),)",
+            "ifneq ($(filter " + ("lp-strip" if plan.get("layout") == "lp" else "strip fast-strip") + ",$(FLOW_VARIANT)),)",
             f"export DIE_AREA = {tcl_list(plan['strip_die'])}",
             f"export CORE_AREA = {tcl_list(plan['strip_core'])}",
             "else",
@@ -535,7 +595,9 @@ def write_outputs(plan, folder):
             "",
         ]
     lines = ["# written by flow/floorplan.py", f"set floorplan_die {{{tcl_list(die)}}}",
-             f"set floorplan_strip {plan['strip'] or 0}", "set floorplan_macros {"]
+             f"set floorplan_strip {round((plan['strip'] or 0) - plan.get('south', 0), 4)}", "set floorplan_macros {"]
+    if plan.get("layout") == "lp":
+        lines.insert(2, f"set floorplan_south {plan['south']}")
     for macro in plan["macros"]:
         lines.append("  {" + tcl_list([macro["master"], macro["pattern"], macro["index"],
                                        macro["x"], macro["y"], macro["orient"]]) + "}")
@@ -574,8 +636,9 @@ def main():
     parser.add_argument("--macro-lef", nargs="*", default=[
         os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef", name + ".lef")
         for name in (SEGMENT, BIN, DEEP_BIN)])
-    parser.add_argument("--layout", choices=["base", "deep"], default="base",
-                        help="base: the releases' macro field; deep: the derivative's five 1024x64 banks")
+    parser.add_argument("--layout", choices=["base", "deep", "lp"], default="base",
+                        help="base: the releases' macro field; deep: the derivative's five 1024x64 banks; "
+                             "lp: release 1.0's frame with the south edge moved north")
     parser.add_argument("--out", required=True, help="folder for floorplan.mk, .tcl and .json")
     args = parser.parse_args()
 
@@ -600,6 +663,16 @@ def main():
         print(f"floorplan: cells {cell_area:.0f} um2, die {die[2]:.2f} x {die[3]:.2f} um "
               f"({die[2] * die[3]:.0f} um2), utilization {100 * plan['utilization']:.2f}%, "
               f"logic band {plan['logic_band']:.2f} um, {len(plan['spares'])} spare islands")
+        print(f"floorplan: {'wrote' if changed else 'unchanged'} {args.out}/floorplan.{{mk,tcl,json}}")
+        return
+    if args.layout == "lp":
+        plan = build_lp(cell_area, ports, sizes)
+        changed = write_outputs(plan, args.out)
+        print(f"floorplan: cells {cell_area:.0f} um2 in release 1.0's frame, lp south edge {plan['south']:.2f} um "
+              f"({plan['south_rows']} rows, {100 * plan['utilization']:.2f}%), lp-strip south edge {plan['strip']:.2f} um "
+              f"({plan['strip_rows']} rows, {100 * plan['strip_utilization']:.2f}%, "
+              f"{100 * plan['strip_utilization_next_row']:.2f}% with one row more), "
+              f"{plan['macro_clearance']:.2f} um from the strip core to the lowest macro")
         print(f"floorplan: {'wrote' if changed else 'unchanged'} {args.out}/floorplan.{{mk,tcl,json}}")
         return
     plan = build(cell_area, ports, sizes)

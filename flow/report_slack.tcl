@@ -40,10 +40,13 @@ foreach inst [$block getInsts] {
 
 # The base and strip cores differ only by the strip rows off the south edge
 source $::env(WORK_HOME)/floorplan.tcl
+if {![info exists floorplan_south]} {
+  set floorplan_south 0
+}
 set core [$block getCoreArea]
 set width [expr {double([$core dx]) / $dbu}]
 set height [expr {double([$core dy]) / $dbu}]
-if {[[$block getDieArea] yMin] > 0} {
+if {[[$block getDieArea] yMin] > round($floorplan_south * $dbu)} {
   set strip_height $height
   set base_height [expr {$height + $floorplan_strip}]
 } else {

@@ -14,6 +14,7 @@ CELL_LEF = os.path.join(FLOW, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_LIMIT = 0.42
 STRIP_UTILIZATION_LIMIT = 0.48
+ROW_HEIGHT = 3.78
 STAGE_TOLERANCE = 0.05
 COLUMN_TOLERANCE = 0.95
 SPARE_PREFIX = "spare_"
@@ -225,7 +226,7 @@ def main():
     check("all placed", unplaced == 0, f"{unplaced} components unplaced")
     limit = STRIP_UTILIZATION_LIMIT if strip_revision else UTILIZATION_LIMIT
     utilization = (cell_area + macro_area) / core_area
-    if "utilization_window" in plan:
+    if "utilization_window" in plan and not strip_revision:
         floor, ceiling = plan["utilization_window"]
         if args.placed:
             print(f"check_floorplan: placed design, so the window's low end of {100 * floor:.1f}% "
@@ -239,6 +240,16 @@ def main():
     else:
         check("utilization", utilization <= limit,
               f"{100 * utilization:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2), limit {100 * limit:.0f}%")
+    # The power revision's strip is the largest whole-row strip under the limit, so one row
+    # more must break it.
+    if strip_revision and plan.get("layout") == "lp":
+        next_row = (cell_area + macro_area) / ((core[2] - core[0]) * (core[3] - core[1] - ROW_HEIGHT))
+        if args.placed:
+            print(f"check_floorplan: placed design, so the strip's size is left to the routed layout "
+                  f"({100 * next_row:.2f}% with one row more)", flush=True)
+        else:
+            check("largest strip", next_row > STRIP_UTILIZATION_LIMIT,
+                  f"{100 * next_row:.2f}% with one row more off the south, over {100 * STRIP_UTILIZATION_LIMIT:.0f}%")
     if has_strip and not strip_revision:
         strip_core = plan["strip_core"]
         strip_utilization = (cell_area + macro_area) / ((strip_core[2] - strip_core[0]) * (strip_core[3] - strip_core[1]))
@@ -273,6 +284,8 @@ def main():
             faults.append(f"{name} outside the core")
         if has_strip and box[1] < plan["strip"] + 1e-6:
             faults.append(f"{name} in the strip")
+        if "macro_halo" in plan and box[1] < plan["strip_core"][1] + plan["macro_halo"] - 1e-6:
+            faults.append(f"{name} within its halo of {plan['macro_halo']} um of the strip core's south edge")
         for other, other_box in boxes.items():
             if other < name and overlaps(box, other_box):
                 faults.append(f"{name} overlaps {other}")

@@ -68,6 +68,29 @@ def read_pin_shapes(text, scale):
     return pins
 
 
+def read_supply_shapes(text, scale):
+    shapes = []
+    match = re.search(r"^PINS\s+\d+\s*;(.*?)^END\s+PINS", text, re.S | re.M)
+    if not match:
+        return shapes
+    for statement in match.group(1).split(";"):
+        statement = statement.strip()
+        if not statement.startswith("-") or not re.search(r"\+\s+USE\s+(POWER|GROUND)", statement):
+            continue
+        name = re.match(r"-\s+(\S+)", statement).group(1)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        rects = re.findall(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if not place or not rects or place.group(3) != "N":
+            shapes.append({"name": name, "layer": None})
+            continue
+        x, y = int(place.group(1)), int(place.group(2))
+        for layer, x0, y0, x1, y1 in rects:
+            shapes.append({"name": name, "layer": layer,
+                           "box": tuple(round(value / scale, 3) for value in
+                                        (x + int(x0), y + int(y0), x + int(x1), y + int(y1)))})
+    return shapes
+
+
 def read_design(path, label, cells, site):
     print(f"check_outline: reading the {label} revision from {path}", flush=True)
     text = read_text(path, f"{label} DEF")
@@ -79,6 +102,7 @@ def read_design(path, label, cells, site):
     scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     design["core"] = read_rows(text, scale, site)
     design["shapes"] = read_pin_shapes(text, scale)
+    design["supply_shapes"] = read_supply_shapes(text, scale)
     if design["core"] is None:
         check(f"parse {label} DEF", False, "no ROW statements")
         return None
@@ -266,6 +290,66 @@ def compare_same_die(start, changed):
     return 1 if failed else 0
 
 
+def compare_south_edge(base, changed, row_height):
+    # compare the die: the north, west and east edges kept, the south edge moved north by whole rows
+    south = changed["die"][1]
+    rows = south / row_height
+    check("south edge", all(abs(a - b) < 1e-3 for a, b in zip(
+              (base["die"][0], base["die"][2], base["die"][3]), (changed["die"][0], changed["die"][2], changed["die"][3])))
+          and south > 0 and abs(rows - round(rows)) < 1e-6,
+          f"die {' '.join(f'{value:.3f}' for value in changed['die'])} against the base's "
+          f"{' '.join(f'{value:.3f}' for value in base['die'])}, south edge S = {south:.3f} um ({rows:.2f} rows)")
+
+    # compare every signal pin's layer and shape
+    faults = []
+    base_pins = {pin["name"] for pin in base["pins"] if not pin["supply"]}
+    changed_pins = {pin["name"] for pin in changed["pins"] if not pin["supply"]}
+    for name in sorted(base_pins - changed_pins):
+        faults.append(f"{name} missing")
+    for name in sorted(changed_pins - base_pins):
+        faults.append(f"{name} not in the base")
+    compared = 0
+    for name in sorted(base_pins & changed_pins):
+        first, second = base["shapes"].get(name), changed["shapes"].get(name)
+        if first is None or second is None:
+            faults.append(f"{name} has no placed shape")
+            continue
+        compared += 1
+        if first["layer"] != second["layer"] or first["box"] != second["box"]:
+            faults.append(f"{name} is {second['layer']} {' '.join(f'{value:.3f}' for value in second['box'])}, "
+                          f"base {first['layer']} {' '.join(f'{value:.3f}' for value in first['box'])}")
+    check("signal pins", compared > 0 and not faults,
+          f"{compared} signal pins compared in layer, shape and position with release 1.0's base"
+          + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+
+    # compare the supply straps by x, width and layer, each ending at the new south edge
+    faults = []
+    unread = [shape["name"] for shape in base["supply_shapes"] + changed["supply_shapes"] if shape["layer"] is None]
+    if unread:
+        faults.append(f"supply pins without a placed shape: {' '.join(sorted(set(unread)))}")
+
+    def straps(design):
+        return {(shape["name"], shape["layer"], shape["box"][0], shape["box"][2]): shape["box"]
+                for shape in design["supply_shapes"] if shape["layer"] is not None}
+
+    first, second = straps(base), straps(changed)
+    for key in sorted(set(first) - set(second)):
+        faults.append(f"{key[0]} {key[1]} strap at x {key[2]:.3f} to {key[3]:.3f} missing")
+    for key in sorted(set(second) - set(first)):
+        faults.append(f"{key[0]} {key[1]} strap at x {key[2]:.3f} to {key[3]:.3f} not in the base")
+    for key in sorted(set(first) & set(second)):
+        old, new = first[key], second[key]
+        if abs(new[3] - old[3]) > 1e-3 or abs((new[1] - south) - (old[1] - base["die"][1])) > 1e-3:
+            faults.append(f"{key[0]} strap at x {key[2]:.3f} runs {new[1]:.3f} to {new[3]:.3f}, "
+                          f"base {old[1]:.3f} to {old[3]:.3f}")
+    check("supply pins", bool(first) and not faults,
+          f"{len(first)} base and {len(second)} changed supply straps compared by x, width and layer, "
+          f"ending at the south edge {south:.3f} um" + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+    failed = floorplan.results.count(False)
+    print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the base and strip revisions of the placed block")
     parser.add_argument("--base", required=True, help="DEF of the base revision")
@@ -277,17 +361,20 @@ def main():
                         help="the second DEF is a derivative on its own die: compare pin names, edges, layers and order")
     parser.add_argument("--same-die", action="store_true",
                         help="the second DEF is a metal-only change of the first: compare die, core and every pin's shape")
+    parser.add_argument("--south-edge", action="store_true",
+                        help="the second DEF keeps the base's frame with its south edge moved north: compare its "
+                             "signal pins in layer, shape and position and its supply pins by x, width and layer")
     parser.add_argument("--positions", help="with --derivative, write the signal pin positions of both DEFs here")
     parser.add_argument("--lef", nargs="+", default=[floorplan.CELL_LEF] + [
         os.path.join(floorplan.SRAM_LEF, name + ".lef")
         for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
                      "RM_IHPSG13_1P_1024x64_c2_bm_bist")])
     args = parser.parse_args()
-    if sum([args.derivative, args.same_outline, args.same_die]) > 1:
-        parser.error("--derivative, --same-outline and --same-die exclude each other")
+    if sum([args.derivative, args.same_outline, args.same_die, args.south_edge]) > 1:
+        parser.error("--derivative, --same-outline, --same-die and --south-edge exclude each other")
     if args.positions and not args.derivative:
         parser.error("--positions needs --derivative")
-    label = "derivative" if args.derivative else "changed" if args.same_outline or args.same_die else "strip"
+    label = "derivative" if args.derivative else "changed" if args.same_outline or args.same_die or args.south_edge else "strip"
 
     cells = floorplan.read_lef(args.lef)
     site = read_site(args.lef)
@@ -305,6 +392,8 @@ def main():
         return compare_derivative(base, strip, cells, args.positions)
     if args.same_die:
         return compare_same_die(base, strip)
+    if args.south_edge:
+        return compare_south_edge(base, strip, site[1])
 
     # compare the outlines; the north edge stays put and the strip is whole rows
     die = base["die"]

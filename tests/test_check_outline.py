@@ -37,7 +37,8 @@ def dbu(value):
     return int(round(value * SCALE))
 
 
-def write_def(path, bottom, pins, macros=1, cells=200, width=WIDTH, height=HEIGHT):
+def write_def(path, bottom, pins, macros=1, cells=200, width=WIDTH, height=HEIGHT, supply_bottom=None):
+    supply_bottom = bottom if supply_bottom is None else supply_bottom
     core = (10.08, bottom + 11.34, width - 10.08, height - 11.34)
     rows = int((core[3] - core[1]) / 3.78)
     sites = int((core[2] - core[0]) / 0.48)
@@ -56,7 +57,7 @@ def write_def(path, bottom, pins, macros=1, cells=200, width=WIDTH, height=HEIGH
         lines.append(f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
                      f"  + PORT + LAYER {layer} ( -150 -150 ) ( 150 150 ) + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
     lines.append("- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n"
-                 f"  + PORT + LAYER TopMetal1 ( -2000 0 ) ( 2000 {dbu(height - bottom)} ) + FIXED ( 300000 {dbu(bottom)} ) N ;")
+                 f"  + PORT + LAYER TopMetal1 ( -2000 0 ) ( 2000 {dbu(height - supply_bottom)} ) + FIXED ( 300000 {dbu(supply_bottom)} ) N ;")
     lines += ["END PINS", "SPECIALNETS 0 ;", "END SPECIALNETS", "NETS 0 ;", "END NETS", "END DESIGN", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -247,12 +248,48 @@ def test_same_die_moved_pin_fails():
         assert code != 0 and "FAIL pins kept" in output and "north_0 is Metal2" in output, output
 
 
+def run_south_edge(folder, pins=PINS, bottom=STRIP, supply_bottom=None):
+    with open(os.path.join(folder, "cells.lef"), "w") as handle:
+        handle.write(LEF)
+    write_def(os.path.join(folder, "base.def"), 0.0, PINS)
+    write_def(os.path.join(folder, "changed.def"), bottom, pins, supply_bottom=supply_bottom)
+    return run([sys.executable, os.path.join(ROOT, "scripts/check_outline.py"), "--south-edge",
+                "--base", os.path.join(folder, "base.def"), "--other", os.path.join(folder, "changed.def"),
+                "--lef", os.path.join(folder, "cells.lef")])
+
+
+def test_south_edge_passes():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_south_edge(folder)
+        assert code == 0 and "PASS signal pins: 4 signal pins compared" in output and "PASS supply pins" in output, output
+
+
+def test_south_edge_moved_pin_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_south_edge(folder, pins=moved("west_0", dy=3.78))
+        assert code != 0 and "FAIL signal pins" in output and "west_0 is Metal3" in output, output
+
+
+def test_south_edge_long_supply_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_south_edge(folder, supply_bottom=0.0)
+        assert code != 0 and "FAIL supply pins" in output, output
+
+
+def test_south_edge_part_row_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_south_edge(folder, bottom=STRIP - 1.0)
+        assert code != 0 and "FAIL south edge" in output, output
+
+
 if __name__ == "__main__":
     tests = [test_good_pair_passes, test_moved_pin_fails, test_changed_layer_fails, test_pin_near_strip_fails,
              test_pin_in_strip_fails, test_full_strip_core_fails, test_same_outline_passes,
              test_moved_edge_with_same_outline_fails, test_missing_strip_fails, test_unparsed_def_fails,
              test_derivative_passes, test_derivative_edge_fails, test_derivative_layer_fails, test_derivative_order_fails,
-             test_derivative_missing_pin_fails, test_same_die_passes, test_same_die_moved_pin_fails]
+             test_derivative_missing_pin_fails, test_same_die_passes, test_same_die_moved_pin_fails,
+             test_south_edge_passes, test_south_edge_moved_pin_fails, test_south_edge_long_supply_fails,
+             test_south_edge_part_row_fails]
     failed = 0
     for test in tests:
         print(f"running {test.__name__}", flush=True)
