@@ -160,6 +160,51 @@ def test_deep_placed_under_window_passes():
     assert code == 0 and "left to the routed layout" in output, output
 
 
+# The power revision's outlines from 812,000 um2 of cells in release 1.0's frame
+LP_OPTIONS = ("--layout", "lp", "--cell-area", "812000")
+
+
+def lp_check(cell_area, strip=False, *options):
+    with tempfile.TemporaryDirectory() as folder:
+        plan = make_plan(folder, *LP_OPTIONS)
+        if strip:
+            plan = dict(plan, die=plan["strip_die"], core=plan["strip_core"])
+        write_def(plan, os.path.join(folder, "lp.def"), cell_area=cell_area)
+        return run_check(folder, os.path.join(folder, "lp.def"), *options)
+
+
+def test_lp_window_passes():
+    code, output = lp_check(790000)
+    assert code == 0 and "PASS utilization" in output and "window 41.5% to 42.0%" in output, output
+
+
+def test_lp_under_window_fails():
+    code, output = lp_check(760000)
+    assert code != 0 and "FAIL utilization" in output, output
+
+
+def test_lp_strip_largest_passes():
+    code, output = lp_check(795000, True)
+    assert code == 0 and "PASS largest strip" in output, output
+
+
+def test_lp_strip_not_largest_fails():
+    code, output = lp_check(780000, True)
+    assert code != 0 and "FAIL largest strip" in output, output
+
+
+def test_lp_strip_over_limit_fails():
+    code, output = lp_check(830000, True)
+    assert code != 0 and "FAIL utilization" in output, output
+
+
+def test_lp_strip_into_macro_halo_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "flow/floorplan.py"), "--out", folder,
+                                 "--layout", "lp", "--cell-area", "600000"], capture_output=True, text=True)
+        assert result.returncode != 0 and "under its halo" in result.stdout + result.stderr, result.stdout + result.stderr
+
+
 USED = """# spares of the test change
 spare_i00_sdfrbpq_1_0 D=tie SCD=scan_link SCE=scan_en CLK=clknet_leaf_0_core_clk RESET_B=tie Q=sat_flag
 """
@@ -207,7 +252,9 @@ if __name__ == "__main__":
     tests = [test_good_layout_passes, test_pin_moved_south_fails, test_plain_flop_fails, test_missing_def_fails,
              test_deep_window_passes, test_deep_under_window_fails, test_deep_over_window_fails,
              test_deep_placed_under_window_passes, test_spares_left_out_passes, test_used_spare_flop_counted_passes,
-             test_used_spare_not_in_def_fails, test_missing_used_list_fails]
+             test_used_spare_not_in_def_fails, test_missing_used_list_fails, test_lp_window_passes,
+             test_lp_under_window_fails, test_lp_strip_largest_passes, test_lp_strip_not_largest_fails,
+             test_lp_strip_over_limit_fails, test_lp_strip_into_macro_halo_fails]
     failed = 0
     for test in tests:
         try:
