@@ -28,3 +28,4 @@ checks-selftest:
 	$(CHECK_PYTHON) tests/test_handoff.py
 	$(CHECK_PYTHON) tests/test_mask_list.py
 	$(CHECK_PYTHON) tests/test_scan_flush.py
+	$(CHECK_PYTHON) tests/test_check_gate_tree.py
