@@ -29,3 +29,4 @@ checks-selftest:
 	$(CHECK_PYTHON) tests/test_mask_list.py
 	$(CHECK_PYTHON) tests/test_scan_flush.py
 	$(CHECK_PYTHON) tests/test_check_gate_tree.py
+	python3 tests/test_power_table.py
