@@ -51,7 +51,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 # Derive the floorplan; a changed outline restarts the flow at the floorplan,
 # and changed scan stitching at global placement
 floorplan-data: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(PYTHON) flow/floorplan.py --layout $(FLOORPLAN_LAYOUT) $(if $(filter netlist,$(FLOORPLAN_CELL_AREA)),,--cell-area $(FLOORPLAN_CELL_AREA)) \
+	$(PYTHON) flow/floorplan.py --layout $(FLOORPLAN_LAYOUT) $(if $(filter netlist,$(FLOORPLAN_CELL_AREA)),,--cell-area $(FLOORPLAN_CELL_AREA)) $(FLOORPLAN_OPTIONS) \
 	  --netlist $(LAYOUT_NETLIST) --out $(FLOW_ROOT)
 	@if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && [ $(FLOW_ROOT)/floorplan.tcl -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
 	  echo "floorplan changed: restarting at 2_1_floorplan"; rm -f $(FLOW_RESULTS)/2_1_floorplan.odb; fi
