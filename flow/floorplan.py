@@ -489,20 +489,22 @@ def build_deep(cell_area, ports, sizes):
     }
 
 
-def build_lp(cell_area, ports, sizes):
+def build_lp(cell_area, ports, sizes, strip_cell_area=None):
     # keep release 1.0's frame: north edge, macros, pins, blockages and regions
     frame = build(FRAME_CELL_AREA, ports, sizes)
     core = frame["core"]
     width = core[2] - core[0]
     height = core[3] - core[1]
     total_area = cell_area + frame["macro_area_um2"]
+    strip_cell_area = cell_area if strip_cell_area is None else strip_cell_area
+    strip_total = strip_cell_area + frame["macro_area_um2"]
 
-    def utilization(rows):
-        return total_area / (width * (height - rows * ROW_HEIGHT))
+    def utilization(rows, total=total_area):
+        return total / (width * (height - rows * ROW_HEIGHT))
 
     # move the south edge north by whole rows
     base_rows = math.floor((height - total_area / (UTILIZATION * width)) / ROW_HEIGHT + 1e-9)
-    strip_rows = math.floor((height - total_area / (STRIP_UTILIZATION * width)) / ROW_HEIGHT + 1e-9)
+    strip_rows = math.floor((height - strip_total / (STRIP_UTILIZATION * width)) / ROW_HEIGHT + 1e-9)
     if base_rows < 0 or utilization(base_rows) < UTILIZATION_FLOOR:
         fail(f"{cell_area:.0f} um2 of cells gives {100 * utilization(max(base_rows, 0)):.2f}% in release 1.0's frame, "
              f"outside {100 * UTILIZATION_FLOOR:.1f}% to {100 * UTILIZATION:.1f}%")
@@ -527,6 +529,7 @@ def build_lp(cell_area, ports, sizes):
     plan.update({
         "layout": "lp",
         "cell_area_um2": round(cell_area, 1),
+        "strip_cell_area_um2": round(strip_cell_area, 1),
         "frame_die": frame["die"],
         "frame_cell_area_um2": FRAME_CELL_AREA,
         "south": south,
@@ -539,8 +542,8 @@ def build_lp(cell_area, ports, sizes):
         "strip_rows": strip_rows,
         "strip_die": [0.0, strip, die_width, die_height],
         "strip_core": [core[0], round(core[1] + strip, 4), core[2], core[3]],
-        "strip_utilization": round(utilization(strip_rows), 4),
-        "strip_utilization_next_row": round(utilization(strip_rows + 1), 4),
+        "strip_utilization": round(utilization(strip_rows, strip_total), 4),
+        "strip_utilization_next_row": round(utilization(strip_rows + 1, strip_total), 4),
         "macro_halo": FIELD_CLEARANCE,
         "macro_clearance": round(lowest_macro - (strip + MARGIN_Y), 4),
         "lowest_side_pin": lowest_pin,
@@ -629,6 +632,8 @@ def main():
     parser = argparse.ArgumentParser(description="Derive the psch floorplan")
     parser.add_argument("--cell-area", type=float, help="cell area after tree and repair, um2")
     parser.add_argument("--netlist", help="synthesized netlist, for its ports and cell area")
+    parser.add_argument("--strip-cell-area", type=float,
+                        help="with --layout lp, the strip revision's own cell area, um2 (default: --cell-area)")
     parser.add_argument("--growth", type=float, default=1.2, help="growth from netlist to routed cell area")
     parser.add_argument("--scan-area", type=float, default=15.0, help="added area per flop for scan, um2")
     parser.add_argument("--cell-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -666,9 +671,9 @@ def main():
         print(f"floorplan: {'wrote' if changed else 'unchanged'} {args.out}/floorplan.{{mk,tcl,json}}")
         return
     if args.layout == "lp":
-        plan = build_lp(cell_area, ports, sizes)
+        plan = build_lp(cell_area, ports, sizes, args.strip_cell_area)
         changed = write_outputs(plan, args.out)
-        print(f"floorplan: cells {cell_area:.0f} um2 in release 1.0's frame, lp south edge {plan['south']:.2f} um "
+        print(f"floorplan: cells {cell_area:.0f} um2 (lp) and {plan['strip_cell_area_um2']:.0f} um2 (lp-strip) in release 1.0's frame, lp south edge {plan['south']:.2f} um "
               f"({plan['south_rows']} rows, {100 * plan['utilization']:.2f}%), lp-strip south edge {plan['strip']:.2f} um "
               f"({plan['strip_rows']} rows, {100 * plan['strip_utilization']:.2f}%, "
               f"{100 * plan['strip_utilization_next_row']:.2f}% with one row more), "

@@ -11,6 +11,7 @@ import check_floorplan as floorplan  # noqa: E402
 from check_floorplan import check, read_text  # noqa: E402
 
 PIN_CLEARANCE = 50.0
+NORTH_END_TOLERANCE = 1.0
 KEPT_SIDES = ("north", "west", "east")
 EDGES = ("north", "west", "east", "south")
 
@@ -332,19 +333,25 @@ def compare_south_edge(base, changed, row_height):
         return {(shape["name"], shape["layer"], shape["box"][0], shape["box"][2]): shape["box"]
                 for shape in design["supply_shapes"] if shape["layer"] is not None}
 
+    # The grid builder may end a strap a fraction of a micron short of the north edge, so the
+    # north end is held within NORTH_END_TOLERANCE of the base's.
     first, second = straps(base), straps(changed)
+    north_shift = 0.0
     for key in sorted(set(first) - set(second)):
         faults.append(f"{key[0]} {key[1]} strap at x {key[2]:.3f} to {key[3]:.3f} missing")
     for key in sorted(set(second) - set(first)):
         faults.append(f"{key[0]} {key[1]} strap at x {key[2]:.3f} to {key[3]:.3f} not in the base")
     for key in sorted(set(first) & set(second)):
         old, new = first[key], second[key]
-        if abs(new[3] - old[3]) > 1e-3 or abs((new[1] - south) - (old[1] - base["die"][1])) > 1e-3:
+        north_shift = max(north_shift, abs(new[3] - old[3]))
+        if abs(new[3] - old[3]) > NORTH_END_TOLERANCE or new[3] > changed["die"][3] \
+                or abs((new[1] - south) - (old[1] - base["die"][1])) > 1e-3:
             faults.append(f"{key[0]} strap at x {key[2]:.3f} runs {new[1]:.3f} to {new[3]:.3f}, "
                           f"base {old[1]:.3f} to {old[3]:.3f}")
     check("supply pins", bool(first) and not faults,
           f"{len(first)} base and {len(second)} changed supply straps compared by x, width and layer, "
-          f"ending at the south edge {south:.3f} um" + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+          f"ending at the south edge {south:.3f} um, north ends within {north_shift:.3f} um of the base's"
+          + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
     failed = floorplan.results.count(False)
     print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
     return 1 if failed else 0
