@@ -9,7 +9,7 @@ LP_GATE_RATES := $(LP_MEASURE)/gate_rates.tsv
 LP_GATES_1_1 := $(LP_MEASURE)/gates_1.1.tsv
 LP_COMPARE_OUT ?= $(LP_MEASURE)/power_compare
 
-.PHONY: lp-measure-runs lp-power-table lp-load-rates lp-predict lp-power-compare lp-measure-test
+.PHONY: lp-measure-runs lp-gate-rates lp-power-table lp-load-rates lp-predict lp-power-compare lp-measure-test
 
 # Rebuild release 1.1's two revisions, hold them to the record and run the sign-off's power
 # check on each
@@ -64,3 +64,15 @@ lp-power-compare:
 # See the table's checks fail on bad inputs
 lp-measure-test:
 	python3 tests/test_power_table.py
+
+# Count each new gate's enable in the revision's workload run, the gates listed from its netlist
+LP_REVISION_GATES := $(LP_MEASURE)/gates_1.5.tsv
+lp-gate-rates: $(LP_DESIGN)
+	@test -n "$(LP_SIMULATOR)" || { echo "lp-gate-rates: no simulator command (LP_SIMULATOR)"; exit 1; }
+	@test -f $(LP_SYNTH)/psch.v || { echo "lp-gate-rates: synthesize the revision first (make lp-synth)"; exit 1; }
+	mkdir -p $(LP_MEASURE)
+	{ printf 'unit\tgate\tenable\n'; grep -o '^ *sg13g2_slgcp_1 \\[^ ]*' $(LP_SYNTH)/psch.v | sed 's/.*\\//; s/\.u_cell$$//' | \
+	  sed -E 's/^((u_engine\.)?u_[a-z]+)(.*)$$/\1\t\1\3\t\1\3.enable/'; } > $(LP_REVISION_GATES)
+	python3 lp/load_rates.py --design $(LP_DESIGN) --groups lp/groups.tsv --enables $(LP_REVISION_GATES) \
+	  --models $(BENCH_CELLS) $(BENCH_MODELS) --simulator '$(LP_SIMULATOR)' --work $(LP_MEASURE)/load-rates-1.5 \
+	  --out $(LP_MEASURE)/load_rates_1.5.tsv --enables-out $(LP_MEASURE)/gate_rates_1.5.tsv
