@@ -8,10 +8,11 @@ plan added cases S1 to S4, a review of the layout of both revisions added L1 to 
 a reproduction of release 1.0 and a review of the change of release 1.1 added E1 to E5,
 a review of the targets of the 135 MHz speed grade added G1 to G3 and E6, a
 review of release 1.2 added E7 and E8, a review of the derivative's budgets added
-D1 to D5, and a review of the plan of release 1.4's metal-only change added M1 to M3.
-Each row gives the failing case, its severity, the fix in
-the specification, and the test or run that covers it. Testbench runs are named by
-their ``+test`` argument, and flow runs by their record in runs/.
+D1 to D5, a review of the plan of release 1.4's metal-only change added M1 to M3, and a
+review of the plan of release 1.5's power revision added P1 to P4. Each row gives the
+failing case, its severity, the fix in the specification, and the test or run that
+covers it. Testbench runs are named by their ``+test`` argument, and flow runs by their
+record in runs/.
 
 First review
 ------------
@@ -534,3 +535,70 @@ was made. The runs named are in the run record *Bin saturation flag in metal onl
      - Own steps ``spares``, ``scan_flush`` (7 x 947 and 104, flushed) and ``floorplan``.
        ``tests/test_check_spares.py`` (a listed spare left tied fails) and
        ``tests/test_scan_flush.py`` (a chain one flop short fails).
+
+Power revision review
+---------------------
+
+These cases were found in the plan of release 1.5's power revision, before the RTL was
+changed. The runs named are in the run record *Power recovery by clock gating* and the
+release record *Pinyon-PSCH release 1.5*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The first estimate took a scan flop's edge energy from the scan-shift case
+       (0.021 pJ). With ``SCE`` low and D equal to Q the typical Liberty gives about
+       0.0107 pJ an edge, 2.5 uW a flop at 117.5 MHz, so gating 4,000 flops leaves the
+       strip near 40 mW and a goal of 40 mW can fail. The idle span before the first
+       dwell already gates the bin path, which lowers that share too.
+     - The goal is 42.0 mW, the aim about 38 mW. The groups are chosen from the power of
+       the routed release 1.1 base by unit and class and each group's measured load
+       rate, so that the strip's predicted figure lies at least 2 mW under the goal.
+     - The measured table (50.887 mW, the flops 29.351 mW of it) and the load rates of
+       the workload run, and the prediction of 27.14 mW (base) and 26.99 mW (strip) for
+       the chosen groups. The sign-off's power check on both routed revisions, and the
+       own step ``power_table`` (release 1.1 against release 1.5 by unit and class).
+   * - P2
+     - medium
+     - About 70,000 um2 fewer cells move the strip revision's south edge into the rows
+       under the lower macro pair, so "only empty rows go" is false, and a further cut
+       reaches the macros' halo.
+     - S is computed from the synthesis and then from the frozen routed cell areas.
+       ``flow/floorplan.py --layout lp`` fails where a south edge comes within the
+       macros' halo or within 50 um of a west or east pin. Should it reach the macros, the
+       strip revision moves the macro field north.
+     - The floorplan puts ``lp-strip``'s south edge at 306.18 um, 34.02 um under the
+       lowest macro, and the lowest west or east pin 1,236 um above it, so the field
+       stays. ``tests/test_check_floorplan.py`` (a strip into the halo fails, a strip that
+       is not the largest fails). Own step ``floorplan`` with the window of each revision.
+   * - P3
+     - low
+     - The block's supply pins are TopMetal1 straps over the die's height, so they end at
+       the new south edge, and a comparison of every pin's shape against release 1.0's
+       base fails on a correct layout.
+     - Signal pins are compared by position, layer and shape, and supply pins by x, width
+       and layer, ending at S.
+     - Own step ``pins`` (``scripts/check_outline.py --south-edge``) on both revisions:
+       409 signal pins and 63 straps. ``tests/test_check_outline.py`` (a moved pin, a strap
+       that still reaches the old south edge and a part row fail).
+   * - P4
+     - low
+     - ``sg13g2_slgcp_1`` drives x1 only, 0.48 to 1.34 ns into 16 to 64 flops at slow,
+       with output slew up to 1.66 ns. Groups of 270 to 496 flops need buffer levels
+       behind the gate, so the gate leads its flops by up to about 1.0 ns and the enable
+       has about 6.5 ns, not 7.0.
+     - Groups over about 64 flops are split over several gates that share one enable, the
+       tree builds at least one buffer level behind each gate, and enables are budgeted at
+       6.5 ns from the launching edge, clock-to-output included.
+     - The gate table of the plan (at most 64 flops a gate). Own step ``gate_tree`` (every
+       one of the 132 gates followed by a buffer on the routed netlist) and
+       ``tests/test_check_gate_tree.py`` (a gate that drives a flop directly fails). The
+       sign-off's ``slack`` check times every enable at both corners.

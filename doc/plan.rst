@@ -26,7 +26,7 @@ Item                                        Name
 ==========================================  ===============================================
 Level, top module, sign-off configuration   ``psch``
 Revisions (configuration variable variant)  ``base``, ``strip``; release 1.1: ``base-eco``,
-                                            ``strip-eco``
+                                            ``strip-eco``; release 1.5: ``lp``, ``lp-strip``
 Clocks (SDC name equals port name)          ``core_clk`` 117.5 MHz (8.51 ns),
                                             ``ctrl_clk`` 58.75 MHz (17.02 ns)
 Resets (active low, synchronous)            ``core_rst_n``, ``ctrl_rst_n``
@@ -901,6 +901,177 @@ signs it off and runs release 1.3's own steps with the used-spare list, the four
 reset on the patched RTL, a pin comparison against release 1.3 in which every pin keeps
 its shape and position, and the mask list. The mask list compares the two GDS files
 layer by layer and fails if a layer outside Metal1 to Metal5 and Via1 to Via4 differs.
+
+Power revision with clock gating
+--------------------------------
+
+Release 1.5 lowers the block's power at release 1.1's function, clocks, ports and
+targets, in both outlines, as the revisions ``lp`` (base outline) and ``lp-strip``. In
+release 1.1 almost every flop is clocked in every cycle, and most of them hold their
+value through a multiplexer, because the kit has no enable flop. The revision clocks
+the registers that load rarely from clock gates instead and removes their hold
+multiplexers. Its sign-off configurations ``signoff/psch-lp.toml`` and
+``signoff/psch-lp-strip.toml`` include the locked ``signoff/psch-lp.limits.toml``, which
+holds release 1.0's limits with a throughput of at most 11 cycles a sample, a die of at
+most 6,404,100 um2 and at most 42.0 mW in the sign-off's power check. That check runs
+the locked testbench's workload on the routed netlist at the typical corner over the
+whole run, as for release 1.1.
+
+Every module that the revision changes is a whole source file in ``lp/rtl``, which make
+copies over a copy of release 1.1's patched sources in ``build/lp/src``, so releases 1.0
+to 1.4 rebuild unchanged. ``make lp-diff`` writes the difference against release 1.1 to
+``lp/rtl.diff`` for review. Synthesis of the revision (``make lp-synth``) reads the
+standard-cell Liberty that the flow and sign-off time with, as the derivative's does.
+
+Gated registers
+~~~~~~~~~~~~~~~
+
+A register group with one load enable, at least 8 flops and a load rate well under one
+half gets a ``psch_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``). A group
+of more than 64 flops is split over several gates that share one enable, because the
+gate drives x1 only. The measured table in the run record *Power recovery by clock
+gating* chose the groups. The load rate is the share of ``core_clk`` cycles (``ctrl_clk``
+cycles in the bridge) in which the gate's enable is high in the workload run of the
+revision's RTL.
+
+==================  ===================================  =====  =====  ===========================================  =========
+Unit                Group                                Flops  Gates  Enable                                       Load rate
+==================  ===================================  =====  =====  ===========================================  =========
+``u_regs``          ``table_entry[j]``                   768    32     ``rst | settings_write & sel_table``         0.00003
+                                                                       ``& table_index == j``
+``u_regs``          ``dwell_len``, ``shift``, ``fa``     27     1      ``rst | settings_write & (sel_config |``     0.00004
+                                                                       ``sel_fa)``
+``u_regs``          ``ack_rdata``                        32     1      ``pending``                                  0.00014
+``u_regs``          ``noise_sum_q``                      31     1      ``rst | search_done``                        0.00004
+``u_first``         ``line_i``, ``line_q``               496    8      ``frame_start``                              0.0858
+``u_input``         ``store[k]``                         232    8      ``push & write_ptr == k``                    0.0107
+``u_input``         ``frame_i``, ``frame_q``,            29     1      ``take``                                     0.0858
+                    ``frame_pos``
+``u_input``         ``position``                         13     1      ``rst | valid_pin``                          0.0858
+``u_input``         ``warm_count``, ``warm``             10     1      ``rst | lose | push & !warm``                0.0015
+``u_engine``        ``tag_q[0][12:0]``                   13     1      ``frame_start``                              0.0858
+``u_engine``        ``tag_q[1]``, ``tag_q[2]``           30     2      ``dwell_q[11]``, ``dwell_q[22]``             0.0428
+``u_engine``        ``energy_pos``, ``_first``,          15     1      ``dwell_q[24]``                              0.0428
+                    ``_last``
+``u_segment``       ``word_q[s]``                        270    5      ``capture_q``                                0.0858
+``u_segment``       ``current_q``                        18     1      ``merge_q``                                  0.0858
+``u_lanes``         ``pair_q``                           416    8      ``drain_q[3]``                               0.0428
+``u_lanes``         ``sum`` (C_h)                        208    4      ``drain_q[4]``                               0.0428
+``u_energy``        ``held_q[k]``                        48     3      ``square_valid_q & square_index_q == k``     0.0428
+``u_energy``        ``word``                             64     1      ``square_valid_q & square_index_q == 3``     0.0428
+``u_bins``          ``sample_*``                         79     2      ``energy_valid``                             0.0428
+``u_bins``          ``addr_q[p]``                        45     5      ``write_hit | read_hit`` of the pair         0.0485
+``u_bins``          ``din_q[p]``                         320    5      ``write_hit`` of the pair                    0.0086
+``u_bins``          ``capture[b]``                       640    10     ``capture_en[b]``                            0.0200
+``u_bins``          ``pair_word[p]``                     320    5      ``pair_valid[p]``                            0.0399
+``u_bins``          ``rd_word``                          64     1      ``|word_select``                             0.1997
+``u_peak``          ``pos_ahead``, ``pos_now``,          39     1      ``rst | start_pass | rd_valid``              0.1570
+                    ``pos_behind``
+``u_peak``          ``s1_e``, ``s1_h``, ``s1_pos``,      49     1      ``rd_valid``                                 0.1569
+                    ``s1_sum``
+``u_peak``          ``best_e``, ``best_h``,              31     1      ``start_pass | s1_valid & s1_ok``            0.0005
+                    ``best_pos``                                       ``& s1_e > best_e``
+``u_peak``          ``noise_sum``                        31     1      ``IDLE & search_start | s1_valid &``         0.0428
+                                                                       ``first_pass``
+``u_peak``          ``product``                          48     1      ``DRAIN & pass_end & first_pass |``          0.0001
+                                                                       ``MULTIPLY``
+``u_peak``          ``best_scaled``                      19     1      ``state == SCALE``                           0.00003
+``u_peak``          ``peak_h[j]``, ``peak_pos[j]``,      248    8      ``take & peak_count[2:0] == j``              under
+                    ``peak_e[j]``                                                                                   0.00001
+``u_report``        ``queue``                            248    4      ``load | transfer``                          0.00003
+``u_axil``          ``read_addr``                        10     1      ``ar_take``                                  0.00006
+``u_axil``          ``s_axil_rdata``                     32     1      ``read_fail | waiting & !req_write``         0.00011
+==================  ===================================  =====  =====  ===========================================  =========
+
+The 128 new gates clock 4,943 of the 7,071 flops. ``u_first``, ``u_segment``,
+``u_lanes`` and ``u_energy`` sit in ``u_engine``. Each gated register keeps its release
+1.1 name and its next-state logic. A register with a synchronous reset keeps its reset
+branch, and its gate's enable includes the domain's registered reset (``rst``), as the
+bin path's gate does, so the reset is seen. A group with no reset takes the load
+condition alone, because a reset term would make it load in reset cycles where release
+1.1 holds it. Where release 1.1 selects bytes by strobe (the rotation table, CONFIG and
+FA), the gate opens for any write of the register and the strobes still select the
+bytes that load. ``queue[7]`` loads only on ``load`` and keeps its hold multiplexer behind
+the gate that it shares.
+
+These registers stay on their free clock: the lanes' operands, products, rails and
+accumulators behind release 1.0's lane gates (open 47% of the time), the first stage's
+group sums and partial, the squarer's inputs ``scaled_q``, ``large_q`` and ``square_q``
+(which load in every cycle and change in 26% of them), ``tag_q[0][14:13]`` (2 flops on
+another enable), the crossing's capture registers and the bridge's request registers,
+the toggles, the reset registers, the through bus and every control register of fewer
+than 8 flops. No new gate sits in front of an SRAM clock pin.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Each new gate takes its clock from a leaf of the ``core_clk`` or ``ctrl_clk`` tree. The
+28 new gates of the bin store and the 14 of the peak search take the bin path's gated
+clock, so release 1.0's bin gate stays in front of them and they sit two gates deep. The
+tree builder builds a tree behind each gate, with at least one buffer between the gate
+and its flops, which ``scripts/check_gate_tree.py`` confirms on the routed netlist. The
+gate's clock pin therefore leads its flops by the buffer levels behind it, up to about
+1.0 ns, so an enable has about 6.5 ns at slow from the launching edge, clock-to-output
+included. Every enable is a register output or a few gates from registers. The latest
+ones are the report queue's, which follow ``pk_ready`` (4.3 ns input delay), and the
+peak list's and the best candidate's, which run through the threshold compare.
+
+The SRAM clocks keep release 1.0's window of 0.5 to 0.8 ns ahead of their channel
+registers at slow, and the ``ctrl_clk`` tree stays within 0.2 ns of the ``core_clk``
+tree at the crossing registers. ``make clock-insertion`` measures both on the routed
+layout. In scan shift ``scan_en`` opens every gate, so the chains shift as before, and
+in capture the functional enables apply.
+
+Outline
+~~~~~~~
+
+Both revisions keep release 1.0's frame: the north, west and east edges, every signal
+pin at its position, layer and shape, the macro field and the through-bus regions. The
+die is (0, S) to (3190.56, 2007.18) um, and only the south edge S moves north by whole
+rows (3.78 um). For ``lp``, S is the largest whole number of rows that keeps the
+utilization at most 42.0%, and it must stay at least 41.5%. For ``lp-strip``, S is the
+largest whole number of rows that keeps the utilization at most 48.0%. ``flow/floorplan.py
+--layout lp`` derives both from the cell area of each revision and fails if a south edge
+comes within the macros' halo (2 rows) of the lowest macro or within 50 um of the lowest
+west or east pin.
+
+The first full pass took both outlines from the first synthesis's estimate (824,537 um2
+of cells, which gave S of 45.36 and 287.28 um). Its routed cell areas, 804,460 um2 for
+``lp`` and 799,586 um2 for ``lp-strip``, are frozen in ``lp/lp.mk`` (``LP_CELL_AREA`` and
+``LP_STRIP_CELL_AREA``) and give the outlines below.
+
+============  =========  ========  ===================  ==================  ============
+Revision      S (um)     Rows      Die (um)             Die area (um2)      Utilization
+============  =========  ========  ===================  ==================  ============
+``lp``        60.48      16        3190.56 x 1946.70    6,211,063           41.9%
+``lp-strip``  306.18     81        3190.56 x 1701.00    5,427,143           48.0%
+============  =========  ========  ===================  ==================  ============
+
+The strip's south edge lies 34 um under the lowest macros, so the macro field stays
+where it is. The grid, the TopMetal1 supply pins and the feed points follow from S by
+the same scripts, so the supply pins end at the new south edge, and TopMetal2 stays
+undrawn.
+
+Sign-off of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``[frozen]`` starts from release 1.0's routed base of the same build and keeps the
+ports and every signal pin's shape, layer, edge and order. The equivalence check proves
+both revisions equal to the one synthesized netlist. ``make signoff FLOW_VARIANT=lp``
+(or ``lp-strip``) rebuilds release 1.0's two revisions and the derivative and holds
+them to their records, rebuilds release 1.1 of the same outline and measures its power,
+synthesizes and lays out the revision, checks its committed feed points and signs it
+off. The own steps are release 1.0's (floorplan with the utilization window, clock
+insertion, TopMetal2, scan flush, four-state reset, hand-off), and also:
+
+- ``pins`` compares every signal pin with release 1.0's base by position, layer and
+  shape, and every supply strap by x, width and layer, ending at S.
+- ``gate_tree`` finds every clock gate of the synthesized netlist in the routed one,
+  each followed by a buffer level.
+- ``unit_equivalence`` proves each changed unit equal to its release 1.1 version by
+  sequential equivalence (``make lp-equiv``).
+- ``power_table`` sets release 1.1 against release 1.5 by unit and by class, from the
+  two sign-off power runs.
 
 Sign-off scope
 --------------
