@@ -48,9 +48,11 @@ FLOORPLAN_OPTIONS = $(if $(filter lp lp-strip,$(FLOW_VARIANT)),--strip-cell-area
 
 .PHONY: lp-bench lp-four-state lp-early lp-power-sources lp-power-sources-check
 
-# The locked testbench and the four-state reset check on the revision's sources
+# The locked testbench and the four-state reset check on the revision's sources; CI leaves the
+# mutants to the sign-off, because the gated clocks make each bench run about 2.6 times slower
+LP_BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 lp-bench: $(LP_DESIGN)
-	signoff run signoff/psch-lp.toml --only lock,design,bench,coverage,mutants -j 8 --out $(LP_DIR)/signoff-bench
+	signoff run signoff/psch-lp.toml --only $(LP_BENCH_CHECKS) -j 8 --out $(LP_DIR)/signoff-bench
 
 lp-four-state: $(LP_DESIGN)
 	$(MAKE) four-state BENCH_RTL="$$(jq -r '.files | join(" ")' $(LP_DESIGN))" FOUR_STATE_BUILD=$(LP_DIR)/four-state
