@@ -46,7 +46,7 @@ LP_CELL_AREA := 804460
 LP_STRIP_CELL_AREA := 799586
 FLOORPLAN_OPTIONS = $(if $(filter lp lp-strip,$(FLOW_VARIANT)),--strip-cell-area $(LP_STRIP_CELL_AREA))
 
-.PHONY: lp-bench lp-four-state lp-early lp-power-sources lp-power-sources-check
+.PHONY: lp-bench lp-four-state lp-early lp-power-sources lp-power-sources-check lp-enable-paths
 
 # The locked testbench and the four-state reset check on the revision's sources; CI leaves the
 # mutants to the sign-off, because the gated clocks make each bench run about 2.6 times slower
@@ -76,3 +76,15 @@ lp-power-sources-check:
 	python3 scripts/power_sources.py $(BUILD)/flow-lp/results/ihp-sg13g2/psch/$(LP_REVISION)/6_final.def \
 	  --pitch 200 --offset 100 --out $(LP_DIR)/$(LP_REVISION).power.toml
 	cmp $(LP_FEED_POINTS) $(LP_DIR)/$(LP_REVISION).power.toml
+
+# Setup of every clock gate's enable at slow on a sign-off run's layout and parasitics
+# (ENABLE_RUN, a sign-off output folder), worst first
+ENABLE_RUN ?= build/signoff/psch-lp
+lp-enable-paths:
+	@test -f $(ENABLE_RUN)/layout/final.odb || { echo "lp-enable-paths: no layout in $(ENABLE_RUN)"; exit 1; }
+	mkdir -p $(LP_DIR)
+	ENABLE_ODB=$(abspath $(ENABLE_RUN))/layout/final.odb ENABLE_SPEF=$(abspath $(ENABLE_RUN))/parasitics/slow_1p08V_125C.spef \
+	  ENABLE_OUT=$(abspath $(LP_DIR))/enable_paths_$(notdir $(ENABLE_RUN)).tsv DESIGN_DIR=$(CURDIR)/flow \
+	  timeout 1200 openroad -threads 4 -exit lp/enable_paths.tcl > $(LP_DIR)/enable_paths_$(notdir $(ENABLE_RUN)).log 2>&1 \
+	  || { tail -20 $(LP_DIR)/enable_paths_$(notdir $(ENABLE_RUN)).log; exit 1; }
+	sort -t "$$(printf '\t')" -k2,2g $(LP_DIR)/enable_paths_$(notdir $(ENABLE_RUN)).tsv | head -12
