@@ -38,6 +38,60 @@ set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(PL
 global_route -end_incremental
 puts "eco: $added ports buffered, $result"
 
+# Move SRAM clock leads that routing took near the window's ends
+#
+# On the power revision, routing moved the bin banks' leads by up to 0.1 ns from the tree's
+# reading on placement estimates, so one bank landed at 0.485 ns against the low end of
+# 0.5 ns. With PSCH_SRAM_LEAD_ECO = 1, an SRAM within 0.05 ns of either end on extracted wires
+# loses the delay buffer at its A_CLK or gains one (about 0.1 ns each).
+if {[info exists ::env(PSCH_SRAM_LEAD_ECO)] && $::env(PSCH_SRAM_LEAD_ECO) eq "1"} {
+  source $::env(DESIGN_DIR)/clock_lib.tcl
+  set lead_low 0.5
+  set lead_high 0.8
+  if {[info exists ::env(PSCH_SRAM_LEAD)] && $::env(PSCH_SRAM_LEAD) ne ""} {
+    lassign $::env(PSCH_SRAM_LEAD) lead_low - lead_high
+  }
+  set lead_margin 0.05
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  follow_edits
+  set moved 0
+  foreach sram [psch_srams] {
+    set name [$sram getName]
+    set lead [lindex [sram_lead $sram slow] 0]
+    if {$lead eq ""} {
+      utl::error FLW 962 "eco: no clock lead found for $name"
+    }
+    set driver NULL
+    foreach iterm [[[$sram findITerm A_CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$lead < $lead_low + $lead_margin} {
+      if {$driver eq "NULL" || ![string match psch_sram_delay* [$driver getName]]} {
+        utl::error FLW 963 [format "eco: %s lead %.3f ns has no delay buffer at its clock pin to remove" $name $lead]
+      }
+      set buffer [$driver getName]
+      unset_dont_touch [get_cells $buffer]
+      remove_buffers [list $buffer]
+      puts [format "eco: %s lead %+.3f ns, removed %s" $name $lead $buffer]
+      incr moved
+    } elseif {$lead > $lead_high - $lead_margin} {
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins "$name/A_CLK"] \
+        -buffer_name psch_sram_delay -net_name psch_sram_delay]
+      set_dont_touch $buffer
+      puts [format "eco: %s lead %+.3f ns, added a delay buffer" $name $lead]
+      incr moved
+    }
+  }
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]
+  global_route -end_incremental
+  puts "eco: $moved SRAM clock leads moved, $result"
+  foreach sram [psch_srams] {
+    puts [format "eco: %-48s lead %+.3f ns" [$sram getName] [lindex [sram_lead $sram slow] 0]]
+  }
+}
+
 # Repair setup, hold and limits on extracted wires
 #
 # Each round resizes or adds cells, routes the touched nets again and
