@@ -36,6 +36,13 @@ export PSCH_SRAM_LEAD_FAST = 0.30
 export PSCH_SRAM_PIN_BUFFER = 1
 endif
 
+# Power revision lp and lp-strip (the plan's section Power revision with clock gating): release
+# 1.0's SRAM window, with the leads that routing moved near its ends mended on the routed
+# layout (tools/eco.tcl)
+ifneq ($(filter lp lp-strip,$(FLOW_VARIANT)),)
+export PSCH_SRAM_LEAD_ECO = 1
+endif
+
 # leave scan_en free wherever the flow reads the SDC
 export PLATFORM_TCL = $(DESIGN_DIR)/hooks/load.tcl
 
