@@ -73,6 +73,7 @@ step scan_flush python3 scripts/scan_flush.py --netlist "$results/6_final.v" \
     --chains "$results/scan_chains.txt" --work "build/scan-flush-$variant"
 step four_state make lp-four-state
 step unit_equivalence make lp-equiv
+step unit_tests make lp-unit-mutants
 step power_table make lp-power-compare OLD="$release_power" NEW="build/signoff/psch-$variant" \
     LP_COMPARE_OUT="build/lp/power-compare-$variant"
 
