@@ -78,31 +78,31 @@ psch-fast-strip,synth_cells,40956
 psch-fast-strip,timed_endpoints,37903
 psch-fast-strip,wire_length_um,3.74774e+06
 psch-lp,bench_cycles_per_sample,11
-psch-lp,cell_area_um2,802600
+psch-lp,cell_area_um2,802270
 psch-lp,core_area_um2,6.09991e+06
 psch-lp,die_area_um2,6.21106e+06
 psch-lp,excepted_endpoints,0
 psch-lp,exceptions,1
-psch-lp,hold_slack_ns,0.07857
+psch-lp,hold_slack_ns,0.078572
 psch-lp,period_ns,8.51
-psch-lp,power_mw,26.4202
-psch-lp,setup_slack_ns,0.945447
+psch-lp,power_mw,26.4184
+psch-lp,setup_slack_ns,0.95412
 psch-lp,synth_cells,30960
 psch-lp,timed_endpoints,38285
-psch-lp,wire_length_um,3.66259e+06
+psch-lp,wire_length_um,3.66201e+06
 psch-lp-strip,bench_cycles_per_sample,11
-psch-lp-strip,cell_area_um2,800214
+psch-lp-strip,cell_area_um2,800499
 psch-lp-strip,core_area_um2,5.32095e+06
 psch-lp-strip,die_area_um2,5.42714e+06
 psch-lp-strip,excepted_endpoints,0
 psch-lp-strip,exceptions,1
 psch-lp-strip,hold_slack_ns,0.069716
 psch-lp-strip,period_ns,8.51
-psch-lp-strip,power_mw,26.6283
+psch-lp-strip,power_mw,26.6336
 psch-lp-strip,setup_slack_ns,0.992186
 psch-lp-strip,synth_cells,30960
 psch-lp-strip,timed_endpoints,38285
-psch-lp-strip,wire_length_um,3.64224e+06
+psch-lp-strip,wire_length_um,3.64267e+06
 psch-strip,bench_cycles_per_sample,11
 psch-strip,cell_area_um2,881974
 psch-strip,core_area_um2,5.50071e+06
