@@ -50,6 +50,16 @@ step deep_early make deep-early
 step sat_bench make sat-bench
 step sat_four_state make sat-four-state
 
+# release 1.5: the locked testbench on the power revision's RTL, each changed unit against release
+# 1.1, and the revision's synthesis, global placement and early sign-off
+step lp_bench make lp-bench LP_BENCH_CHECKS=lock,design,bench,coverage
+step lp_equivalence make lp-equiv
+step lp_equivalence_fault make lp-equiv-fault
+step lp_unit_tests make lp-unit-mutants
+step lp_synth make lp-synth
+step lp_place make flow-ci FLOW_VARIANT=lp
+step lp_early make lp-early FLOW_VARIANT=lp
+
 step floorplan_fault make check-floorplan-fault
 step checks_selftest make checks-selftest
 step four_state make four-state
