@@ -360,6 +360,56 @@ layout.
 
 The figures above come from the release run in *Pinyon-PSCH release 1.4*.
 
+Release 1.5
+-----------
+
+Release 1.5 is the power revision of both outlines, ``lp`` (base) and ``lp-strip``:
+release 1.1's function, the WARM interrupt included, with 128 clock gates in front of the
+registers that load rarely (*Pinyon-PSCH design plan*, section *Power revision with clock
+gating*). ``make signoff FLOW_VARIANT=lp`` and ``FLOW_VARIANT=lp-strip`` write the hand-off
+sets into ``build/handoff/lp`` and ``build/handoff/lp-strip``, with the files of section
+*Hand-off views* and ``pins_against_base.txt``.
+
+What changes for the chip:
+
+- The power. The sign-off's power check reads 26.42 mW for ``lp`` and 26.63 mW for
+  ``lp-strip`` on the locked workload at 117.5 MHz and the typical corner, against
+  50.89 mW and 51.22 mW for release 1.1. The chip's power grid and IR-drop budget can
+  take the new figure.
+- The outline. Both revisions keep release 1.0's frame, and only the south edge moves
+  north by whole rows:
+
+  ============  ===========  =============================  ==========================
+  Revision      S (um)       Die (um)                       Abstract
+  ============  ===========  =============================  ==========================
+  ``lp``        60.48        (0, 60.48) to (3190.56,        ``ORIGIN 0 -60.48``,
+                             2007.18)                       ``SIZE 3190.56 BY 1946.7``
+  ``lp-strip``  306.18       (0, 306.18) to (3190.56,       ``ORIGIN 0 -306.18``,
+                             2007.18)                       ``SIZE 3190.56 BY 1701``
+  ============  ===========  =============================  ==========================
+
+  Place the abstract at the frame origin, as for release 1.0, and every north, west and
+  east pin lies where release 1.0's base has it. The chip can use the freed rows south
+  of S. The strip's south edge lies 34 um under the lowest SRAMs.
+- The supply pins. The TopMetal1 straps keep their x, width and layer and end at the new
+  south edge. In ``lp-strip`` they also end 0.41 um short of the north edge. The
+  IR-drop figure's feed points are the TopMetal2 strap rows that cross the straps inside
+  each outline: ten rows for ``lp`` and eight for ``lp-strip``.
+- The timing views, netlists and SPEF, written from each revision's own layout. The
+  clock trees run through the gates, ``core_clk`` reaches its registers 2.48 to 2.80 ns
+  after the pin at slow in ``lp`` (2.56 to 2.86 ns in ``lp-strip``), and ``ctrl_clk``
+  2.67 to 2.73 ns.
+- The scan chains: 5 x 995 and 2 x 996 ``core_clk`` flops and 104 ``ctrl_clk`` flops in
+  both revisions, stitched by each layout, so test patterns must be generated again. In
+  shift ``scan_en`` opens every gate.
+
+What does not change: the function at every port and register, the port list and port
+timing budgets, and every signal pin's position, layer and shape (409 of 409 compared with
+release 1.0's base in ``pins_against_base.txt``). The sign-off freezes the ports, pins and
+pin order against release 1.0's routed base.
+
+The figures above come from the release runs in *Pinyon-PSCH release 1.5*.
+
 What the chip's runs must cover
 -------------------------------
 
@@ -367,7 +417,7 @@ The block's sign-off does not check these, so the chip's own runs must:
 
 - Density: the block's DRC ran without the density rules, and the chip's fill and
   density check must cover the block's area.
-- SRAM interiors: DRC and LVS treat the SRAMs (15 in releases 1.0 to 1.2, 10 in release
+- SRAM interiors: DRC and LVS treat the SRAMs (15 in releases 1.0 to 1.2 and 1.5, 10 in release
   1.3) as the kit's black boxes.
 - The skew between the two clock pins, in both directions (section *Clocks*).
 - The chip's own grid and its share of the IR-drop budget: the block's figure counts
@@ -394,6 +444,8 @@ own:
 ``fast-strip``      1.2      ``fast/signoff.sh``      ``signoff/psch-fast-strip.toml``
 ``deep``            1.3      ``deep/signoff.sh``      ``signoff/psch-deep.toml``
 ``deep-eco``        1.4      ``eco/sat_signoff.sh``   ``signoff/psch-deep-eco.toml``
+``lp``              1.5      ``lp/signoff.sh``        ``signoff/psch-lp.toml``
+``lp-strip``        1.5      ``lp/signoff.sh``        ``signoff/psch-lp-strip.toml``
 ==================  =======  =======================  ================================
 
 ``SIGNOFF_ARGS=--release`` signs off with the release bars. Build results go to
@@ -453,6 +505,20 @@ checks read the used-spare list ``eco/sat_spares.txt`` and add the pin compariso
 against release 1.3 (``make sat-pins``) and the mask list (``make sat-masks``).
 ``make sat-cones`` gives the logic difference against release 1.3's synthesized netlist.
 
+For release 1.5, ``lp/signoff.sh`` rebuilds release 1.0's two revisions and release 1.3's
+derivative and checks them against their records, rebuilds release 1.1 of the same outline
+(``make eco-synth eco-layout``), checks its routed netlist and DEF against the release 1.1
+record and runs the sign-off's power check on it. It then copies release 1.1's patched
+sources to ``build/lp/src`` with the revision's modules from ``lp/rtl`` over them,
+synthesizes the copy against the flow's cell Liberty (``make lp-synth``), lays the revision
+out in its own work folder, ``build/flow-lp`` (``make final FLOW_VARIANT=lp``, about two
+minutes), and checks the committed feed points against the routed DEF
+(``make lp-power-sources-check``; ``make lp-power-sources`` writes them). The own checks add
+the pin comparison against release 1.0's base, the gate tree, the unit equivalence
+(``make lp-equiv``, about six minutes), the unit tests on their mutants
+(``make lp-unit-mutants``) and the power table of release 1.1 against release 1.5
+(``make lp-power-compare``).
+
 Your checkout will count a little differently from the release runs. The
 sign-off's lock check compares the limits file with the locked copy beside the
 checkout, which a checkout on its own does not have. The check is then not
@@ -498,7 +564,13 @@ and ends with a line ``N passed, N failed``:
 - the patched testbench of release 1.4 (``make sat-bench``, which runs
   ``signoff run signoff/psch-deep-eco.toml --only lock,design,bench`` on the patched copy)
   and the four-state reset simulation on its RTL (``make sat-four-state``),
-- the floorplan, TopMetal2, outline and hand-off checks on deliberately bad inputs,
+- the locked testbench on the power revision's RTL with coverage (``make lp-bench``), the
+  unit equivalence and its fault test (``make lp-equiv``, ``make lp-equiv-fault``), the
+  unit tests on their mutants (``make lp-unit-mutants``), and the revision's synthesis,
+  flow through global placement (``make flow-ci FLOW_VARIANT=lp``) and ``signoff run
+  --early`` of ``signoff/psch-lp.toml`` on its placed DEF (``make lp-early``),
+- the floorplan, TopMetal2, outline, gate-tree, power-table and hand-off checks on
+  deliberately bad inputs,
 - the four-state reset simulation.
 
 The other targets are ``make cases`` (test cases from the model), ``make bench``
@@ -511,4 +583,10 @@ The other targets are ``make cases`` (test cases from the model), ``make bench``
 ``make deep-bin-test``, ``make deep-spares``, ``make deep-early``,
 ``make deep-power-sources``, ``make sat-source``, ``make sat-synth``, ``make sat-cones``,
 ``make sat-layout``, ``make sat-bench``, ``make sat-cases``, ``make sat-four-state``,
-``make sat-bin-test``, ``make sat-pins``, ``make sat-masks`` and ``make picture-sat``.
+``make sat-bin-test``, ``make sat-pins``, ``make sat-masks``, ``make picture-sat``,
+``make lp-source``, ``make lp-synth``, ``make lp-diff``, ``make lp-bench``,
+``make lp-four-state``, ``make lp-early``, ``make lp-power-sources``,
+``make lp-enable-paths``, ``make lp-measure-runs``, ``make lp-power-table``,
+``make lp-load-rates``, ``make lp-gate-rates``, ``make lp-predict``,
+``make lp-power-compare``, ``make lp-equiv``, ``make lp-equiv-fault``,
+``make lp-unit-tests`` and ``make lp-unit-mutants``.
