@@ -1018,7 +1018,11 @@ peak list's and the best candidate's, which run through the threshold compare.
 
 The SRAM clocks keep release 1.0's window of 0.5 to 0.8 ns ahead of their channel
 registers at slow, and the ``ctrl_clk`` tree stays within 0.2 ns of the ``core_clk``
-tree at the crossing registers. ``make clock-insertion`` measures both on the routed
+tree at the crossing registers. Routing moved the bin banks' leads by up to 0.1 ns from
+the tree's reading, more than in release 1.0, because their capture registers sit behind
+two gates. The ECO on the routed layout therefore reads every lead on extracted wires and
+takes a delay buffer off an SRAM clock within 0.05 ns of the low end, or adds one within
+0.05 ns of the high end. ``make clock-insertion`` measures both on the routed
 layout. In scan shift ``scan_en`` opens every gate, so the chains shift as before, and
 in capture the functional enables apply.
 
@@ -1070,6 +1074,9 @@ insertion, TopMetal2, scan flush, four-state reset, hand-off), and also:
   each followed by a buffer level.
 - ``unit_equivalence`` proves each changed unit equal to its release 1.1 version by
   sequential equivalence (``make lp-equiv``).
+- ``unit_tests`` runs the unit testbenches of the bin store, the register block and the
+  AXI4-Lite bridge, each on the revision's RTL and on the mutant that it kills
+  (``make lp-unit-mutants``).
 - ``power_table`` sets release 1.1 against release 1.5 by unit and by class, from the
   two sign-off power runs.
 
