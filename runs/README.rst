@@ -321,6 +321,42 @@ give the reports and the diagnosis.
      - incremental route
      - 0 and 0
      - 820,415
+   * - Power revision, pass 1 (both outlines)
+     - working tree before d51e5fb
+     - routed, ``--only power,slack``
+     - +1.035, +0.947
+     - 0
+     - +0.066, +0.066
+     - not read
+     - not run
+     - 804,460, 799,586
+   * - Power revision, pass 2, record runs
+     - 2da01ce
+     - routed, figures' checks with ``--record``
+     - +0.945, +0.992
+     - 0
+     - +0.079, +0.070
+     - 94 (``lp``)
+     - 0 and not run
+     - 802,600, 800,214
+   * - Power revision, SRAM lead repair, record runs
+     - f23423a
+     - routed, figures' checks with ``--record``
+     - +0.954, +0.992
+     - 0
+     - +0.079, +0.070
+     - 94 (``lp``)
+     - 0 and not run
+     - 802,270, 800,499
+   * - Release 1.5 (``lp``, ``lp-strip``)
+     - d10ea1b
+     - whole sign-off runs with the release bars, hand-off views
+     - +0.954, +0.992
+     - 0
+     - +0.079, +0.070
+     - 94 (``lp``)
+     - 0 and 0
+     - 802,270, 800,499
 
 Sizing and first placement
 --------------------------
@@ -887,3 +923,21 @@ so the SAT tests follow ``regmap`` in its run. The release run at e831791 then g
 steps. The release record, *Pinyon-PSCH release 1.4*, gives the verdict, the figures and
 the digests.
 
+Release 1.5: power revision with clock gating
+---------------------------------------------
+
+The design is in the plan's section *Power revision with clock gating*, and the
+measurements, the prediction, the passes, the power by unit and class, the enable paths
+and the mutant survivors in the run record *Power recovery by clock gating*. Release 1.1
+read 50.887 mW (base) and 51.221 mW (strip); gating 4,943 flops was predicted to give
+27.14 and 26.99 mW. The first pass took both outlines from the synthesis's estimate and
+read 26.616 and 25.757 mW, and the outlines were then frozen at its routed cell areas. A
+trial of the sign-off found the ``rtl`` check stopped by the bin store's unpacked arrays
+(packed since), the mutants at 76.7% without a model of the design, and the strip's feed
+points written from the first outline. The record run at 2da01ce then found bank 3's SRAM
+clock lead at 0.485 ns on the base's own clock check, which the SRAM lead repair on the
+routed layout mended. The record runs at f23423a wrote the rows of ``runs/signoff.csv``,
+and the release runs at d10ea1b gave ``SIGNOFF PASS psch-lp: 31 passed`` and ``SIGNOFF
+PASS psch-lp-strip: 31 passed`` from empty build folders, with 26 of 26 own steps each and
+the figures of the record runs. The release record, *Pinyon-PSCH release 1.5*, gives the
+verdicts, the figures and the digests.

@@ -219,3 +219,34 @@ Release 1.4 changes these items from release 1.3:
 - The scan chains: 7 x 947 and 104 flops, so test patterns must be generated again.
 - The timing views, written anew from the changed layout.
 
+
+Release 1.5
+-----------
+
+Release 1.5 is commit d10ea1b, and the commits after it change documents and run records,
+and add a target that rebuilds earlier releases. Its record is *Pinyon-PSCH release 1.5*.
+It is the power revision of both outlines, ``lp`` and ``lp-strip``, with release 1.1's
+function and 128 clock gates in front of the registers that load rarely. The release runs
+at d10ea1b, each in an empty build folder of its own, were::
+
+    make signoff FLOW_VARIANT=lp SIGNOFF_ARGS=--release
+    make signoff FLOW_VARIANT=lp-strip SIGNOFF_ARGS=--release
+
+==============================  ===================================  ======  =========
+Run                             Verdict                              Passed  Own steps
+==============================  ===================================  ======  =========
+Release run at d10ea1b          ``SIGNOFF PASS psch-lp``             31      26 of 26
+Release run at d10ea1b          ``SIGNOFF PASS psch-lp-strip``       31      26 of 26
+==============================  ===================================  ======  =========
+
+Release 1.5 changes these items from release 1.1:
+
+- The power in the sign-off's power check: 26.42 mW (base outline) and 26.63 mW (strip
+  outline), against 50.89 and 51.22 mW.
+- The RTL of eleven modules and the top's ``scan_en`` connections, with the function at
+  every port and register kept, as the unit equivalence proves with ``scan_en`` low.
+- The outline: the south edge moves north to 60.48 um (``lp``) or 306.18 um
+  (``lp-strip``), with the north, west and east edges and every signal pin kept. The
+  supply pins end at the new south edge.
+- The layout, the clock trees through the gates, the timing views and the scan chains
+  (5 x 995, 2 x 996 and 104 flops), so test patterns must be generated again.

@@ -2,15 +2,15 @@ Power recovery by clock gating
 ==============================
 
 Release 1.5 takes the block's power in the sign-off's power check from 50.887 mW
-(release 1.1's base) to 26.420 mW in the base outline ``lp`` and from 51.221 mW to
-26.628 mW in the strip outline ``lp-strip``, against the specification's 42.0 mW, at
+(release 1.1's base) to 26.418 mW in the base outline ``lp`` and from 51.221 mW to
+26.634 mW in the strip outline ``lp-strip``, against the specification's 42.0 mW, at
 release 1.1's function, clocks and ports. The design is in the plan's section *Power
 revision with clock gating*. The release 1.1 figures come from the sign-off's power
 check on release 1.1's layouts rebuilt in this build folder with the record's digests
 (``make lp-measure-runs``), and the release 1.5 figures from the record runs of both
-revisions at 2da01ce (``signoff run ... --record --only
-bench,placement,slack,power,size,routing,constrained,exceptions``). The release run's
-figures are in *Pinyon-PSCH release 1.5*.
+release runs at d10ea1b, which equal those of the record runs at f23423a (``signoff run ...
+--record --only bench,placement,slack,power,size,routing,constrained,exceptions``). The
+release record is *Pinyon-PSCH release 1.5*.
 
 Where release 1.1's power goes
 ------------------------------
@@ -122,11 +122,15 @@ Pass   Cell area for S (um2)               S lp / strip  Power (mW)  Setup     R
        for both                            287.28       25.757      +0.947    799,586
 2      804,460 and 799,586, frozen         60.48 /      26.420 /    +0.945 /  802,600 /
                                            306.18       26.628      +0.992    800,214
+3      as pass 2, with the SRAM lead       60.48 /      26.418 /    +0.954 /  802,270 /
+       repair                              306.18       26.634      +0.992    800,499
 =====  ==================================  ===========  ==========  ========  =============
 
-Pass 1's figures come from ``--only power,slack`` runs on its layouts. Pass 2 is the
-record run, after the bin store fix below. In pass 2 the base reads 41.90% (window 41.5 to
-42.0%) and the strip 47.99%, 48.10% with one row more, so the strip is the largest.
+Pass 1's figures come from ``--only power,slack`` runs on its layouts, made on the
+working tree before the RTL's commit d51e5fb, and pass 2's and 3's from record runs at
+2da01ce and f23423a, after the bin store fix below. Pass 3 is the release. The base reads
+41.90% (window 41.5 to 42.0%) and the strip 48.00%, 48.11% with one row more, so the
+strip is the largest.
 
 Found and fixed on the way
 --------------------------
@@ -142,6 +146,13 @@ Found and fixed on the way
   own step ``feed_points`` now compares the committed points with the routed DEF.
 - In ``lp-strip`` the grid builder ends the TopMetal1 straps 0.41 um short of the north
   edge. The pin comparison holds a strap's north end within 1 um of release 1.0's.
+- In pass 2 the base's own clock check found bank 3's SRAM clock 0.485 ns ahead of its
+  channel registers, under the window's 0.5 ns. Routing had moved the bin banks' leads by
+  -0.10 to +0.11 ns from the tree's reading, because their capture registers sit behind
+  two gates. The ECO on the routed layout now reads each lead on extracted wires and takes
+  one delay buffer off a clock within 0.05 ns of the low end (bank 3, to +0.616 ns) or adds
+  one within 0.05 ns of the high end (bank 0 at +0.787 ns, to +0.655 ns, and bank 6 of the
+  strip at +0.750 ns).
 - The testbench runs about 2.6 times slower on the gated RTL (the workload run 4.5 s against
   1.7 s), so the mutation check took 664 s and CI runs the revision's bench without mutants.
 
@@ -159,30 +170,30 @@ Unit (mW)             1.1 base  ``lp``    Difference  1.1       ``lp-     Differ
 ``u_dwell``           0.098     0.107     +0.009      0.103     0.110     +0.008
 ``u_first``           4.131     1.441     -2.689      4.199     1.426     -2.773
 ``u_segment``         3.417     1.918     -1.498      3.454     2.141     -1.314
-``u_lanes``           15.710    13.097    -2.613      15.777    12.809    -2.968
+``u_lanes``           15.710    13.096    -2.615      15.777    12.809    -2.967
 ``u_energy``          1.456     0.948     -0.508      1.544     0.873     -0.670
 ``u_engine`` (rest)   0.602     0.291     -0.312      0.604     0.315     -0.289
-``u_bins``            7.911     2.267     -5.644      8.017     2.297     -5.720
+``u_bins``            7.911     2.266     -5.645      8.017     2.302     -5.715
 ``u_peak``            2.502     0.690     -1.813      2.476     0.827     -1.649
 ``u_report``          1.965     0.185     -1.780      1.979     0.171     -1.808
 ``u_regs``            6.606     0.756     -5.850      6.723     0.811     -5.912
-``u_axil``            0.420     0.326     -0.093      0.410     0.343     -0.067
+``u_axil``            0.420     0.326     -0.094      0.410     0.343     -0.067
 ``u_thru``            3.940     3.847     -0.093      3.861     3.965     +0.104
 ``psch`` registers    0.013     0.014     +0.001      0.012     0.014     +0.002
-Total                 50.887    26.420    -24.467     51.221    26.628    -24.592
+Total                 50.887    26.418    -24.469     51.221    26.634    -24.587
 ====================  ========  ========  ==========  ========  ========  ==========
 
 =============  ========  ========  ==========  ========  ========  ==========
 Class (mW)     1.1 base  ``lp``    Difference  1.1       ``lp-     Difference
                                                strip     strip``
 =============  ========  ========  ==========  ========  ========  ==========
-Clock tree     13.616    6.481     -7.135      14.023    6.848     -7.175
+Clock tree     13.616    6.481     -7.135      14.023    6.853     -7.170
 Flops          29.351    11.862    -17.489     29.281    11.834    -17.446
 Clock gates    0.015     0.247     +0.232      0.015     0.249     +0.234
-Logic          6.665     6.590     -0.075      6.662     6.455     -0.207
+Logic          6.665     6.589     -0.077      6.662     6.455     -0.207
 SRAMs          1.225     1.225     0.000       1.226     1.229     +0.003
 Leakage        0.015     0.014     -0.001      0.015     0.014     -0.001
-Total          50.887    26.420    -24.467     51.221    26.628    -24.592
+Total          50.887    26.418    -24.469     51.221    26.634    -24.587
 =============  ========  ========  ==========  ========  ========  ==========
 
 The saving is 0.7 mW over the prediction's in the base. The flops fell by 17.5 mW and their
@@ -193,11 +204,12 @@ gates are open through every dwell) and the through bus (3.8 mW).
 Paths
 -----
 
-The worst setup paths at slow are release 1.1's: in the base ``u_bins.rd_word[32]`` to
-``u_peak.s1_e[6]`` at +0.945 ns (now behind the search's ``s1`` gate) and a lane sum into
-``u_lanes.pair_q[51]`` at +0.948 ns, against +0.953 ns for release 1.1's base. Hold is
-+0.079 ns at fast (release 1.1 +0.056 ns). ``make lp-enable-paths`` times every gate's
-enable at slow on the record run's layout:
+The worst setup paths at slow are of release 1.1's kinds: in the base a lane sum into
+``u_lanes.pair_q[51]`` at +0.954 ns, now behind a ``pair_q`` gate, and ``u_bins.rd_word[32]``
+to ``u_peak.s1_e[6]`` at +0.979 ns, behind the search's ``s1`` gate, against +0.953 ns for
+release 1.1's base. Hold is +0.079 ns at fast, into the segment store's SRAM (release 1.1
++0.056 ns). ``make lp-enable-paths`` times every gate's enable at slow on the release run's
+layout:
 
 =================================================  =========  ========================
 Gate (base)                                        Slack (ns)  Start
@@ -218,9 +230,10 @@ window and the ``ctrl_clk`` tree within 0.2 ns of the ``core_clk`` tree at the c
 Mutants
 -------
 
-The sign-off's mutation check on the revision caught 27 of 30 mutants (90%) and 17 of 20
-in control logic (85%), against bars of 85% and 70%. It set three aside as changes of idle
-SRAM pins or scan only. Six survived:
+The sign-off's mutation check in the release runs caught 27 of 30 mutants (90%) and 17 of
+20 in control logic (85%), against bars of 85% and 70%. It proved three equivalent (1 and
+18, and 101 in control) and set three aside by its rule as changes of idle SRAM pins or an
+open gate's enable (8, 15, and 95 in control), redrawing each. Six survived:
 
 =====  ====================================================  ================================
 No.    Mutation                                              Why the locked testbench misses it

@@ -12,7 +12,9 @@ die of 3190.56 × 2007.18 um and the strip revision, which leaves out a strip of
 66 rows (249.48 um) in the south. A derivative, `deep`, holds the bin store in
 five 1024x64 SRAMs (10 SRAMs in all) in a die of 3039.36 × 1912.68 um, with
 spare cells for metal-only changes. Its revision `deep-eco` adds a bin
-saturation flag, STATUS bit 7 SAT, in metal only with 21 of those spares.
+saturation flag, STATUS bit 7 SAT, in metal only with 21 of those spares. The
+power revision, `lp` and `lp-strip`, clocks the registers that load rarely from
+clock gates and halves the power at release 1.1's function.
 
 The [*Pinyon-PSCH design plan*](doc/plan.rst) is the specification.
 [*Pinyon-PSCH interface*](doc/interface.rst) gives the ports and registers,
@@ -28,61 +30,69 @@ and the empty strip in the south. The other revisions' pictures are in `runs/`.
 
 ## Results
 
-Release 1.4 (commit e831791) is the derivative's revision `deep-eco`: release
-1.3 with STATUS bit 7 SAT, set when a bin write after a dwell's first slot is
-clamped at 65,535. It is made in metal only on release 1.3's routed layout from
-21 spare cells, with every cell, pin, the outline, the grid and the clock tree
-kept. It was built from an empty build folder, with release 1.0's and release
-1.3's routed netlists (and 1.3's DEF) checked against their records first, and
-signed off with the release bars. Each row names its run and the sign-off check,
-or the own step in code type, that measured it, and the lines are in the
-[release run's excerpt](runs/psch-deep-eco-release.txt). The change's record is
-[*Bin saturation flag in metal only*](runs/sat-flag.rst). Release 1.3 (commit
-a044298, [record](runs/release-1.3.rst)), release 1.1 (commit 91ac1da,
-[record](runs/release-1.1.rst)) and release 1.2, the speed grade at 135 MHz
-(commit a96ff7b, [record](runs/release-1.2.rst)), stay current.
+Release 1.5 (commit d10ea1b) is the power revision of both outlines, `lp`
+(base) and `lp-strip`: release 1.1's function with 128 clock gates in front of
+4,943 flops that load rarely, in release 1.0's frame with the south edge moved
+north. Each revision was built from an empty build folder, with releases 1.0,
+1.1 and 1.3 rebuilt and checked against their records first, and signed off
+with the release bars. Each row names its run and the sign-off check, or the
+own step in code type, that measured it, and the lines are in the release
+runs' excerpts ([`lp`](runs/psch-lp-release.txt),
+[`lp-strip`](runs/psch-lp-strip-release.txt)). The measurements and runs are in
+[*Power recovery by clock gating*](runs/power-gating.rst). Releases 1.1 (commit
+91ac1da, [record](runs/release-1.1.rst)), 1.2, the speed grade at 135 MHz
+(commit a96ff7b, [record](runs/release-1.2.rst)), 1.3 (commit a044298,
+[record](runs/release-1.3.rst)) and 1.4 (commit e831791,
+[record](runs/release-1.4.rst)) stay current.
 
-| Run | Target | Specification | Release 1.4 (`deep-eco`) | Check |
-|---|---|---|---|---|
-| [1.4] | Core clock | 8.51 ns, setup at slow, 5% OCV | +0.827 ns, TNS 0 | slack |
-| [1.4] | Scan shift | 20 ns, `scan_en` timed | +7.714 ns | slack, shift mode |
-| [1.4] | Hold, every corner | ≥ 0 | +0.076 ns (fast) | slack |
-| [1.4] | Throughput | ≤ 11 cycles a sample | 11 | bench, goals |
-| [1.4] | Metal only | no cell added, removed, resized or moved | 0, 0, 0, 0 | frozen, goals |
-| [1.4] | Kept from release 1.3 | ports, pins, pin order, outline, placement, base layers, clock tree, TopMetal1, TopVia1 | 0 changes | frozen |
-| [1.4] | Nets rerouted | at most 70 (the plan's budget) | 49 | goals |
-| [1.4] | Masks | differ only in Metal1 to Metal5 and Via1 to Via4 | Metal2 to Metal5, Via1 to Via4 | `masks` |
-| [1.4] | Pins | every pin's shape and position | 409 of 409 kept | `pins` |
-| [1.4] | Earlier netlists | SHA-256 of the 1.0 and 1.3 records | kept | `release_digest`, `derivative_digest` |
-| [1.4] | Equivalence | final netlist against the patched RTL's synthesis | 6 of 6 items | equiv |
-| [1.4] | Utilization | 41.5% to 42.0% | 820,415 um2, 41.93% | `floorplan` |
-| [1.4] | Die | ≤ 5,960,000 um2 | 3039.36 × 1912.68 um, 5,813,323 um2 | goals |
-| [1.4] | Static IR drop | 3% per rail | 0.064% VDD, 0.044% VSS (49.2 mW) | power, ir |
-| [1.4] | DRC and LVS | clean, no waiver | 0 markers, clean | drc (main deck), lvs |
-| [1.4] | Coverage | 90% of lines and branches | 99.4%, 99.0% | coverage |
-| [1.4] | Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 75% (15 of 20), none drawn on the patch's lines | mutants |
-| [1.4] | SRAM clock lead | 0.75 to 1.2 ns at slow, ≥ 0.30 ns at fast | 0.886 to 1.064 ns, 0.374 to 0.462 ns | `clock_insertion` |
-| [1.4] | Scan | 8 chains, every functional flop | 7 × 947 core_clk, 104 ctrl_clk, flushed on the routed netlist | `scan_flush` |
-| [1.4] | Spares | used ones as listed, the rest tied | 21 used in 4 islands, the other 254 gates and flops tied | `spares` |
-| [1.4] | Sign-off | SIGNOFF PASS with the release bars | PASS, 31 passed, 20 of 20 own steps | `make signoff`, `--release` |
+| Run | Target | Specification | `lp` | `lp-strip` | Check |
+|---|---|---|---|---|---|
+| [1.5] | Power | ≤ 42.0 mW, workload at 8.51 ns, typical | 26.418 mW (release 1.1: 50.887) | 26.634 mW (release 1.1: 51.221) | power, goals, `power_table` |
+| [1.5] | Core clock | 8.51 ns, setup at slow, 5% OCV | +0.954 ns, TNS 0 | +0.992 ns, TNS 0 | slack |
+| [1.5] | Scan shift | 20 ns, `scan_en` timed | +7.938 ns | +7.861 ns | slack, shift mode |
+| [1.5] | Hold, every corner | ≥ 0 | +0.079 ns (fast) | +0.070 ns (fast) | slack |
+| [1.5] | Throughput | ≤ 11 cycles a sample | 11 | 11 | bench, goals |
+| [1.5] | Die | ≤ 6,404,100 um2, release 1.0's frame | 3190.56 × 1946.70 um (S = 60.48 um) | 3190.56 × 1701.00 um (S = 306.18 um) | goals, `pins` |
+| [1.5] | Utilization | 41.5% to 42.0%; strip the largest under 48.0% | 41.90% | 48.00% (48.11% with a row more) | `floorplan` |
+| [1.5] | Pins | release 1.0's base: signal pins by position, layer, shape; supply by x, width, layer | 409 of 409, 63 straps | 409 of 409, 63 straps | frozen, `pins` |
+| [1.5] | Function | release 1.1's, cycle for cycle | 12 of 12 units equivalent | the same netlist | `unit_equivalence` |
+| [1.5] | Equivalence | final netlist against the synthesis | 6 of 6 items | 6 of 6 items | equiv |
+| [1.5] | Clock gates | a buffer level behind each | 132 of 132 | 132 of 132 | `gate_tree` |
+| [1.5] | SRAM clock lead | 0.5 to 0.8 ns at slow | 0.591 to 0.748 ns | 0.565 to 0.713 ns | `clock_insertion` |
+| [1.5] | Crossing | ctrl tree within 0.2 ns of core tree | 0.093 ns | 0.080 ns | `clock_insertion` |
+| [1.5] | Static IR drop | 3% per rail | 0.044%, 0.049% | 0.048%, 0.045% | ir |
+| [1.5] | DRC and LVS | clean, no waiver | 0 markers, clean | 0 markers, clean | drc (main deck), lvs |
+| [1.5] | Coverage | 90% of lines and branches | 99.4%, 98.8% | 99.4%, 98.8% | coverage |
+| [1.5] | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | mutants, `unit_tests` |
+| [1.5] | Scan | 8 chains, clocks never mixed | 5 × 995, 2 × 996, 104, flushed | the same, flushed | `scan_flush` |
+| [1.5] | Sign-off | SIGNOFF PASS with the release bars | PASS, 31 passed, 26 of 26 own steps | PASS, 31 passed, 26 of 26 own steps | `make signoff`, `--release` |
 
-[1.4]: runs/release-1.4.rst
+[1.5]: runs/release-1.5.rst
 
 ## Closed and open
 
-Both revisions of releases 1.0, 1.1 and 1.2, the derivative of release 1.3 and
-its metal-only revision of release 1.4 are signed off with the release bars, and
-nothing is pending or failing. Release 1.4 holds every target of the change, and
-its hand-off set is written and checked. The checkout still rebuilds release 1.0
-with the routed netlists of its [record](runs/release-1.0.rst), release 1.3 with
-the routed netlist and DEF of its record, and releases 1.1 and 1.2 with the
-routed netlists and DEFs of theirs. [*Pinyon-PSCH release
-history*](runs/history.rst), [*Bin saturation flag in metal
+Both revisions of releases 1.0, 1.1, 1.2 and 1.5, the derivative of release 1.3
+and its metal-only revision of release 1.4 are signed off with the release bars,
+and nothing is pending or failing. Release 1.5 holds every target of the power
+revision in both outlines, and both hand-off sets are written and checked. The
+checkout still rebuilds release 1.0 with the routed netlists of its
+[record](runs/release-1.0.rst), release 1.3 with the routed netlist and DEF of its
+record, and releases 1.1, 1.2 and 1.4 with the routed netlists and DEFs of theirs
+(`make lp-earlier-releases`). [*Pinyon-PSCH release
+history*](runs/history.rst), [*Power recovery by clock
+gating*](runs/power-gating.rst), [*Bin saturation flag in metal
 only*](runs/sat-flag.rst), [*Derivative with 1024-word bin banks
 closure*](runs/deep-1024.rst), [*Speed grade 135 MHz
 closure*](runs/speed-grade-135.rst) and [*Pinyon-PSCH runs*](runs/README.rst)
 give the changes, the paths and the run table. These items stay open, and none
-fails. The SAT tests judge a START or ABORT only within its write's window, so
+fails. In release 1.5 a clock gate's enable includes the synchronous reset only
+where a register behind it has a reset, because a reset term would make a
+register without one load in reset cycles where release 1.1 holds it. Six mutants
+survive the locked testbench. Unit tests kill three of them, and the other three
+change only power or state that is cleared before it is read, which was reasoned
+but not proved. The unit equivalence holds `scan_en` low, cuts the SRAMs and the
+unchanged lane, and sees no delays, so glitches on the gated clocks are left to
+timing. The power check counts no glitch power. The SAT tests judge a START or ABORT only within its write's window, so
 the set-wins rule at the edge of an accepted START and the aborted dwell's last
 write (29 edges, measured on the RTL) are not tested to the edge, and the mutant
 draw put no mutant on a line of the SAT patch. The carries that the change taps
@@ -93,12 +103,12 @@ the bin store's own unit test kills. DRC ran without the density rules, so the
 chip's fill and density run must cover the block. The release runs ran the main
 DRC deck (590 rules). The record runs of releases 1.1 to 1.3 ran all 862 rules on
 layouts with the release's DEF, and a partial run at 47c3165 ran them on release
-1.4's change, with 0 markers. The SRAMs are black boxes in DRC and LVS. The RTL check rests on
+1.4's change, with 0 markers. Release 1.5's layouts ran the main deck only. The SRAMs are black boxes in DRC and LVS. The RTL check rests on
 random cycles for the lane accumulator bits, which is not a full proof. For
-releases 1.0 to 1.2, synthesis reads the kit's newer cell Liberty, with which
+releases 1.0 to 1.2, synthesis reads the kit's newer cell Liberty (releases 1.3 to
+1.5 read the flow's), with which
 release 1.1's base re-timed at 0.35 ns less setup slack, so it maps against
-slower cells than the flow and sign-off time (the derivative's synthesis reads
-the flow's). In their 512x64 read path two gates (its load enable) stand between
+slower cells than the flow and sign-off time. In their 512x64 read path two gates (its load enable) stand between
 DOUT and the capture register, which the plan's budget allows and sign-off
 times. The IR figure counts the block's own grid only.
 
@@ -108,8 +118,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-test, the sign-off's RTL and bench checks, synthesis, placement and early
 sign-off of releases 1.0 and 1.2 and of the derivative (with its spare
 census), the equivalence check and scan flush of the
-placed netlist, release 1.1's and release 1.4's patched benches, the checks on
-bad inputs and the four-state reset simulation, and ends with `N passed, N failed`.
+placed netlist, release 1.1's and release 1.4's patched benches, the power
+revision's bench, unit equivalence, unit tests, synthesis, placement and early
+sign-off, the checks on bad inputs and the four-state reset simulation, and ends
+with `N passed, N failed`.
 
 `make signoff` builds a revision from the RTL to GDS, signs it off, runs the
 project's own checks and writes the hand-off views into
@@ -123,6 +135,7 @@ project's own checks and writes the hand-off views into
 | `fast`, `fast-strip` | 1.2 | base, strip |
 | `deep` | 1.3 | the derivative's own |
 | `deep-eco` | 1.4 | the derivative's own |
+| `lp`, `lp-strip` | 1.5 | base, strip, south edge moved north |
 
 *Pinyon-PSCH integration notes*, section *Building the releases*, describes
 each build, the counts that a checkout gives and the other targets.
@@ -133,6 +146,7 @@ The project needs these installed commands: `signoff` (the sign-off, version
 1.6d), the synthesis, place-and-route, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) names with their versions and the steps
 each runs, OpenROAD-flow-scripts in `$FLOW_HOME` with the ihp-sg13g2 platform,
-the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, OpenROAD (for pictures), Python 3
-with NumPy, and `jq` and `bc`. Only `SIGNOFF PASS` from `signoff` counts as
+the IHP SG13G2 kit in `$PDK_ROOT`, Verilator, OpenROAD (for pictures and the
+enable timing), SymbiYosys with Yosys and Z3 (for the power revision's unit
+equivalence), Python 3 with NumPy, and `jq` and `bc`. Only `SIGNOFF PASS` from `signoff` counts as
 signed off.
