@@ -564,8 +564,9 @@ release record *Pinyon-PSCH release 1.5*.
        rate, so that the strip's predicted figure lies at least 2 mW under the goal.
      - The measured table (50.887 mW, the flops 29.351 mW of it) and the load rates of
        the workload run, and the prediction of 27.14 mW (base) and 26.99 mW (strip) for
-       the chosen groups. The sign-off's power check on both routed revisions, and the
-       own step ``power_table`` (release 1.1 against release 1.5 by unit and class).
+       the chosen groups. The sign-off's power check in the release runs: 26.418 mW
+       (``lp``) and 26.634 mW (``lp-strip``), with the goal of 42.0 mW. The own step
+       ``power_table`` (release 1.1 against release 1.5 by unit and class).
    * - P2
      - medium
      - About 70,000 um2 fewer cells move the strip revision's south edge into the rows
@@ -601,4 +602,6 @@ release record *Pinyon-PSCH release 1.5*.
      - The gate table of the plan (at most 64 flops a gate). Own step ``gate_tree`` (every
        one of the 132 gates followed by a buffer on the routed netlist) and
        ``tests/test_check_gate_tree.py`` (a gate that drives a flop directly fails). The
-       sign-off's ``slack`` check times every enable at both corners.
+       sign-off's ``slack`` check times every enable at both corners, and ``make
+       lp-enable-paths`` found the latest new enable (``pk_ready`` to the report queue's
+       gates) with +1.80 ns at slow.
