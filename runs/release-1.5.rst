@@ -131,3 +131,11 @@ the power revision gives, and the SRAM lead repair on the routed layout runs onl
 base ``6349534d…`` and the strip ``fd68d31d…``), release 1.3 (``5252e092…`` and DEF
 ``0face4bb…``) and release 1.1 of each outline (base ``61b1ae08…`` and DEF ``ad0dfd15…``,
 strip ``5019ce66…`` and DEF ``af0229f1…``) with the digests of their records.
+
+After the run, at 63a9fd2 in the ``lp`` run's build folder, ``make lp-earlier-releases``
+rebuilt release 1.1's two revisions, release 1.2's two revisions and release 1.4 and held
+their routed netlists and DEFs to the records: ``base-eco`` ``61b1ae08…`` and
+``ad0dfd15…``, ``strip-eco`` ``5019ce66…`` and ``af0229f1…``, ``fast`` ``21e8b7ac…`` and
+``08dbac54…``, ``fast-strip`` ``aa0d0447…`` and ``65ee3da4…``, ``deep-eco`` ``563c8e54…``
+and ``f3b16c62…``, all 10 of 10 digests equal.
+
