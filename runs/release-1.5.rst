@@ -139,3 +139,12 @@ their routed netlists and DEFs to the records: ``base-eco`` ``61b1ae08…`` and
 ``08dbac54…``, ``fast-strip`` ``aa0d0447…`` and ``65ee3da4…``, ``deep-eco`` ``563c8e54…``
 and ``f3b16c62…``, all 10 of 10 digests equal.
 
+CI
+--
+
+``.ci/run`` on a clean clone at 63a9fd2, with an empty HOME and an empty build folder, passed
+27 of 27 steps in 24 minutes, while other runs shared the machine. The power revision's
+steps took 70 s (bench and coverage), 242 s (unit equivalence), 14 s (its fault test),
+7 s (unit tests on their mutants), 10 s (synthesis), 33 s (global placement) and 48 s
+(early sign-off).
+
