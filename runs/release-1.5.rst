@@ -41,7 +41,9 @@ routed base of the same build.
 The goals check held 11 cycles a sample, the die area and the power. The rebuilt releases
 kept their digests (own steps ``release_digest``, ``derivative_digest`` and
 ``release_1_1_digest``). With the release bars the DRC ran the kit's main deck of 590
-rules. The check lines are in ``runs/psch-lp-release.txt`` and
+rules. After the runs, ``signoff run ... --only drc`` without the release bars ran all 862
+rules on each revision's layout in the same build folders at d10ea1b and found 0 markers
+(76 and 67 minutes). The check lines are in ``runs/psch-lp-release.txt`` and
 ``runs/psch-lp-strip-release.txt``, written by ``scripts/run_excerpt.sh``.
 
 Figures

@@ -103,7 +103,8 @@ the bin store's own unit test kills. DRC ran without the density rules, so the
 chip's fill and density run must cover the block. The release runs ran the main
 DRC deck (590 rules). The record runs of releases 1.1 to 1.3 ran all 862 rules on
 layouts with the release's DEF, and a partial run at 47c3165 ran them on release
-1.4's change, with 0 markers. Release 1.5's layouts ran the main deck only. The SRAMs are black boxes in DRC and LVS. The RTL check rests on
+1.4's change, with 0 markers. Runs of the DRC check alone ran all 862 rules on both of release 1.5's layouts,
+with 0 markers. The SRAMs are black boxes in DRC and LVS. The RTL check rests on
 random cycles for the lane accumulator bits, which is not a full proof. For
 releases 1.0 to 1.2, synthesis reads the kit's newer cell Liberty (releases 1.3 to
 1.5 read the flow's), with which
