@@ -8,17 +8,19 @@ PICTURE_TOOL ?= $(shell command -v openroad)
 LAYOUT_CORES := 8
 # The speed grade's revisions fast and fast-strip take the grade's netlist (fast/fast.mk), the
 # derivative deep its own (deep/deep.mk), and the power revision's lp and lp-strip theirs
-# (lp/lp.mk), the last two each in a work folder of its own with its own floorplan
+# (lp/lp.mk), the last two each in a work folder of its own with its own floorplan; the compact
+# outline compact takes the power revision's netlist in a work folder and floorplan of its own
 FLOW_VARIANT ?= base
 LP_VARIANTS := lp lp-strip
-LAYOUT_NETLIST ?= $(if $(filter fast fast-strip,$(FLOW_VARIANT)),$(BUILD)/fast/synth/psch.v,$(if $(filter deep,$(FLOW_VARIANT)),$(BUILD)/deep/synth/psch.v,$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),$(BUILD)/lp/synth/psch.v,$(BUILD)/synth/psch.v)))
+LAYOUT_NETLIST ?= $(if $(filter fast fast-strip,$(FLOW_VARIANT)),$(BUILD)/fast/synth/psch.v,$(if $(filter deep,$(FLOW_VARIANT)),$(BUILD)/deep/synth/psch.v,$(if $(filter $(LP_VARIANTS) compact,$(FLOW_VARIANT)),$(BUILD)/lp/synth/psch.v,$(BUILD)/synth/psch.v)))
 LAYOUT_SDC ?= flow/psch_func.sdc
-FLOW_WORK ?= $(if $(filter deep deep-eco,$(FLOW_VARIANT)),$(BUILD)/flow-deep,$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),$(BUILD)/flow-lp,$(BUILD)/flow))
-FLOORPLAN_LAYOUT = $(if $(filter deep,$(FLOW_VARIANT)),deep,$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),lp,base))
+FLOW_WORK ?= $(if $(filter deep deep-eco,$(FLOW_VARIANT)),$(BUILD)/flow-deep,$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),$(BUILD)/flow-lp,$(if $(filter compact,$(FLOW_VARIANT)),$(BUILD)/flow-compact,$(BUILD)/flow)))
+FLOORPLAN_LAYOUT = $(if $(filter deep,$(FLOW_VARIANT)),deep,$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),lp,$(if $(filter compact,$(FLOW_VARIANT)),compact,base)))
 # Cell area of the outline in um2, frozen at the routed cell area of the first
 # full pass, or "netlist" for an estimate from the synthesized netlist; the
-# derivative's is DEEP_CELL_AREA (deep/deep.mk), the power revision's LP_CELL_AREA (lp/lp.mk)
-FLOORPLAN_CELL_AREA ?= $(if $(filter deep,$(FLOW_VARIANT)),$(DEEP_CELL_AREA),$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),$(LP_CELL_AREA),884261))
+# derivative's is DEEP_CELL_AREA (deep/deep.mk), the power revision's LP_CELL_AREA (lp/lp.mk) and
+# the compact outline's COMPACT_CELL_AREA (compact/compact.mk)
+FLOORPLAN_CELL_AREA ?= $(if $(filter deep,$(FLOW_VARIANT)),$(DEEP_CELL_AREA),$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),$(LP_CELL_AREA),$(if $(filter compact,$(FLOW_VARIANT)),$(COMPACT_CELL_AREA),884261)))
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 FLOW_ROOT = $(abspath $(FLOW_WORK))
