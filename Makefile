@@ -20,6 +20,7 @@ all: place
 -include lp/lp.mk
 -include lp/measure.mk
 -include lp/equiv/equiv.mk
+-include compact/compact.mk
 
 .PHONY: ci signoff
 ci:
@@ -27,10 +28,10 @@ ci:
 
 # Layout from the RTL, the sign-off command and the own checks of one revision; the
 # revisions base-eco and strip-eco are those of release 1.1, fast and fast-strip those of
-# release 1.2, deep that of release 1.3, deep-eco that of release 1.4, and lp and lp-strip those
-# of release 1.5
+# release 1.2, deep that of release 1.3, deep-eco that of release 1.4, lp and lp-strip those
+# of release 1.5, and compact that of release 1.6
 signoff:
-	$(if $(filter lp lp-strip,$(FLOW_VARIANT)),lp/signoff.sh,$(if $(filter deep-eco,$(FLOW_VARIANT)),eco/sat_signoff.sh,$(if $(filter %-eco,$(FLOW_VARIANT)),eco/signoff.sh,$(if $(filter fast%,$(FLOW_VARIANT)),fast/signoff.sh,$(if $(filter deep,$(FLOW_VARIANT)),deep/signoff.sh,scripts/signoff.sh))))) $(or $(FLOW_VARIANT),base)
+	$(if $(filter compact,$(FLOW_VARIANT)),compact/signoff.sh,$(if $(filter lp lp-strip,$(FLOW_VARIANT)),lp/signoff.sh,$(if $(filter deep-eco,$(FLOW_VARIANT)),eco/sat_signoff.sh,$(if $(filter %-eco,$(FLOW_VARIANT)),eco/signoff.sh,$(if $(filter fast%,$(FLOW_VARIANT)),fast/signoff.sh,$(if $(filter deep,$(FLOW_VARIANT)),deep/signoff.sh,scripts/signoff.sh)))))) $(or $(FLOW_VARIANT),base)
 
 # Hand-off of one routed revision: the views, the GDS, the scan chain order, a check of the set and
 # the pin comparison against the layout that the revision keeps its pins from
@@ -45,6 +46,11 @@ handoff: views
 	  test -f $(BUILD)/flow/results/ihp-sg13g2/psch/base/6_final.def || { echo "handoff: route release 1.0's base first (make final)"; exit 1; }; \
 	  $(CHECK_PYTHON) scripts/check_outline.py --south-edge --base $(BUILD)/flow/results/ihp-sg13g2/psch/base/6_final.def \
 	    --other $(FLOW_RESULTS)/6_final.def | tee $(VIEW_DIR)/pins_against_base.txt; \
+	elif [ "$(FLOW_VARIANT)" = compact ]; then \
+	  test -f $(BUILD)/flow/results/ihp-sg13g2/psch/base/6_final.def || { echo "handoff: route release 1.0's base first (make final)"; exit 1; }; \
+	  $(CHECK_PYTHON) scripts/check_outline.py --new-outline --base $(BUILD)/flow/results/ihp-sg13g2/psch/base/6_final.def \
+	    --other $(FLOW_RESULTS)/6_final.def --positions $(VIEW_DIR)/pin_positions.txt \
+	    | tee $(VIEW_DIR)/pins_against_base.txt; \
 	elif [ "$(FLOW_VARIANT)" = deep-eco ]; then \
 	  $(CHECK_PYTHON) scripts/check_outline.py --same-die --base $(BUILD)/flow-deep/results/ihp-sg13g2/psch/deep/6_final.def \
 	    --other $(FLOW_RESULTS)/6_final.def | tee $(VIEW_DIR)/pins_against_deep.txt; \

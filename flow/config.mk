@@ -38,8 +38,8 @@ endif
 
 # Power revision lp and lp-strip (the plan's section Power revision with clock gating): release
 # 1.0's SRAM window, with the leads that routing moved near its ends mended on the routed
-# layout (tools/eco.tcl)
-ifneq ($(filter lp lp-strip,$(FLOW_VARIANT)),)
+# layout (tools/eco.tcl). The compact outline of release 1.6 keeps them.
+ifneq ($(filter lp lp-strip compact,$(FLOW_VARIANT)),)
 export PSCH_SRAM_LEAD_ECO = 1
 endif
 
@@ -69,6 +69,12 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 include $(WORK_HOME)/floorplan.mk
 export MAKE_TRACKS = $(DESIGN_DIR)/make_tracks.tcl
 export FASTROUTE_TCL = $(DESIGN_DIR)/fastroute.tcl
+
+# The compact outline's buses pass the macro field on Metal2 and Metal4 in the gaps beside its
+# columns, where no cell stands, so global routing cuts less of Metal2
+ifeq ($(FLOW_VARIANT),compact)
+export PSCH_METAL2_ADJUSTMENT = 0.3
+endif
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/hooks/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/hooks/floorplan.tcl
 
@@ -84,6 +90,14 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/hooks/scan_stitch.tcl
+
+# The compact outline holds its logic in the band and the pin channels. At the stock density
+# and macro halo of 40 um the placer spread it over the field's channels, and its nets then
+# crowded the gaps beside the columns.
+ifeq ($(FLOW_VARIANT),compact)
+export PLACE_DENSITY = 0.75
+export MACRO_PLACE_HALO = 0 0
+endif
 
 # The derivative adds its spare islands once the chains are stitched
 ifeq ($(FLOW_VARIANT),deep)

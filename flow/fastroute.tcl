@@ -3,7 +3,7 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # leave room on the crowded lower layers for the detailed router
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 [expr {[info exists ::env(PSCH_METAL2_ADJUSTMENT)] ? $::env(PSCH_METAL2_ADJUSTMENT) : 0.65}]
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

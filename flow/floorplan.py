@@ -69,6 +69,15 @@ PIN_CLEARANCE = 20.0
 STRIP_PIN_CLEARANCE = 50.0
 FRAME_CELL_AREA = 884261.0
 
+COMPACT_UTILIZATION = 0.5995
+COMPACT_WINDOW = (0.595, 0.600)
+COMPACT_ASPECT = 1.7
+COMPACT_ASPECT_RANGE = (1.5, 1.7)
+COMPACT_DIE_AREA = 4400000.0
+COMPACT_GAP_SHARES = (0.13, 0.33, 0.38, 0.16)
+GAP_DENSITY = 10
+GCELL = 7.2
+
 SEGMENT = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 BIN = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 DEEP_BIN = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -163,7 +172,7 @@ def netlist_cell_area(netlist, lef):
     return area, flops
 
 
-def place_pins(ports, core, die, east_floor, west_floor, field_top):
+def place_pins(ports, core, die, east_floor, west_floor, field_top, west_slots=False):
     # group the ports
     known = {name: width for name, width in ports}
     groups = []
@@ -188,6 +197,10 @@ def place_pins(ports, core, die, east_floor, west_floor, field_top):
     by_name = {group["name"]: group for group in groups}
     through = by_name["through_in"]["count"]
     pitch = min(WEST_PITCH, snap((span_top - east_floor) / max(through - 1, 1), TRACK_Y, mode="down"))
+    if west_slots:
+        # fit the through bus, a gap of one pin and the sample pins into the band
+        slots = through + 1 + by_name["samples"]["count"]
+        pitch = min(pitch, snap((span_top - west_floor) / slots, TRACK_Y, mode="down"))
     if pitch < 2 * TRACK_Y:
         fail(f"through-bus pins need {through} places between {east_floor:.2f} and {span_top:.2f} um")
     pins = []
@@ -551,6 +564,178 @@ def build_lp(cell_area, ports, sizes, strip_cell_area=None):
     return plan
 
 
+def build_compact(cell_area, ports, sizes, gap_shares=None, align="bottom", gap_blockage="hard"):
+    for master in (SEGMENT, BIN):
+        if master in sizes and sizes[master] != MACRO_SIZE[master]:
+            fail(f"{master} is {sizes[master]} in its LEF, not {MACRO_SIZE[master]}")
+    segment_width, segment_height = MACRO_SIZE[SEGMENT]
+    bin_width, bin_height = MACRO_SIZE[BIN]
+    macro_area = 5 * segment_width * segment_height + 10 * bin_width * bin_height
+    total_area = cell_area + macro_area
+
+    # size the core: rows for a die of COMPACT_ASPECT, then sites for COMPACT_UTILIZATION
+    core_area = total_area / COMPACT_UTILIZATION
+    a = COMPACT_ASPECT
+    b = a * 2 * MARGIN_Y - 2 * MARGIN_X
+    height = (-b + math.sqrt(b * b + 4 * a * core_area)) / (2 * a)
+    rows = math.ceil(height / ROW_HEIGHT - 1e-9)
+    core_height = round(rows * ROW_HEIGHT, 4)
+    sites = round(core_area / core_height / SITE_WIDTH)
+    core_width = round(sites * SITE_WIDTH, 4)
+    die_width = round(core_width + 2 * MARGIN_X, 4)
+    die_height = round(core_height + 2 * MARGIN_Y, 4)
+    core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + core_width, 4), round(MARGIN_Y + core_height, 4)]
+    die = [0.0, 0.0, die_width, die_height]
+    utilization = total_area / (core_width * core_height)
+    aspect = die_width / die_height
+    if not COMPACT_ASPECT_RANGE[0] <= aspect <= COMPACT_ASPECT_RANGE[1]:
+        fail(f"die {die_width} x {die_height} um is {aspect:.4f} to 1, outside {COMPACT_ASPECT_RANGE}")
+    if die_width * die_height > COMPACT_DIE_AREA:
+        fail(f"die of {die_width * die_height:.0f} um2 exceeds {COMPACT_DIE_AREA:.0f} um2")
+
+    # Share the width that no macro covers between the outer margins and the column channels.
+    # The east column's west edge lies on the global router's 7.2 um grid, because a grid cell
+    # part covered by the top segment SRAM overflowed at the corner where the column channel
+    # opens into the band.
+    free = core_width - 3 * bin_width
+    if free < 4 * 2 * ROW_HEIGHT:
+        fail(f"core width {core_width} um leaves {free:.2f} um beside three columns")
+    shares = COMPACT_GAP_SHARES if gap_shares is None else gap_shares
+    if len(shares) != 4 or abs(sum(shares) - 1) > 1e-6:
+        fail(f"gap shares {shares} are not four shares that add up to 1")
+    columns = []
+    x = core[0]
+    for index in range(3):
+        x += free * shares[index]
+        columns.append(snap(x, GCELL if index == 2 else TRACK_X, mode="up" if index == 2 else "nearest"))
+        x += bin_width
+
+    macros = []
+    blockages = []
+
+    def add_macro(master, index, x, y, orient):
+        width, height = MACRO_SIZE[master]
+        macros.append({"master": master, "pattern": GROUP_PATTERN[master], "index": index,
+                       "x": x, "y": y, "orient": orient, "box": [x, y, round(x + width, 4), round(y + height, 4)],
+                       "pin_edge": "south" if orient == "R0" else "north"})
+
+    def above(y, height, spacing):
+        return snap(y + height + spacing, ROW_HEIGHT, core[1], "up")
+
+    def below(top, height, spacing=0.0):
+        return snap(top - spacing - height, ROW_HEIGHT, core[1], "down")
+
+    # Stack the east column from the bottom up, so that it sets the logic band: bank pair 4
+    # (bank 9 MX, pins up, under bank 8 R0), then the segment store back to back above it,
+    # two facing pairs and a top SRAM whose pins face the band.
+    bank9_y = snap(core[1] + FIELD_CLEARANCE, ROW_HEIGHT, core[1], "up")
+    bank8_y = above(bank9_y, bin_height, 2 * PIN_CHANNEL)
+    segment_y = [0.0] * 5
+    segment_y[4] = above(bank8_y, bin_height, BACK_GAP)
+    segment_y[3] = above(segment_y[4], segment_height, 2 * PIN_CHANNEL)
+    segment_y[2] = above(segment_y[3], segment_height, BACK_GAP)
+    segment_y[1] = above(segment_y[2], segment_height, 2 * PIN_CHANNEL)
+    segment_y[0] = above(segment_y[1], segment_height, BACK_GAP)
+    field_top = round(segment_y[0] + segment_height, 4)
+    logic_band = round(core[3] - field_top, 4)
+    if logic_band < PIN_CHANNEL + 2 * PIN_CLEARANCE:
+        fail(f"logic band of {logic_band:.2f} um leaves no channel in front of the top segment SRAM")
+    add_macro(BIN, 8, columns[2], bank8_y, "R0")
+    add_macro(BIN, 9, columns[2], bank9_y, "MX")
+    for index, orient in enumerate(["MX", "R0", "MX", "R0", "MX"]):
+        add_macro(SEGMENT, index, columns[2], segment_y[index], orient)
+
+    # West and centre columns: two facing bank pairs each, pairs 0 and 2 west and 1 and 3 in
+    # the centre as in the base, aligned to the band or to the core's south edge
+    if align == "top":
+        upper_high = below(field_top, bin_height)
+        upper_low = below(upper_high, bin_height, 2 * PIN_CHANNEL)
+        lower_high = below(upper_low, bin_height, BACK_GAP)
+        lower_low = below(lower_high, bin_height, 2 * PIN_CHANNEL)
+        if lower_low < core[1] + FIELD_CLEARANCE - 1e-6:
+            fail("the west and centre columns reach under the core")
+    else:
+        lower_low = bank9_y
+        lower_high = above(lower_low, bin_height, 2 * PIN_CHANNEL)
+        upper_low = above(lower_high, bin_height, BACK_GAP)
+        upper_high = above(upper_low, bin_height, 2 * PIN_CHANNEL)
+        if upper_high + bin_height > field_top + 1e-6:
+            fail("the west and centre columns reach over the field")
+    for pair, (column, high, low) in enumerate([
+            (0, upper_high, upper_low), (1, upper_high, upper_low),
+            (0, lower_high, lower_low), (1, lower_high, lower_low)]):
+        add_macro(BIN, 2 * pair, columns[column], high, "R0")
+        add_macro(BIN, 2 * pair + 1, columns[column], low, "MX")
+    column_top = round(upper_high + bin_height, 4)
+    column_bottom = lower_low
+
+    # block the slits between back-to-back macros
+    def slit(x, low_top, high_bottom):
+        blockages.append({"kind": "hard", "box": [x, low_top, round(x + bin_width, 4), high_bottom]})
+
+    for column in range(2):
+        slit(columns[column], round(lower_high + bin_height, 4), upper_low)
+    slit(columns[2], round(bank8_y + bin_height, 4), segment_y[4])
+    slit(columns[2], round(segment_y[3] + segment_height, 4), segment_y[2])
+    slit(columns[2], round(segment_y[1] + segment_height, 4), segment_y[0])
+
+    # Keep logic out of the outer margins and column channels beside the field, up to the
+    # higher column beside each, because they carry the vertical buses between the band and
+    # the field on Metal2 and Metal4. A hard blockage left the least overflow in the trials,
+    # a partial one (10%) more, and a soft one kept no logic out.
+    tops = [column_top, column_top, field_top]
+    edges = [core[0]] + [x for column in columns for x in (column, round(column + bin_width, 4))] + [core[2]]
+    gaps = []
+    for index, (left, right) in enumerate(zip(edges[0::2], edges[1::2])):
+        top = max(tops[max(index - 1, 0)], tops[min(index, 2)])
+        gaps.append([left, right])
+        blockage = {"kind": gap_blockage, "box": [left, core[1], right, top]}
+        if gap_blockage == "partial":
+            blockage["density"] = GAP_DENSITY
+        blockages.append(blockage)
+
+    # Block the rows under the west and centre columns where they are aligned to the band,
+    # since their nets would cross the gaps twice
+    if align == "top" and column_bottom - core[1] > 2 * ROW_HEIGHT:
+        blockages.append({"kind": "hard", "box": [core[0], core[1], columns[2], column_bottom]})
+
+    # place the pins and the through-bus regions inside the band's height
+    floor = field_top + PIN_CLEARANCE
+    groups, regions = place_pins(ports, core, die, floor, floor, field_top, west_slots=True)
+
+    return {
+        "layout": "compact",
+        "cell_area_um2": round(cell_area, 1),
+        "macro_area_um2": round(macro_area, 1),
+        "utilization": round(utilization, 4),
+        "utilization_window": list(COMPACT_WINDOW),
+        "aspect": round(aspect, 4),
+        "core_aspect": round(core_width / core_height, 4),
+        "sites": sites,
+        "rows": rows,
+        "die": die,
+        "die_area_um2": round(die_width * die_height, 1),
+        "core": core,
+        "strip": None,
+        "logic_band": logic_band,
+        "field_top": field_top,
+        "column_align": align,
+        "column_top": column_top,
+        "column_bottom": column_bottom,
+        "pin_channel": PIN_CHANNEL,
+        "column_channel": round(columns[1] - columns[0] - bin_width, 4),
+        "column_width": bin_width,
+        "columns": columns,
+        "gaps": gaps,
+        "free_width": round(free, 4),
+        "macros": macros,
+        "blockages": blockages,
+        "pin_groups": groups,
+        "regions": regions,
+        "through_stages": THROUGH_STAGES,
+    }
+
+
 def tcl_list(values):
     parts = []
     for value in values:
@@ -578,7 +763,7 @@ def write_outputs(plan, folder):
     os.makedirs(folder, exist_ok=True)
     die = plan["die"]
     core = plan["core"]
-    if plan.get("layout") == "deep":
+    if plan.get("layout") in ("deep", "compact"):
         make = [
             "# written by flow/floorplan.py",
             f"export DIE_AREA = {tcl_list(die)}",
@@ -611,7 +796,7 @@ def write_outputs(plan, folder):
                                        group["patterns"]]) + "}")
     lines += ["}", "set floorplan_blockages {"]
     for blockage in plan["blockages"]:
-        lines.append("  {" + tcl_list([blockage["kind"], blockage["box"]]) + "}")
+        lines.append("  {" + tcl_list([blockage["kind"], blockage["box"]] + ([blockage["density"]] if "density" in blockage else [])) + "}")
     lines += ["}", "set floorplan_regions {"]
     for region in plan["regions"]:
         lines.append("  {" + tcl_list([region["name"], region["pattern"], region["box"]]) + "}")
@@ -641,7 +826,14 @@ def main():
     parser.add_argument("--macro-lef", nargs="*", default=[
         os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_sram/lef", name + ".lef")
         for name in (SEGMENT, BIN, DEEP_BIN)])
-    parser.add_argument("--layout", choices=["base", "deep", "lp"], default="base",
+    parser.add_argument("--gap-shares", type=lambda text: [float(value) for value in text.split(",")],
+                        help="with --layout compact, the shares of the width beside the columns for the west margin, "
+                             "the two column channels and the east margin, comma-separated")
+    parser.add_argument("--align", choices=["top", "bottom"], default="bottom",
+                        help="with --layout compact, align the west and centre columns to the band or to the south edge")
+    parser.add_argument("--gap-blockage", choices=["soft", "partial", "hard"], default="hard",
+                        help="with --layout compact, the placement blockage over the gaps beside the columns")
+    parser.add_argument("--layout", choices=["base", "deep", "lp", "compact"], default="base",
                         help="base: the releases' macro field; deep: the derivative's five 1024x64 banks; "
                              "lp: release 1.0's frame with the south edge moved north")
     parser.add_argument("--out", required=True, help="folder for floorplan.mk, .tcl and .json")
@@ -668,6 +860,16 @@ def main():
         print(f"floorplan: cells {cell_area:.0f} um2, die {die[2]:.2f} x {die[3]:.2f} um "
               f"({die[2] * die[3]:.0f} um2), utilization {100 * plan['utilization']:.2f}%, "
               f"logic band {plan['logic_band']:.2f} um, {len(plan['spares'])} spare islands")
+        print(f"floorplan: {'wrote' if changed else 'unchanged'} {args.out}/floorplan.{{mk,tcl,json}}")
+        return
+    if args.layout == "compact":
+        plan = build_compact(cell_area, ports, sizes, args.gap_shares, args.align, args.gap_blockage)
+        changed = write_outputs(plan, args.out)
+        die = plan["die"]
+        print(f"floorplan: cells {cell_area:.0f} um2, core {plan['sites']} sites x {plan['rows']} rows, "
+              f"die {die[2]:.2f} x {die[3]:.2f} um ({plan['die_area_um2']:.0f} um2, {plan['aspect']:.4f} to 1), "
+              f"utilization {100 * plan['utilization']:.2f}%, logic band {plan['logic_band']:.2f} um, "
+              f"gaps {' '.join(f'{right - left:.2f}' for left, right in plan['gaps'])} um")
         print(f"floorplan: {'wrote' if changed else 'unchanged'} {args.out}/floorplan.{{mk,tcl,json}}")
         return
     if args.layout == "lp":

@@ -94,11 +94,13 @@ foreach port $ports {
 
 # Block the slits between macros and the mouths of the channels
 foreach blockage $floorplan_blockages {
-  lassign $blockage kind box
+  lassign $blockage kind box density
   lassign $box x0 y0 x1 y1
   set shape [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
   if {$kind eq "soft"} {
     $shape setSoft
+  } elseif {$kind eq "partial"} {
+    $shape setMaxDensity $density
   }
 }
 puts "Added [llength $floorplan_blockages] placement blockages"
