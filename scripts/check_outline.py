@@ -12,6 +12,8 @@ from check_floorplan import check, read_text  # noqa: E402
 
 PIN_CLEARANCE = 50.0
 NORTH_END_TOLERANCE = 1.0
+SHAPE_TOLERANCE = 0.005
+SUPPLY_LAYER = "TopMetal1"
 KEPT_SIDES = ("north", "west", "east")
 EDGES = ("north", "west", "east", "south")
 
@@ -132,10 +134,11 @@ def utilization(label, design, cells, limit=None):
     check(f"{label} masters known", not unknown,
           f"{len(unknown)} masters without a LEF" + (f": {' '.join(sorted(unknown)[:5])}" if unknown else ""))
     if limit is None:
-        return
+        return share
     check(f"{label} utilization", share <= limit,
           f"{100 * share:.1f}% of the core (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"core {core_area:.0f} um2), limit {100 * limit:.0f}%")
+    return share
 
 
 def side_of(pin, die):
@@ -166,6 +169,17 @@ def edge_order(pins):
         axis = "x" if edge in ("north", "south") else "y"
         names.sort(key=lambda name: (pins[name][axis], name))
     return order
+
+
+def order_faults(base_pins, other_pins, matched, faults):
+    base_order = edge_order(base_pins)
+    other_order = edge_order(other_pins)
+    for edge in EDGES:
+        first = [name for name in base_order[edge] if name in matched]
+        second = [name for name in other_order[edge] if name in matched]
+        moved = [name for name, other in zip(first, second) if name != other]
+        if moved:
+            faults.append(f"{len(moved)} of {len(first)} {edge} pins out of order, first {' '.join(moved[:4])}")
 
 
 def write_positions(path, base_pins, derivative_pins):
@@ -233,14 +247,7 @@ def compare_derivative(base, derivative, cells, positions):
             matched[name] = first
 
     # compare the order along each edge
-    base_order = edge_order(base_pins)
-    derivative_order = edge_order(derivative_pins)
-    for edge in EDGES:
-        first = [name for name in base_order[edge] if name in matched]
-        second = [name for name in derivative_order[edge] if name in matched]
-        moved = [name for name, other in zip(first, second) if name != other]
-        if moved:
-            faults.append(f"{len(moved)} of {len(first)} {edge} pins out of order, first {' '.join(moved[:4])}")
+    order_faults(base_pins, derivative_pins, matched, faults)
 
     counts = {edge: sum(1 for pin in matched.values() if pin["edge"] == edge) for edge in EDGES}
     supplies = sum(1 for pin in base["pins"] if pin["supply"])
@@ -252,6 +259,117 @@ def compare_derivative(base, derivative, cells, positions):
 
     if positions:
         write_positions(positions, base_pins, derivative_pins)
+    failed = floorplan.results.count(False)
+    print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
+    return 1 if failed else 0
+
+
+def edge_offset(pin, die):
+    return pin["y"] - die[1] if pin["edge"] in ("west", "east") else pin["x"] - die[0]
+
+
+def offset_table(base, new, base_pins, new_pins):
+    rank = {}
+    for order in (edge_order(new_pins), edge_order(base_pins)):
+        for edge, names in order.items():
+            for index, name in enumerate(names):
+                rank[name] = (EDGES.index(edge), index)
+    names = sorted(set(base_pins) | set(new_pins), key=lambda name: (rank.get(name, (len(EDGES), 0)), name))
+    rows = [("pin", "edge", "layer", "base_offset", "new_offset")]
+    for name in names:
+        pins = [(base_pins.get(name), base["die"]), (new_pins.get(name), new["die"])]
+        edges = "/".join(dict.fromkeys(pin["edge"] for pin, _ in pins if pin)) or "-"
+        layers = "/".join(dict.fromkeys(pin["layer"] or "-" for pin, _ in pins if pin)) or "-"
+        rows.append((name, edges, layers, *(f"{edge_offset(pin, die):.3f}" if pin else "-" for pin, die in pins)))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    return ["  ".join(value.ljust(width) if column < 3 else value.rjust(width)
+                      for column, (value, width) in enumerate(zip(row, widths))).rstrip() for row in rows]
+
+
+def compare_new_outline(base, new, cells, positions):
+    # hold only the base to its limit
+    utilization("base", base, cells, floorplan.UTILIZATION_LIMIT)
+    share = utilization("new outline", new, cells)
+    print(f"check_outline: the new outline fills {100 * share:.1f}% of its core, which its own floorplan check "
+          "holds to its limit, not the base's limit here", flush=True)
+
+    # match names, edges, layers and shapes
+    faults = []
+    base_pins = edge_pins(base, "base", faults)
+    new_pins = edge_pins(new, "new outline", faults)
+    for name in sorted(set(base_pins) - set(new_pins)):
+        faults.append(f"{name} missing in the new outline")
+    for name in sorted(set(new_pins) - set(base_pins)):
+        faults.append(f"{name} only in the new outline")
+    matched = {}
+    for name in sorted(set(base_pins) & set(new_pins)):
+        first, second = base_pins[name], new_pins[name]
+        if first is None or second is None:
+            continue
+        if second["edge"] != first["edge"]:
+            faults.append(f"{name} on the {second['edge']} edge, base {first['edge']}")
+            continue
+        if second["layer"] != first["layer"]:
+            faults.append(f"{name} on {second['layer']}, base {first['layer']}")
+            continue
+        matched[name] = first
+        shapes = [design["shapes"].get(name) for design in (base, new)]
+        if None in shapes:
+            faults.append(f"{name} has no placed shape")
+            continue
+        sizes = [(shape["box"][2] - shape["box"][0], shape["box"][3] - shape["box"][1]) for shape in shapes]
+        if any(abs(old - now) > SHAPE_TOLERANCE + 1e-9 for old, now in zip(*sizes)):
+            faults.append(f"{name} is {sizes[1][0]:.3f} x {sizes[1][1]:.3f} um, base {sizes[0][0]:.3f} x {sizes[0][1]:.3f} um")
+
+    # compare the order along each edge
+    order_faults(base_pins, new_pins, matched, faults)
+    counts = {edge: sum(1 for pin in matched.values() if pin["edge"] == edge) for edge in EDGES}
+    check("signal pins", bool(matched) and not faults,
+          f"{len(base_pins)} base and {len(new_pins)} new outline signal pins, {len(matched)} on the same edge "
+          "and layer (" + ", ".join(f"{count} {edge}" for edge, count in counts.items())
+          + f"), shapes compared to {SHAPE_TOLERANCE} um, order along each edge compared"
+          + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
+
+    # list the offsets along each edge
+    table = offset_table(base, new, base_pins, new_pins)
+    dies = [f"{label} die {design['die'][2] - design['die'][0]:.3f} x {design['die'][3] - design['die'][1]:.3f} um"
+            for label, design in (("base", base), ("new", new))]
+    print(f"check_outline: signal pin offsets along each edge in um, west and east pins from the die's south edge, "
+          f"north and south pins from its west edge; {dies[0]}, {dies[1]}", flush=True)
+    for line in table:
+        print(f"  {line}", flush=True)
+    if positions:
+        try:
+            with open(positions, "w") as handle:
+                handle.write("# signal pin offsets along each edge in um, west and east pins from the die's south edge, "
+                             "north and south pins from its west edge\n")
+                handle.write("".join(f"# {die}\n" for die in dies))
+                handle.write("".join(line + "\n" for line in table))
+        except OSError as error:
+            check("pin positions", False, f"cannot write {positions}: {error.strerror}")
+        else:
+            print(f"check_outline: wrote {len(table) - 1} pin offsets to {positions}", flush=True)
+
+    # report the supply straps
+    faults = []
+    straps = {}
+    for shape in new["supply_shapes"]:
+        if shape["layer"] is None:
+            faults.append(f"{shape['name']} has no placed shape")
+            continue
+        box = shape["box"]
+        key = (shape["name"], shape["layer"], round(min(box[2] - box[0], box[3] - box[1]), 3))
+        straps[key] = straps.get(key, 0) + 1
+        if shape["layer"] != SUPPLY_LAYER:
+            faults.append(f"{shape['name']} strap on {shape['layer']}")
+    base_supplies = sorted(pin["name"] for pin in base["pins"] if pin["supply"])
+    new_supplies = sorted(pin["name"] for pin in new["pins"] if pin["supply"])
+    if new_supplies != base_supplies:
+        faults.append(f"supply pins {' '.join(new_supplies) or 'none'}, base {' '.join(base_supplies) or 'none'}")
+    check("supply pins", bool(straps) and not faults,
+          ", ".join(f"{name} {count} straps on {layer} {width:.3f} um wide" for (name, layer, width), count in sorted(straps.items()))
+          + (", " if straps else "no straps, ") + "positions not compared with the base"
+          + (f"; {len(faults)} faults: {'; '.join(faults[:4])}" if faults else ""))
     failed = floorplan.results.count(False)
     print(f"check_outline: {len(floorplan.results) - failed} passed, {failed} failed", flush=True)
     return 1 if failed else 0
@@ -371,17 +489,22 @@ def main():
     parser.add_argument("--south-edge", action="store_true",
                         help="the second DEF keeps the base's frame with its south edge moved north: compare its "
                              "signal pins in layer, shape and position and its supply pins by x, width and layer")
-    parser.add_argument("--positions", help="with --derivative, write the signal pin positions of both DEFs here")
+    parser.add_argument("--new-outline", action="store_true",
+                        help="the second DEF lays the base's netlist out in a new outline: compare signal pin names, "
+                             "edges, layers, shapes and order, and list their offsets along each edge")
+    parser.add_argument("--positions", help="with --derivative, write the signal pin positions of both DEFs here; "
+                                            "with --new-outline, the offsets along each edge")
     parser.add_argument("--lef", nargs="+", default=[floorplan.CELL_LEF] + [
         os.path.join(floorplan.SRAM_LEF, name + ".lef")
         for name in ("RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
                      "RM_IHPSG13_1P_1024x64_c2_bm_bist")])
     args = parser.parse_args()
-    if sum([args.derivative, args.same_outline, args.same_die, args.south_edge]) > 1:
-        parser.error("--derivative, --same-outline, --same-die and --south-edge exclude each other")
-    if args.positions and not args.derivative:
-        parser.error("--positions needs --derivative")
-    label = "derivative" if args.derivative else "changed" if args.same_outline or args.same_die or args.south_edge else "strip"
+    if sum([args.derivative, args.same_outline, args.same_die, args.south_edge, args.new_outline]) > 1:
+        parser.error("--derivative, --same-outline, --same-die, --south-edge and --new-outline exclude each other")
+    if args.positions and not (args.derivative or args.new_outline):
+        parser.error("--positions needs --derivative or --new-outline")
+    label = "derivative" if args.derivative else "new outline" if args.new_outline \
+        else "changed" if args.same_outline or args.same_die or args.south_edge else "strip"
 
     cells = floorplan.read_lef(args.lef)
     site = read_site(args.lef)
@@ -397,6 +520,8 @@ def main():
         return 1
     if args.derivative:
         return compare_derivative(base, strip, cells, args.positions)
+    if args.new_outline:
+        return compare_new_outline(base, strip, cells, args.positions)
     if args.same_die:
         return compare_same_die(base, strip)
     if args.south_edge:

@@ -29,4 +29,6 @@ checks-selftest:
 	$(CHECK_PYTHON) tests/test_mask_list.py
 	$(CHECK_PYTHON) tests/test_scan_flush.py
 	$(CHECK_PYTHON) tests/test_check_gate_tree.py
+	$(CHECK_PYTHON) tests/test_check_sram_clearance.py
+	$(CHECK_PYTHON) tests/test_crossing_demand.py
 	python3 tests/test_power_table.py

@@ -37,7 +37,7 @@ def dbu(value):
     return int(round(value * SCALE))
 
 
-def write_def(path, bottom, pins, macros=1, cells=200, width=WIDTH, height=HEIGHT, supply_bottom=None):
+def write_def(path, bottom, pins, macros=1, cells=200, width=WIDTH, height=HEIGHT, supply_bottom=None, supply=True):
     supply_bottom = bottom if supply_bottom is None else supply_bottom
     core = (10.08, bottom + 11.34, width - 10.08, height - 11.34)
     rows = int((core[3] - core[1]) / 3.78)
@@ -52,12 +52,14 @@ def write_def(path, bottom, pins, macros=1, cells=200, width=WIDTH, height=HEIGH
     lines.append(f"COMPONENTS {len(components)} ;")
     lines += components
     lines.append("END COMPONENTS")
-    lines.append(f"PINS {len(pins) + 1} ;")
-    for name, x, y, layer in pins:
+    lines.append(f"PINS {len(pins) + int(supply)} ;")
+    for name, x, y, layer, *shape in pins:
+        x0, y0, x1, y1 = shape[0] if shape else (-150, -150, 150, 150)
         lines.append(f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
-                     f"  + PORT + LAYER {layer} ( -150 -150 ) ( 150 150 ) + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
-    lines.append("- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n"
-                 f"  + PORT + LAYER TopMetal1 ( -2000 0 ) ( 2000 {dbu(height - supply_bottom)} ) + FIXED ( 300000 {dbu(supply_bottom)} ) N ;")
+                     f"  + PORT + LAYER {layer} ( {x0} {y0} ) ( {x1} {y1} ) + FIXED ( {dbu(x)} {dbu(y)} ) N ;")
+    if supply:
+        lines.append("- VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER\n"
+                     f"  + PORT + LAYER TopMetal1 ( -2000 0 ) ( 2000 {dbu(height - supply_bottom)} ) + FIXED ( 300000 {dbu(supply_bottom)} ) N ;")
     lines += ["END PINS", "SPECIALNETS 0 ;", "END SPECIALNETS", "NETS 0 ;", "END NETS", "END DESIGN", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
@@ -282,6 +284,106 @@ def test_south_edge_part_row_fails():
         assert code != 0 and "FAIL south edge" in output, output
 
 
+# Its south edge lies off zero to tell a west or east pin's offset from its y value.
+NEW_WIDTH = 340.0
+NEW_HEIGHT = 260.0
+NEW_BOTTOM = 20.0
+NEW_PINS = [("north_0", 80.0, NEW_HEIGHT, "Metal2"), ("north_1", 170.0, NEW_HEIGHT, "Metal2"),
+            ("west_0", 0.0, 140.0, "Metal3"), ("east_0", NEW_WIDTH, 150.0, "Metal3")]
+
+
+def new_pins(name=None, **change):
+    pins = []
+    for pin in NEW_PINS:
+        if pin[0] == name:
+            pin = (name, change.get("x", pin[1]), change.get("y", pin[2]), change.get("layer", pin[3]),
+                   *([change["shape"]] if "shape" in change else []))
+        pins.append(pin)
+    return pins
+
+
+def run_new_outline(folder, pins=NEW_PINS, positions=None, supply=True, extra=()):
+    with open(os.path.join(folder, "cells.lef"), "w") as handle:
+        handle.write(LEF)
+    write_def(os.path.join(folder, "base.def"), 0.0, PINS)
+    write_def(os.path.join(folder, "compact.def"), NEW_BOTTOM, pins, macros=5, width=NEW_WIDTH, height=NEW_HEIGHT,
+              supply=supply)
+    command = [sys.executable, os.path.join(ROOT, "scripts/check_outline.py"), "--new-outline",
+               "--base", os.path.join(folder, "base.def"), "--other", os.path.join(folder, "compact.def"),
+               "--lef", os.path.join(folder, "cells.lef"), *extra]
+    if positions:
+        command += ["--positions", positions]
+    return run(command)
+
+
+def test_new_outline_passes():
+    with tempfile.TemporaryDirectory() as folder:
+        table = os.path.join(folder, "offsets.txt")
+        code, output = run_new_outline(folder, positions=table)
+        assert code == 0 and "0 failed" in output, output
+        assert "PASS signal pins: 4 base and 4 new outline signal pins, 4 on the same edge" in output, output
+        assert "PASS supply pins: VDD 1 straps on TopMetal1 4.000 um wide" in output, output
+        assert "new outline utilization" not in output and "its own floorplan check" in output, output
+        assert "  west_0   west   Metal3      150.000     120.000" in output, output
+        with open(table) as handle:
+            lines = handle.read().splitlines()
+        assert lines[1:3] == ["# base die 400.000 x 300.000 um", "# new die 340.000 x 240.000 um"], lines
+        assert [line.split() for line in lines[3:]] == [
+            ["pin", "edge", "layer", "base_offset", "new_offset"], ["north_0", "north", "Metal2", "100.000", "80.000"],
+            ["north_1", "north", "Metal2", "200.000", "170.000"], ["west_0", "west", "Metal3", "150.000", "120.000"],
+            ["east_0", "east", "Metal3", "160.000", "130.000"]], lines
+
+
+def test_new_outline_small_shape_change_passes():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_new_outline(folder, new_pins("east_0", shape=(-152, -150, 150, 152)))
+        assert code == 0 and "0 failed" in output, output
+
+
+def test_new_outline_layer_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_new_outline(folder, new_pins("east_0", layer="Metal4"))
+        assert code != 0 and "FAIL signal pins" in output and "east_0 on Metal4, base Metal3" in output, output
+
+
+def test_new_outline_shape_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_new_outline(folder, new_pins("north_1", shape=(-100, -360, 100, 360)))
+        assert code != 0 and "north_1 is 0.200 x 0.720 um, base 0.300 x 0.300 um" in output, output
+
+
+def test_new_outline_order_fails():
+    pins = new_pins("north_0", x=170.0)
+    pins[1] = ("north_1", 80.0, NEW_HEIGHT, "Metal2")
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_new_outline(folder, pins)
+        assert code != 0 and "2 of 2 north pins out of order, first north_0 north_1" in output, output
+
+
+def test_new_outline_missing_pin_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_new_outline(folder, [pin for pin in NEW_PINS if pin[0] != "west_0"])
+        assert code != 0 and "west_0 missing in the new outline" in output, output
+
+
+def test_new_outline_edge_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_new_outline(folder, new_pins("west_0", x=120.0, y=NEW_HEIGHT))
+        assert code != 0 and "west_0 on the north edge, base west" in output, output
+
+
+def test_new_outline_without_supply_fails():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_new_outline(folder, supply=False)
+        assert code != 0 and "FAIL supply pins: no straps" in output and "supply pins none, base VDD" in output, output
+
+
+def test_new_outline_with_derivative_is_refused():
+    with tempfile.TemporaryDirectory() as folder:
+        code, output = run_new_outline(folder, extra=("--derivative",))
+        assert code != 0 and "exclude each other" in output, output
+
+
 if __name__ == "__main__":
     tests = [test_good_pair_passes, test_moved_pin_fails, test_changed_layer_fails, test_pin_near_strip_fails,
              test_pin_in_strip_fails, test_full_strip_core_fails, test_same_outline_passes,
@@ -289,7 +391,10 @@ if __name__ == "__main__":
              test_derivative_passes, test_derivative_edge_fails, test_derivative_layer_fails, test_derivative_order_fails,
              test_derivative_missing_pin_fails, test_same_die_passes, test_same_die_moved_pin_fails,
              test_south_edge_passes, test_south_edge_moved_pin_fails, test_south_edge_long_supply_fails,
-             test_south_edge_part_row_fails]
+             test_south_edge_part_row_fails, test_new_outline_passes, test_new_outline_small_shape_change_passes,
+             test_new_outline_layer_fails, test_new_outline_shape_fails, test_new_outline_order_fails,
+             test_new_outline_missing_pin_fails, test_new_outline_edge_fails, test_new_outline_without_supply_fails,
+             test_new_outline_with_derivative_is_refused]
     failed = 0
     for test in tests:
         print(f"running {test.__name__}", flush=True)
