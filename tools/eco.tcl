@@ -92,6 +92,45 @@ if {[info exists ::env(PSCH_SRAM_LEAD_ECO)] && $::env(PSCH_SRAM_LEAD_ECO) eq "1"
   }
 }
 
+# Buffer SRAM outputs near their capacitance limit
+#
+# Sign-off's slow corner reads wire capacitance at 1.12 times this step's nominal rules, so in
+# the compact outline a top segment SRAM output read 66.1 fF against the SRAM's limit of 64 fF
+# while repair here saw 59.9 fF and left it. With PSCH_SRAM_DOUT_ECO = 1, an SRAM output whose
+# net holds more than 95% of 64 / 1.12 fF gets a buffer at its pin.
+if {[info exists ::env(PSCH_SRAM_DOUT_ECO)] && $::env(PSCH_SRAM_DOUT_ECO) eq "1"} {
+  source $::env(DESIGN_DIR)/clock_lib.tcl
+  set cap_limit [expr {0.95 * 0.064 / 1.12}]
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  follow_edits
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach sram [psch_srams] {
+    foreach iterm [$sram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || ![string match A_DOUT* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net_name [$net getName]
+      set cap [get_property [get_nets $net_name] capacitance]
+      if {$cap <= $cap_limit} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        utl::error FLW 964 "eco: no place found for [$sram getName]/[[$iterm getMTerm] getName]"
+      }
+      insert_buffer -buffer_cell sg13g2_buf_2 -net $net_name -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name psch_sram_dout -net_name psch_sram_dout
+      puts [format "eco: %s/%s holds %.1f fF, buffered at its pin" [$sram getName] [[$iterm getMTerm] getName] [expr {$cap * 1000}]]
+      incr buffered
+    }
+  }
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]]
+  global_route -end_incremental
+  puts "eco: $buffered SRAM outputs buffered, $result"
+}
+
 # Repair setup, hold and limits on extracted wires
 #
 # Each round resizes or adds cells, routes the touched nets again and
