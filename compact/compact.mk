@@ -6,10 +6,10 @@
 COMPACT_DIR := $(BUILD)/compact
 COMPACT_RESULTS := $(BUILD)/flow-compact/results/ihp-sg13g2/psch/compact
 
-# Cell area that sizes the outline, in um2, frozen at the routed standard-cell area of the first
-# full pass (813,519 um2, on release 1.5's routed 802,270 um2) plus 1% (8,135 um2), so that the
-# routed layout lands near 59.75%, inside the floorplan check's window of 59.5% to 60.0%
-COMPACT_CELL_AREA := 821654
+# Cell area that sizes the outline, in um2: the routed standard-cell area of the first full pass
+# with the final layout settings (803,186 um2) plus 1% (8,032 um2), so that the routed layout
+# lands near 59.75%, inside the floorplan check's window of 59.5% to 60.0%
+COMPACT_CELL_AREA := 811218
 
 .PHONY: compact-synth-digest compact-trial compact-crossing compact-early compact-clearance compact-pins \
 	compact-power-sources compact-power-sources-check
@@ -64,3 +64,9 @@ compact-earlier-releases:
 	$(MAKE) final FLOW_VARIANT=deep
 	sha256sum --check --strict eco/release-1.3-deep.sha256
 	$(MAKE) lp-earlier-releases
+
+# Map of the trial's overflowing grid cells over the floorplan
+.PHONY: compact-congestion-map
+compact-congestion-map:
+	python3 scripts/congestion_map.py --report $(BUILD)/flow-compact/reports/ihp-sg13g2/psch/compact/grt_trial_congestion.rpt \
+	  --floorplan $(BUILD)/flow-compact/floorplan.json --out $(BUILD)/flow-compact/reports/ihp-sg13g2/psch/compact/trial_congestion.png

@@ -43,6 +43,12 @@ ifneq ($(filter lp lp-strip compact,$(FLOW_VARIANT)),)
 export PSCH_SRAM_LEAD_ECO = 1
 endif
 
+# The compact outline's long SRAM output nets get a buffer at the pin where sign-off's maximum
+# wire capacitance would break the SRAM's limit (tools/eco.tcl)
+ifeq ($(FLOW_VARIANT),compact)
+export PSCH_SRAM_DOUT_ECO = 1
+endif
+
 # leave scan_en free wherever the flow reads the SDC
 export PLATFORM_TCL = $(DESIGN_DIR)/hooks/load.tcl
 
