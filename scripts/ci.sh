@@ -60,6 +60,12 @@ step lp_synth make lp-synth
 step lp_place make flow-ci FLOW_VARIANT=lp
 step lp_early make lp-early FLOW_VARIANT=lp
 
+# release 1.6: release 1.5's synthesis by digest, and the compact outline's global placement and
+# early sign-off
+step compact_synth make compact-synth-digest
+step compact_place make flow-ci FLOW_VARIANT=compact
+step compact_early make compact-early
+
 step floorplan_fault make check-floorplan-fault
 step checks_selftest make checks-selftest
 step four_state make four-state
