@@ -25,6 +25,19 @@ psch-base-eco,setup_slack_ns,0.953187
 psch-base-eco,synth_cells,41207
 psch-base-eco,timed_endpoints,37903
 psch-base-eco,wire_length_um,3.71804e+06
+psch-compact,bench_cycles_per_sample,11
+psch-compact,cell_area_um2,794633
+psch-compact,core_area_um2,4.27783e+06
+psch-compact,die_area_um2,4.37148e+06
+psch-compact,excepted_endpoints,0
+psch-compact,exceptions,1
+psch-compact,hold_slack_ns,0.050936
+psch-compact,period_ns,8.51
+psch-compact,power_mw,25.2107
+psch-compact,setup_slack_ns,0.847611
+psch-compact,synth_cells,30960
+psch-compact,timed_endpoints,38285
+psch-compact,wire_length_um,3.54027e+06
 psch-deep,bench_cycles_per_sample,11
 psch-deep,cell_area_um2,820415
 psch-deep,core_area_um2,5.70629e+06
