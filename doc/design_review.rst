@@ -8,8 +8,9 @@ plan added cases S1 to S4, a review of the layout of both revisions added L1 to 
 a reproduction of release 1.0 and a review of the change of release 1.1 added E1 to E5,
 a review of the targets of the 135 MHz speed grade added G1 to G3 and E6, a
 review of release 1.2 added E7 and E8, a review of the derivative's budgets added
-D1 to D5, a review of the plan of release 1.4's metal-only change added M1 to M3, and a
-review of the plan of release 1.5's power revision added P1 to P4. Each row gives the
+D1 to D5, a review of the plan of release 1.4's metal-only change added M1 to M3, a
+review of the plan of release 1.5's power revision added P1 to P4, and a review of the
+plan of release 1.6's compact outline added C1 to C3. Each row gives the
 failing case, its severity, the fix in the specification, and the test or run that
 covers it. Testbench runs are named by their ``+test`` argument, and flow runs by their
 record in runs/.
@@ -605,3 +606,61 @@ release record *Pinyon-PSCH release 1.5*.
        sign-off's ``slack`` check times every enable at both corners, and ``make
        lp-enable-paths`` found the latest new enable (``pk_ready`` to the report queue's
        gates) with +1.80 ns at slow.
+
+Compact outline review
+----------------------
+
+These cases were found in the plan of release 1.6's compact outline, before its floorplan
+was written. The runs named are in the run record *Compact outline* and the release record
+*Pinyon-PSCH release 1.6*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - Only Metal2 and Metal4 run vertically and the SRAMs block Metal1 to Metal4, so every
+       net between the band and the field crosses the band's south edge in the width that
+       no macro covers. At 1.6 to 1 that is 257.3 um (about 1,070 tracks) against at least
+       809 nets, 75% of every vertical track before enables, clocks, scan and the pin
+       access of cells in the channels.
+     - The outline starts at the slot's widest, 1.7 to 1, which leaves 344.6 um (347.52 um
+       in the frozen outline). The gaps beside the columns hold no logic, and a global-route
+       trial at placement must show no Metal2 or Metal4 overflow at the band's edge and in
+       the channels, with the crossing nets counted.
+     - The plan's floorplan as given overflowed by 9,769 in its first trial (Metal2 8,315,
+       Metal4 1,382), in the column channels. The final floorplan's trial on the frozen
+       outline has no Metal2 or Metal4 overflow (29 on Metal3 and Metal5), with 871 nets
+       across the band's edge against 1,444 tracks (60.3%), ``make compact-trial``. The
+       routed layout has no router violation and is DRC clean in the release run.
+       ``tests/test_crossing_demand.py`` (the count on good and bad inputs).
+   * - C2
+     - medium
+     - Every signal pin of the 64x64 lies within 0.26 um of one long edge, so five store
+       SRAMs each need 80 um in front of that edge: 721.8 um for the store, not the 662 um
+       that the plan gave without its arrangement.
+     - The plan states the stack as built: the top SRAM mirrored to face the band, whose
+       rows in front of it hold its channel registers, and two facing pairs with 160 um
+       channels. An own step measures the clear depth in front of every SRAM pin edge.
+     - Own step ``clearance`` (``scripts/check_sram_clearance.py``): 15 of 15 pin edges
+       with at least 80 um clear, the least 160.20 um between facing bank pairs, 162.44 um
+       between facing store SRAMs, and 366.56 um in front of the top store SRAM to the
+       core's north edge. ``tests/test_check_sram_clearance.py`` (SRAMs 60 um apart, pins
+       40 um from the core edge, an unread orientation and a DEF without rows fail).
+   * - C3
+     - low
+     - The plan said that every target of the mission holds, but the mission's 42% and 48%
+       would need a core of 6,085,100 um2 for this netlist, far over the slot.
+     - The plan states that this product sets the outline (about 60% in one outline),
+       while the base and strip revisions keep 42% and 48% as released. The locked file
+       has no utilization limit. The window of 59.5% to 60.0% is the project's floorplan
+       check, with release 1.0's definition of utilization.
+     - Own step ``floorplan`` with the window at both ends: 59.57% on the release layout.
+       It failed on two earlier passes of the outline, at 60.21% (813,519 um2 of cells on
+       the provisional outline) and 59.42% (799,016 um2 on the first frozen outline).

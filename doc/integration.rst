@@ -417,8 +417,8 @@ The block's sign-off does not check these, so the chip's own runs must:
 
 - Density: the block's DRC ran without the density rules, and the chip's fill and
   density check must cover the block's area.
-- SRAM interiors: DRC and LVS treat the SRAMs (15 in releases 1.0 to 1.2 and 1.5, 10 in release
-  1.3) as the kit's black boxes.
+- SRAM interiors: DRC and LVS treat the SRAMs (15 in releases 1.0 to 1.2, 1.5 and 1.6, 10 in
+  release 1.3) as the kit's black boxes.
 - The skew between the two clock pins, in both directions (section *Clocks*).
 - The chip's own grid and its share of the IR-drop budget: the block's figure counts
   its own grid from the TopMetal2 crossings only.
@@ -446,6 +446,7 @@ own:
 ``deep-eco``        1.4      ``eco/sat_signoff.sh``   ``signoff/psch-deep-eco.toml``
 ``lp``              1.5      ``lp/signoff.sh``        ``signoff/psch-lp.toml``
 ``lp-strip``        1.5      ``lp/signoff.sh``        ``signoff/psch-lp-strip.toml``
+``compact``         1.6      ``compact/signoff.sh``   ``signoff/psch-compact.toml``
 ==================  =======  =======================  ================================
 
 ``SIGNOFF_ARGS=--release`` signs off with the release bars. Build results go to
@@ -519,6 +520,21 @@ the pin comparison against release 1.0's base, the gate tree, the unit equivalen
 (``make lp-unit-mutants``) and the power table of release 1.1 against release 1.5
 (``make lp-power-compare``).
 
+For release 1.6, ``compact/signoff.sh`` rebuilds release 1.0's base and release 1.5's base
+and checks their routed netlists and DEFs, and release 1.5's synthesized netlist, against
+the records (``make compact-synth-digest``), runs the sign-off's power check on release
+1.5's base, rebuilds release 1.1's base and runs the power check on it too. It then lays the
+netlist out in the compact outline's work folder, ``build/flow-compact``
+(``make final FLOW_VARIANT=compact``, about six minutes), checks the committed feed points
+(``make compact-power-sources-check``; ``make compact-power-sources`` writes them) and signs
+it off. The own checks add the SRAM pin-edge clearance (``make compact-clearance``), the pin
+comparison with release 1.0's base and the offsets (``make compact-pins``) and the power
+tables against releases 1.1 and 1.5. ``make compact-trial`` runs the global-route trial of
+the placed outline and counts the nets across the band's edge, and
+``make compact-congestion-map`` draws the trial's overflow. ``make compact-earlier-releases``
+rebuilds release 1.0's strip and releases 1.1 to 1.4 in the same build folder and checks
+them against their records.
+
 Your checkout will count a little differently from the release runs. The
 sign-off's lock check compares the limits file with the locked copy beside the
 checkout, which a checkout on its own does not have. The check is then not
@@ -569,8 +585,12 @@ and ends with a line ``N passed, N failed``:
   unit tests on their mutants (``make lp-unit-mutants``), and the revision's synthesis,
   flow through global placement (``make flow-ci FLOW_VARIANT=lp``) and ``signoff run
   --early`` of ``signoff/psch-lp.toml`` on its placed DEF (``make lp-early``),
-- the floorplan, TopMetal2, outline, gate-tree, power-table and hand-off checks on
-  deliberately bad inputs,
+- release 1.5's synthesized netlist against its digest (``make compact-synth-digest``), the
+  compact outline's flow through global placement (``make flow-ci FLOW_VARIANT=compact``)
+  and ``signoff run --early`` of ``signoff/psch-compact.toml`` on its placed DEF
+  (``make compact-early``),
+- the floorplan, TopMetal2, outline, gate-tree, SRAM clearance, crossing-count, power-table
+  and hand-off checks on deliberately bad inputs,
 - the four-state reset simulation.
 
 The other targets are ``make cases`` (test cases from the model), ``make bench``
@@ -589,4 +609,7 @@ The other targets are ``make cases`` (test cases from the model), ``make bench``
 ``make lp-enable-paths``, ``make lp-measure-runs``, ``make lp-power-table``,
 ``make lp-load-rates``, ``make lp-gate-rates``, ``make lp-predict``,
 ``make lp-power-compare``, ``make lp-equiv``, ``make lp-equiv-fault``,
-``make lp-unit-tests`` and ``make lp-unit-mutants``.
+``make lp-unit-tests``, ``make lp-unit-mutants``, ``make compact-synth-digest``,
+``make compact-trial``, ``make compact-crossing``, ``make compact-congestion-map``,
+``make compact-early``, ``make compact-clearance``, ``make compact-pins``,
+``make compact-power-sources`` and ``make compact-earlier-releases``.

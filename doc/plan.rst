@@ -1080,6 +1080,148 @@ insertion, TopMetal2, scan flush, four-state reset, hand-off), and also:
 - ``power_table`` sets release 1.1 against release 1.5 by unit and by class, from the
   two sign-off power runs.
 
+Compact outline at 60% utilization
+----------------------------------
+
+Release 1.6 places release 1.5's base netlist in the slot of a second product of the modem
+family: a rectangle of at most 4,400,000 um2, 1.5 to 1.7 wide to 1 tall, with release
+1.0's edges and no strip. The revision ``compact`` takes the RTL of ``lp/rtl`` and the
+synthesis of release 1.5 unchanged (the sign-off step ``synth_digest`` holds the netlist
+to release 1.5's digest) and lays it out anew at about 60% utilization, against 41.9% in
+release 1.5's base. This product sets the outline, so the 42% and 48% of the base and
+strip revisions do not apply to it, and every other target holds. Its sign-off
+configuration ``signoff/psch-compact.toml`` includes the locked
+``signoff/psch-compact.limits.toml``: the limits of release 1.5 with the die at most
+4,400,000 um2. The locked file has no utilization limit. The floorplan check holds the
+routed layout between 59.5% and 60.0%, with release 1.0's definition of utilization
+(standard cells without fill, and the SRAMs, over the core).
+
+Outline
+~~~~~~~
+
+``flow/floorplan.py --layout compact`` sizes the core for the cell area that
+``compact/compact.mk`` gives (``COMPACT_CELL_AREA``) and the SRAMs (1,753,470 um2) at
+59.95%. The rows follow from a die of 1.7 to 1 with release 1.0's margins (10.08 and
+11.34 um), rounded up to whole rows, and the sites from the core area over that height.
+The first full pass used release 1.5's routed cell area of 802,270 um2 and routed 813,519
+um2 of cells. The outline was frozen at that figure plus 1% (821,654 um2), and the passes on
+it settled three layout settings (section *Layout settings* below), which moved the routed
+cell area to 803,186 um2, 59.52% of that core. The outline was then frozen again, at that
+pass's routed cell area plus a margin of 1% (8,032 um2), which puts the routed layout near
+the middle of the window, since the routed area of this block has moved by up to 1.1%
+between passes:
+
+=====================================  ===================  ===================
+Quantity                               Provisional          Frozen
+=====================================  ===================  ===================
+Standard cells                         802,270 um2          811,218 um2
+Core at 59.95%                         4,263,093 um2        4,277,834 um2
+Sites x rows                           5,621 x 418          5,627 x 419
+Core                                   2698.08 x 1580.04    2700.96 x 1583.82
+Die                                    2718.24 x 1602.72    2721.12 x 1606.50
+Die area                               4,356,578 um2        4,371,479 um2
+Die aspect                             1.696 to 1           1.694 to 1
+=====================================  ===================  ===================
+
+The frozen die keeps 28,521 um2 under the goal. The routed layout of the frozen outline
+gives its own utilization, which the run record *Compact outline* states with the run
+that made it.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is release 1.0's, packed:
+
+- **Logic band** in the north, under the north pins, with the datapath west to east in
+  data-flow order and the through bus straight across it. Its stages are held in regions
+  near 0.3 W and 0.7 W.
+- **Macro field** in three columns of 784.48 um. The east column holds bank pair 4 at the
+  core's south edge (bank 9 MX under bank 8 R0, facing one 160.2 um channel) and the
+  segment store back to back above it, as built: two facing pairs (SRAMs 4 and 3, 2 and
+  1, 162.4 um channels) and SRAM 0 on top, mirrored so that its pins face the band,
+  whose rows in front of it hold its channel registers. The column is 1,209.7 um tall,
+  so the band over it is 366.56 um deep.
+- The west and centre columns hold two facing bank pairs each (banks 5 and 4, 1 and 0 in
+  the west, 7 and 6, 3 and 2 in the centre), 1,091 um from the core's south edge. The
+  band over them is 118.72 um deeper than over the east column.
+
+The SRAMs block Metal1 to Metal4, and only Metal2 and Metal4 run vertically, so every net
+between the band and the field crosses the band's south edge in the 347.52 um of the
+core's width that no macro covers. That width is shared out as 13%, 33%, 38% and 16%
+(west margin 45.12 um, column channels 114.56 and 133.28 um, east margin 54.56 um), 1,444
+tracks on the two layers at 0.48 um. The east column's channel takes the most,
+since it carries the segment store's words and the centre column's buses. Hard
+placement blockages cover the margins and column channels up to the higher column beside
+each, and slits between back-to-back SRAMs, so no logic is placed there. The east
+column's west edge lies on the global router's 7.2 um grid, so that no grid cell at the
+corner where the east column channel opens into the band is part covered by SRAM 0.
+Every SRAM pin edge faces at least 160 um of channel (80 um for each SRAM of a pair) or
+the band.
+
+Channel registers (a bank's captures, a pair's word, write word and address, a segment
+SRAM's word) are placed in the channel that their SRAM's pins face by the placer. The
+west and centre columns stand on the core's south edge, not under the band, because the
+rows that the plan left under them drew about 2,200 cells whose nets crossed the gaps
+twice. The run record *Compact outline* gives the trials behind each choice.
+
+The west pins (129) and east pins (112) keep release 1.0's names, layers (Metal3) and
+order along each edge at a pitch of 2.10 um (five tracks), derived from the band: the
+through bus from 20 um under the core's north edge down, ``thru_out[i]`` at the height of
+``thru_in[i]``, and the sample pins under it after a gap of one place, so that every pin
+lies within the band's height (1304.10 to 1575.00 um, against a field top of 1228.60 um). The north pins keep their groups on
+Metal2 at 3.84 um around 0.25, 0.5 and 0.88 of the new width.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+Three settings differ from release 1.5's, each for the compact outline alone
+(``flow/config.mk``):
+
+- Placement density 0.75 (release 1.5: 0.55) keeps the logic in the band and the pin
+  channels. At 0.55 the placer spread it over the field.
+- Macro halo 0 (the platform's 40 um). With 40 um halos the placer kept the channel
+  registers out of the pin channels and filled 72% of the band.
+- Global routing cuts 30% of Metal2 (release 1.5: 65%). The gaps beside the columns hold
+  no cells, so Metal2 there needs no room for pin access.
+
+Power and clock
+~~~~~~~~~~~~~~~
+
+The grid scripts are release 1.5's: TopMetal1 straps of 4 um at 100.8 um as the block's
+supply pins, Metal5 straps over every SRAM supply pin, and TopMetal2 undrawn. The feed
+points for the IR-drop check are written from the routed DEF (``make
+compact-power-sources``) into ``signoff/psch-compact.power.toml``, and the own step
+``feed_points`` holds the committed file to the routed layout. The tree keeps release
+1.5's structure: a buffer level behind each of the 132 clock gates, the SRAM clock leads
+in release 1.0's window (0.5 to 0.8 ns ahead of their channel registers at slow), mended
+on the routed layout where routing moved them near an end, and the ctrl tree within
+0.2 ns of the core tree at the crossing. Scan keeps eight chains, stitched by placement,
+that never mix clocks. The SDC sets no slew limit on clock paths, so no clock-slew
+measurement applies.
+
+Sign-off of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``[frozen]`` starts from release 1.0's routed base of the same build and keeps the ports
+and the edge and order of every signal pin. ``make signoff FLOW_VARIANT=compact``
+rebuilds release 1.0's base and release 1.5's base and holds them to their records,
+rebuilds release 1.1's base and measures the power of both, lays out the outline, checks
+its committed feed points and signs it off. The own steps are release 1.5's where they
+apply (``floorplan`` with the window of 59.5% to 60.0%, ``gate_tree``,
+``clock_insertion``, ``topmetal2``, ``scan_flush``, ``four_state``, hand-off), and also:
+
+- ``synth_digest`` holds the synthesized netlist to release 1.5's digest.
+- ``clearance`` measures the clear depth in front of every SRAM pin edge, at least 80 um
+  (``scripts/check_sram_clearance.py``).
+- ``pins`` compares every signal pin with release 1.0's base by name, edge, layer, shape
+  and order along each edge and lists each pin's new offset for the top level
+  (``scripts/check_outline.py --new-outline``).
+- ``power_table_1_1`` and ``power_table_1_5`` set the outline's power against release
+  1.1's and release 1.5's base by unit and by class.
+
+Afterwards, ``make compact-earlier-releases`` in the same build folder rebuilds release
+1.0's strip and releases 1.1 to 1.4 and holds each to its record.
+
 Sign-off scope
 --------------
 

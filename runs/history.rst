@@ -52,6 +52,9 @@ last two rows of the table above. They wrote the routed netlists and the abstrac
 release 1.0 record, and its GDS files once dated as release 1.0's (*Pinyon-PSCH
 release 1.1*, section *Release 1.0 at 91ac1da*).
 
+The closure runs at 4094689 ran all 862 DRC rules on layouts whose DEF and netlist equal
+the release's, with 0 markers.
+
 Release 1.1
 -----------
 
@@ -142,8 +145,9 @@ Release 1.2 changes these items from release 1.1:
   the grade's clocks (*Pinyon-PSCH integration notes*, section *Release 1.2*).
 
 The pins, the outline and the supply pins stay, and the abstracts differ only in their
-antenna lines. The RTL of release 1.1 is unchanged: the grade adds no patch to it.
-At fd59a6a, after the grade's release runs, release 1.1's release runs gave ``SIGNOFF
+antenna lines. The record runs ran all 862 DRC rules on layouts whose DEF equals the
+release's, with 0 markers. The RTL of release 1.1 is unchanged: the grade adds no patch
+to it. At fd59a6a, after the grade's release runs, release 1.1's release runs gave ``SIGNOFF
 PASS`` again for both revisions, with the routed netlists of its record (*Pinyon-PSCH
 release 1.2*, section *Release 1.1 at fd59a6a*).
 
@@ -154,9 +158,9 @@ Release 1.3 is commit a044298, and the commits after it change documents and run
 records only. Its record is *Pinyon-PSCH release 1.3*, and the run record *Derivative with
 1024-word bin banks closure* gives the runs that led to it. Release 1.3 is a derivative
 of release 1.1 at 117.5 MHz in one revision, ``deep``: the bin store in five 1024x64
-SRAMs in place of ten 512x64, a die of 3039.36 x 1912.68 um, release 1.0's pin names,
-edges, layers and order at new positions, and 25 spare islands. The release run at
-a044298 was::
+SRAMs in place of ten 512x64 (10 SRAMs in all), a die of 3039.36 x 1912.68 um, release
+1.0's pin names, edges, layers and order at new positions, and 25 spare islands for later
+changes in metal only. The release run at a044298 was::
 
     make signoff FLOW_VARIANT=deep SIGNOFF_ARGS=--release
 
@@ -176,23 +180,15 @@ Release 1.3 changes these items from release 1.1:
 - the power, 49.2 mW at 117.5 MHz (*Pinyon-PSCH integration notes*, section *Release
   1.3*).
 
-The function, the registers, the ports and the port budgets stay. In the same checkout
-and a build folder of its own, the layouts of releases 1.1 (``base-eco``, ``strip-eco``)
-and 1.2 (``fast``, ``fast-strip``) rebuilt with the routed netlists and DEFs of their
-records (*Pinyon-PSCH release 1.3*, section *Earlier releases*).
+The function, the registers, the ports and the port budgets stay. The record run at
+441437a ran all 862 DRC rules on a layout whose DEF equals the release's, with 0 markers.
+The locked testbench misses one mutant of the bin store, the write address cut to 9 bits,
+which the bin store's unit test kills (own step ``bin_store`` in releases 1.3 and 1.4).
 
-Scope of the figures
---------------------
-
-These notes hold for every release. The block is one flat level with no partition,
-so flat timing across a hierarchy does not apply, and the sign-off run times every
-path flat (*Pinyon-PSCH design plan*, section *Sign-off scope*). The SDC sets no slew
-limit on clock paths, so no separate clock-slew check is run (the plan's section
-*Timing budget*). The IR figure counts the block's own grid only, fed from the TopMetal2
-crossings that the integration notes ask for, and the chip's grid comes on top. The
-DRC decks ran without a density check, and the SRAMs are the kit's black boxes in DRC
-and LVS. The mutants that survive, and why no test at the ports can see them, are
-listed in *Pinyon-PSCH runs*, section *Mutants*.
+In the same checkout and a build folder of its own, the layouts of releases 1.1
+(``base-eco``, ``strip-eco``) and 1.2 (``fast``, ``fast-strip``) rebuilt with the routed
+netlists and DEFs of their records (*Pinyon-PSCH release 1.3*, section *Earlier
+releases*).
 
 Release 1.4
 -----------
@@ -200,7 +196,8 @@ Release 1.4
 Release 1.4 is commit e831791, and the commits after it change documents and run
 records only. Its record is *Pinyon-PSCH release 1.4*. It adds STATUS bit 7 SAT to the
 derivative as the revision ``deep-eco``, made in metal only on release 1.3's routed
-layout with 21 spare cells. The release run at e831791 was::
+layout with 21 spare cells. The run record *Bin saturation flag in metal only* gives the
+change and its runs. The release run at e831791 was::
 
     make signoff FLOW_VARIANT=deep-eco SIGNOFF_ARGS=--release
 
@@ -219,6 +216,16 @@ Release 1.4 changes these items from release 1.3:
 - The scan chains: 7 x 947 and 104 flops, so test patterns must be generated again.
 - The timing views, written anew from the changed layout.
 
+A partial run at 47c3165 ran all 862 DRC rules on the change, with 0 markers. These items
+stay open in release 1.4:
+
+- The SAT tests judge a START or ABORT only within its write's window, so the set-wins
+  rule at the edge of an accepted START and the aborted dwell's last write (29 edges,
+  measured on the RTL) are not tested to the edge.
+- The mutant draw put no mutant on a line of the SAT patch.
+- The carries that the change taps were matched by random states, and only the
+  equivalence check of the whole change proves them.
+- The unused spares are not tested.
 
 Release 1.5
 -----------
@@ -226,8 +233,9 @@ Release 1.5
 Release 1.5 is commit d10ea1b, and the commits after it change documents and run records,
 and add a target that rebuilds earlier releases. Its record is *Pinyon-PSCH release 1.5*.
 It is the power revision of both outlines, ``lp`` and ``lp-strip``, with release 1.1's
-function and 128 clock gates in front of the registers that load rarely. The release runs
-at d10ea1b, each in an empty build folder of its own, were::
+function and 128 clock gates in front of 4,943 flops that load rarely. The run record
+*Power recovery by clock gating* gives the measurements and runs. The release runs at
+d10ea1b, each in an empty build folder of its own, were::
 
     make signoff FLOW_VARIANT=lp SIGNOFF_ARGS=--release
     make signoff FLOW_VARIANT=lp-strip SIGNOFF_ARGS=--release
@@ -238,6 +246,12 @@ Run                             Verdict                              Passed  Own
 Release run at d10ea1b          ``SIGNOFF PASS psch-lp``             31      26 of 26
 Release run at d10ea1b          ``SIGNOFF PASS psch-lp-strip``       31      26 of 26
 ==============================  ===================================  ======  =========
+
+Each run first rebuilt release 1.0 (routed netlists), release 1.3 (routed netlist and DEF)
+and release 1.1 of its outline (routed netlist and DEF) and checked them against their
+records. Release 1.5 holds every target of the power revision in both outlines, and both
+hand-off sets are written and checked. After the release runs, runs of the DRC check alone
+ran all 862 rules on both layouts, with 0 markers.
 
 Release 1.5 changes these items from release 1.1:
 
@@ -250,3 +264,50 @@ Release 1.5 changes these items from release 1.1:
   supply pins end at the new south edge.
 - The layout, the clock trees through the gates, the timing views and the scan chains
   (5 x 995, 2 x 996 and 104 flops), so test patterns must be generated again.
+
+These items stay open in release 1.5:
+
+- A clock gate's enable includes the synchronous reset only where a register behind it
+  has a reset, because a reset term would make a register without one load in reset
+  cycles where release 1.1 holds it.
+- Six mutants survive the locked testbench (*Power recovery by clock gating*, section
+  *Mutants*). Unit tests kill three of them, and the other three change only power or
+  state that is cleared before it is read, which was reasoned but not proved.
+- The unit equivalence holds ``scan_en`` low, cuts the SRAMs and the unchanged lane, and
+  sees no delays, so glitches on the gated clocks are left to timing.
+- The power check counts no glitch power.
+
+Scope of the figures
+--------------------
+
+These notes hold for every release. The block is one flat level with no partition,
+so flat timing across a hierarchy does not apply, and the sign-off run times every
+path flat (*Pinyon-PSCH design plan*, section *Sign-off scope*). The SDC sets no slew
+limit on clock paths, so no separate clock-slew check is run (the plan's section
+*Timing budget*). The IR figure counts the block's own grid only, fed from the TopMetal2
+crossings that the integration notes ask for, and the chip's grid comes on top. The
+release runs ran the kit's main DRC deck (590 rules), and each release's section names
+the runs that ran all 862. The DRC decks ran without a density check, so the chip's fill
+and density run must cover the block, and the SRAMs are the kit's black boxes in DRC
+and LVS. The sign-off's RTL check rests on random cycles for the lane accumulator bits,
+which is not a full proof. The mutants that survive, and why no test at the ports can see
+them, are listed in *Pinyon-PSCH runs*, section *Mutants*.
+
+Synthesis of releases 1.0 to 1.2 reads the kit's newer cell Liberty, and that of releases
+1.3 to 1.5 the flow's. The re-timing of release 1.1's base at 7.40 ns read 0.35 ns less
+setup slack with the kit's Liberty than with the platform's, so releases 1.0 to 1.2 are
+mapped against slower cells than the flow and sign-off time with (*Pinyon-PSCH tools*,
+section *Speed grade 135 MHz*). In the 512x64 read path of releases 1.0 to 1.2, two gates
+(the capture register's load enable) stand between DOUT and the capture register, which
+the plan's budget allows and the sign-off times.
+
+Current state
+-------------
+
+Both revisions of releases 1.0, 1.1, 1.2 and 1.5, the derivative of release 1.3 and its
+metal-only revision of release 1.4 are signed off with the release bars, and nothing is
+pending or failing. Releases 1.1, 1.2, 1.3 and 1.4 stay current beside release 1.5.
+Release 1.5's release runs rebuilt releases 1.0, 1.1 and 1.3 (section *Release 1.5*), and
+at 63a9fd2 ``make lp-earlier-releases`` rebuilt releases 1.1, 1.2 and 1.4 with the routed
+netlists and DEFs of their records (*Pinyon-PSCH release 1.5*, section *Earlier
+releases*), so the checkout still rebuilds every earlier release.

@@ -1,0 +1,134 @@
+Compact outline
+===============
+
+Release 1.6 lays release 1.5's base netlist out in the compact outline ``compact``, a die
+of 2721.12 x 1606.50 um (4,371,479 um2, 1.694 to 1) against the slot's 4,400,000 um2, at
+59.57% utilization against 41.90% in release 1.5's base. The plan's section *Compact
+outline at 60% utilization* gives the floorplan and its derivation. This record gives the
+trials and passes that decided it, with the layout flow on 8 threads unless a row says
+otherwise. The release record is *Pinyon-PSCH release 1.6*.
+
+Outline arithmetic
+------------------
+
+Release 1.5's routed standard cells (802,270 um2) and the SRAMs (1,753,470 um2) need a
+core of 4,263,093 um2 at 59.95%. A die of 1.7 to 1 with release 1.0's margins gives 418
+rows (1580.04 um) and then 5,621 sites (2698.08 um), a die of 2718.24 x 1602.72 um
+(4,356,578 um2). The first full pass on that provisional outline routed 813,519 um2 of
+cells (60.21%, over the window). The outline was frozen at that figure plus 1%, and the
+passes on it changed the layout settings (below), which took the routed cells to
+803,186 um2 (59.52%). The outline was then frozen again at 803,186 um2 plus 1%
+(811,218 um2): 5,627 sites x 419 rows, a core of 2700.96 x 1583.82 um and a die of
+2721.12 x 1606.50 um. Its routed layout holds 794,633 um2 of cells, 59.57% of the core,
+2,791 um2 of cells over the window's low end of 59.5% and 18,598 um2 under its high end.
+
+Crossing demand
+---------------
+
+``scripts/crossing_demand.py`` counts the nets that have a pin in the band and a pin in
+the field, with the SRAM pins in the field and the block's pins in the band
+(``make compact-crossing``). On the final outline's placement:
+
+.. code-block:: text
+
+    crossing_demand: 40344 nets, 871 cross the band's south edge
+    crossing_demand: gaps 45.12 114.56 133.28 54.56 um, 1444 tracks on Metal2 and Metal4 at 0.48 um, demand 60.3% of them
+
+Of the 871, 728 are nets that synthesis and repair named (the bin store's pair words and
+write words, addresses and enables, and the buffers on them), 40 the lanes' rails, 23 and
+18 the segment store's words and current partial, and 34 the peak search's first stage,
+whose registers the placer put in the field's channels. The plan counted about 750 before
+enables, clocks, scan and resets.
+
+First trial: the plan's floorplan as given
+------------------------------------------
+
+The first trial placed the plan's floorplan as written: all three columns top-aligned under
+the band, the gaps shared 1:2:2:1 (57.60, 114.56, 115.04, 57.44 um) with soft blockages over
+them, the flow's placement density of 0.55 and the platform's Metal2 cut of 65%
+(``make grt-trial``). Global routing at placement overflowed by 9,769, almost all of it
+vertical and in the gaps beside the columns:
+
+.. code-block:: text
+
+    Metal2          221715         88259           39.81%             0 / 11 / 8315
+    Metal4          530511        126984           23.94%             0 /  2 / 1382
+    Total          2188800        590379           26.97%             5 / 13 / 9769
+    [INFO GRT-9011] Tightest area (2635.2, 1180.8) (2664.0, 1209.6) um: 109% of what detailed routing can fill; 0.4% of the die is above 100%.
+
+By region, the channel between the west and centre columns took 4,962 of it, the channel
+between the centre and east columns 2,649, the outer margins 1,948 and the columns' own pin
+channels 138, and 72 was horizontal. The picture
+(``runs/psch-compact-trial1-placed.png``) and the congestion map
+(``runs/psch-compact-trial1-congestion.png``, overflowing grid cells in red over the
+trial's floorplan) show the cause. The placer kept every cell 40 um off the fixed macros
+(MPL-0106: "cells keep off the fixed macros by their halos, up to 40.0 um, and fill 71.9 %
+of the free rows instead of 38.0 %"), so the captures of the upper west bank pair went
+into the band and their 64-bit buses crossed the edge. The count above found 1,997
+crossing nets in that placement. The next trial's placement, read by region, held 2,429
+cells in the soft-blocked gaps and 2,247 in the rows under the west and centre columns,
+whose nets cross the gaps again, so soft blockages do not keep this placer's logic out.
+
+Trials
+------
+
+Each trial below changed what the one before it showed, judged at placement by the global
+route's overflow. The first nine ran on the provisional outline and the last three on the frozen
+ones. Trials with fewer threads than 8 are marked.
+
+========================================================  ========  ======  ======  ==========
+Change (cause seen in the trial before)                   Overflow  Metal2  Metal4  Wire (m)
+========================================================  ========  ======  ======  ==========
+Plan's floorplan as given                                 9,769     8,315   1,382   5.15
+Regions holding each channel's registers in its channel   60,326    36,198  18,048  7.44
+Regions, partial gap blockages (10%), density 0.75,       230,036   121,600 97,957  8.74
+hard blockages under the columns, halo 0 (5 threads)
+No regions, density 0.75, halo 0, partial gaps,           4,694     2,660   456     4.19
+hard rows under the columns (5 threads)
+Gaps shared 13/33/38/16%, since the channel between the   3,808     1,966   410     4.17
+centre and east columns carried most (7 threads)
+West and centre columns on the south edge (7 threads)     635       536     88      4.12
+Metal2 cut 50%, since the gaps hold few cells (7 threads) 221       164     36      4.10
+Hard gap blockages, Metal2 cut 40% (7 threads)            22        4       5       4.06
+The same with partial gap blockages (10%, 5 threads)      103       51      25      4.10
+First frozen outline, Metal2 cut 40%                      169       96      32      4.20
+First frozen outline, Metal2 cut 30%, east column on      51        0       0       4.18
+the router's 7.2 um grid
+Final outline                                             29        0       0       4.13
+========================================================  ========  ======  ======  ==========
+
+Regions were dropped: the placer put each pair's selection gates outside them, in the
+band at the edge, 220 um from their captures, so 634 capture nets and 299 pair-word nets
+crossed the edge. With the halo at 0 the
+channel registers fell into their channels by themselves. A band at density 0.55 spread
+the lanes and the peak search over the field. The rows under the west and centre
+columns drew cells whose nets crossed the gaps twice, and with the columns on the south
+edge they became band rows over them. The last vertical overflow sat in one grid cell at
+the corner where the east column channel opens into the band, part covered by the top
+segment SRAM (capacity 11, usage 14); with the east column's west edge on the router's
+grid that cell is whole. Two other changes were tried on the first frozen outline and not
+kept: keeping cells out of 15 um of the band at each gap's mouth (overflow 72, Metal2 9,
+Metal4 12), and every column on the router's grid (5 threads), which put a TopMetal1 strap
+across a column's edge and left 30 router violations (TopVia1 cut shorts of the SRAM
+grid).
+
+Full passes
+-----------
+
+==============================================  ==========  =======  ==========  ========  ===========
+Pass                                            Cells (um2) Util.    Setup (ns)  Hold (ns) Router DRC
+==============================================  ==========  =======  ==========  ========  ===========
+Provisional outline, Metal2 cut 40%             813,519     60.21%   +1.189      +0.092    0
+First frozen outline, Metal2 cut 40%            806,517     59.59%   +1.298      +0.094    0
+First frozen outline, final settings            803,186     59.52%   +1.121      +0.095    0
+Final outline                                   794,633     59.57%   +1.124      +0.083    0
+==============================================  ==========  =======  ==========  ========  ===========
+
+Setup and hold in this table are the ECO's own reading on nominal extracted wires, setup
+at slow and hold the worse of slow and fast. A trial sign-off of the first frozen outline's second pass failed one check,
+``electrical``: the top segment SRAM's ``A_DOUT[3]`` drove 66.12 fF against its limit of
+64 fF at slow, while the ECO read 59.9 fF on the nominal rules, which sign-off's maximum RC
+scales by 1.12. The routed ECO now buffers an SRAM output at its pin where the nominal
+figure exceeds 95% of 64 / 1.12 fF (three outputs in that pass, none in the final pass,
+whose placement left every SRAM output under the figure).
+
