@@ -21,11 +21,11 @@ compact-synth-digest:
 # Global-route trial of the placed outline, with the nets across the band's south edge
 compact-trial:
 	$(MAKE) grt-trial FLOW_VARIANT=compact
+	$(MAKE) placed-def FLOW_VARIANT=compact
 	$(MAKE) compact-crossing COMPACT_CROSSING_DEF=$(COMPACT_RESULTS)/placed.def
 
 COMPACT_CROSSING_DEF ?= $(COMPACT_RESULTS)/6_final.def
 compact-crossing:
-	@test -f $(COMPACT_CROSSING_DEF) || $(MAKE) placed-def FLOW_VARIANT=compact
 	python3 scripts/crossing_demand.py --def $(COMPACT_CROSSING_DEF) --floorplan $(BUILD)/flow-compact/floorplan.json
 
 # Constraints and taps of the globally placed outline, as CI checks them
