@@ -636,8 +636,8 @@ was written. The runs named are in the run record *Compact outline* and the rele
        the channels, with the crossing nets counted.
      - The plan's floorplan as given overflowed by 9,769 in its first trial (Metal2 8,315,
        Metal4 1,382), in the column channels. The final floorplan's trial on the frozen
-       outline has no Metal2 or Metal4 overflow (29 on Metal3 and Metal5), with 871 nets
-       across the band's edge against 1,444 tracks (60.3%), ``make compact-trial``. The
+       outline has no Metal2 or Metal4 overflow (29 on Metal3 and Metal5), with 833 nets
+       across the band's edge against 1,444 tracks (57.7%), ``make compact-trial``. The
        routed layout has no router violation and is DRC clean in the release run.
        ``tests/test_crossing_demand.py`` (the count on good and bad inputs).
    * - C2

@@ -410,6 +410,50 @@ pin order against release 1.0's routed base.
 
 The figures above come from the release runs in *Pinyon-PSCH release 1.5*.
 
+Release 1.6
+-----------
+
+Release 1.6 is the compact outline ``compact`` for a second product's slot: release 1.5's
+base netlist, with its function, ports, registers, clock gates and port budgets,
+laid out anew at about 60% utilization (*Pinyon-PSCH design plan*, section *Compact
+outline at 60% utilization*). ``make signoff FLOW_VARIANT=compact`` writes the hand-off
+set into ``build/handoff/compact``, with the files of section *Hand-off views*,
+``pins_against_base.txt`` and ``pin_positions.txt``.
+
+What changes for the chip:
+
+- The slot. The die is (0, 0) to (2721.12, 1606.50) um, 4,371,479 um2, 1.694 to 1, with
+  the core 10.08 um and 11.34 um inside it. The abstract has ``ORIGIN 0 0`` and ``SIZE
+  2721.12 BY 1606.5``. There is no strip revision.
+- The pin positions. Every signal pin keeps its name, edge, layer and shape and its place
+  in the order along its edge, at new offsets. The west pins lie from 1304.10 to
+  1575.00 um above the die's south edge at 2.10 um (the through bus from 1575.00 down to
+  1341.90 um, the samples under it), and each ``thru_out[i]`` lies at the height of its
+  ``thru_in[i]`` on the east edge. The north groups lie around 0.25, 0.5 and 0.88 of the
+  new width at 3.84 um (``s_axil_*`` and ``irq`` from 465.12 to 895.20 um, clocks, resets
+  and scan from 1321.92 to 1398.72 um, reports from 2331.36 to 2458.08 um from the die's
+  west edge). ``pin_positions.txt`` lists every pin's offset in release 1.0's base and in
+  the compact outline, for the top level.
+- The supply pins. 31 VDD and 30 VSS TopMetal1 straps, 4 um wide, at the grid's pitch of
+  100.8 um from the new west edge, over the die's height. TopMetal2 stays the chip's.
+- The feed points. The IR-drop figure is fed at the crossings of the straps with eight
+  TopMetal2 strap rows, 200 um apart from 100 um under the north edge (y = 106.5 to
+  1506.5 um), 460 points in all (``signoff/psch-compact.power.toml``).
+- The timing views, netlists and SPEF, written from the compact layout. At slow,
+  ``core_clk`` reaches its registers 2.33 to 2.81 ns after the pin and ``ctrl_clk`` 2.63
+  to 2.66 ns (release 1.5's base: 2.48 to 2.80 ns and 2.67 to 2.73 ns).
+- The scan chains: 5 x 995 and 2 x 996 ``core_clk`` flops and 104 ``ctrl_clk`` flops,
+  stitched by this layout, so test patterns must be generated again.
+- The power. The sign-off's power check reads 25.21 mW on the locked workload at
+  117.5 MHz and the typical corner (release 1.5's base: 26.42 mW), and a static drop of
+  0.041% on VDD and 0.047% on VSS from the feed points above.
+
+What does not change: the function at every port and register, the port list, the port
+timing budgets, and the name, edge, layer, shape and order of every signal pin. The
+sign-off freezes the ports and the pin order against release 1.0's routed base.
+
+The figures above come from the release run in *Pinyon-PSCH release 1.6*.
+
 What the chip's runs must cover
 -------------------------------
 

@@ -1105,8 +1105,9 @@ Outline
 11.34 um), rounded up to whole rows, and the sites from the core area over that height.
 The first full pass used release 1.5's routed cell area of 802,270 um2 and routed 813,519
 um2 of cells. The outline was frozen at that figure plus 1% (821,654 um2), and the passes on
-it settled three layout settings (section *Layout settings* below), which moved the routed
-cell area to 803,186 um2, 59.52% of that core. The outline was then frozen again, at that
+it settled the last layout settings (the Metal2 cut, the east column's grid and the SRAM
+output buffers, below), which moved the routed cell area to 803,186 um2, 59.52% of that
+core. The outline was then frozen again, at that
 pass's routed cell area plus a margin of 1% (8,032 um2), which puts the routed layout near
 the middle of the window, since the routed area of this block has moved by up to 1.1%
 between passes:
@@ -1159,30 +1160,35 @@ Every SRAM pin edge faces at least 160 um of channel (80 um for each SRAM of a p
 the band.
 
 Channel registers (a bank's captures, a pair's word, write word and address, a segment
-SRAM's word) are placed in the channel that their SRAM's pins face by the placer. The
-west and centre columns stand on the core's south edge, not under the band, because the
-rows that the plan left under them drew about 2,200 cells whose nets crossed the gaps
+SRAM's word) are placed by the placer in the channel that their SRAM's pins face. The west
+and centre columns stand on the core's south edge, not under the band, because in a trial
+the rows that the plan left under them drew 2,247 cells whose nets crossed the gaps
 twice. The run record *Compact outline* gives the trials behind each choice.
 
 The west pins (129) and east pins (112) keep release 1.0's names, layers (Metal3) and
 order along each edge at a pitch of 2.10 um (five tracks), derived from the band: the
 through bus from 20 um under the core's north edge down, ``thru_out[i]`` at the height of
 ``thru_in[i]``, and the sample pins under it after a gap of one place, so that every pin
-lies within the band's height (1304.10 to 1575.00 um, against a field top of 1228.60 um). The north pins keep their groups on
-Metal2 at 3.84 um around 0.25, 0.5 and 0.88 of the new width.
+lies within the band's height (1304.10 to 1575.00 um, against a field top of 1228.60
+um). The north pins keep their groups on Metal2 at 3.84 um around 0.25, 0.5 and 0.88 of
+the new width.
 
 Layout settings
 ~~~~~~~~~~~~~~~
 
-Three settings differ from release 1.5's, each for the compact outline alone
+Four settings differ from release 1.5's, each for the compact outline alone
 (``flow/config.mk``):
 
 - Placement density 0.75 (release 1.5: 0.55) keeps the logic in the band and the pin
   channels. At 0.55 the placer spread it over the field.
-- Macro halo 0 (the platform's 40 um). With 40 um halos the placer kept the channel
-  registers out of the pin channels and filled 72% of the band.
+- Macro halo 0 (the platform's 40 um). With 40 um halos the placer kept every cell 40 um
+  off the macros, so the channel registers of the upper west bank pair went into the
+  band, and it filled 71.9% of the free rows.
 - Global routing cuts 30% of Metal2 (release 1.5: 65%). The gaps beside the columns hold
   no cells, so Metal2 there needs no room for pin access.
+- The routed ECO (``PSCH_SRAM_DOUT_ECO``) buffers an SRAM output at its pin where the
+  nominal extraction exceeds 95% of the SRAM's 64 fF limit over sign-off's maximum-RC
+  factor of 1.12, because one long output broke the limit in a trial sign-off.
 
 Power and clock
 ~~~~~~~~~~~~~~~

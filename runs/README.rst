@@ -357,6 +357,42 @@ give the reports and the diagnosis.
      - 94 (``lp``)
      - 0 and 0
      - 802,270, 800,499
+   * - Compact outline, first trial (the plan's floorplan)
+     - working tree before 34f8785
+     - global placement, global-route trial
+     - not read
+     - not read
+     - not read
+     - 9,769
+     - not run
+     - not read
+   * - Compact outline, pass 1 (provisional outline)
+     - working tree before 34f8785
+     - routed, flow's own timing
+     - +1.189
+     - 0
+     - +0.092
+     - 198
+     - 0 and not run
+     - 813,519
+   * - Compact outline, first frozen outline, Metal2 cut 30%, trial sign-off
+     - working tree before f2168f0
+     - routed, sign-off run stopped after 16 checks (``electrical`` failed)
+     - +1.187 (flow)
+     - 0
+     - +0.095 (flow)
+     - 116
+     - 0 and not run
+     - 804,621
+   * - Compact outline, record run
+     - 8ebd924
+     - routed, figures' checks with ``--record``
+     - +0.848
+     - 0
+     - +0.051
+     - 58
+     - 0 and not run
+     - 794,633
 
 Sizing and first placement
 --------------------------
@@ -941,3 +977,18 @@ and the release runs at d10ea1b gave ``SIGNOFF PASS psch-lp: 31 passed`` and ``S
 PASS psch-lp-strip: 31 passed`` from empty build folders, with 26 of 26 own steps each and
 the figures of the record runs. The release record, *Pinyon-PSCH release 1.5*, gives the
 verdicts, the figures and the digests.
+
+Release 1.6: compact outline
+----------------------------
+
+The floorplan is in the plan's section *Compact outline at 60% utilization*, and the
+trials, passes, crossing count, congestion maps, worst paths and the comparison with
+release 1.5's base in the run record *Compact outline*. The plan's floorplan as given
+overflowed by 9,769 in its first global-route trial, in the gaps beside the columns,
+because the placer kept cells 40 um off the macros and spread logic over the field. With
+the macro halo at 0, a placement density of 0.75, hard blockages over the gaps, the gaps
+shared 13/33/38/16%, the west and centre columns on the south edge, a Metal2 cut of 30%
+and the east column on the router's grid, the trial had no Metal2 or Metal4 overflow. A
+trial sign-off then found one SRAM output over its capacitance limit, which the routed
+ECO now buffers, and the outline was frozen again at the routed cell area of the final
+settings. The record run at 8ebd924 wrote the rows of ``runs/signoff.csv``.

@@ -31,14 +31,14 @@ the field, with the SRAM pins in the field and the block's pins in the band
 
 .. code-block:: text
 
-    crossing_demand: 40344 nets, 871 cross the band's south edge
-    crossing_demand: gaps 45.12 114.56 133.28 54.56 um, 1444 tracks on Metal2 and Metal4 at 0.48 um, demand 60.3% of them
+    crossing_demand: 40310 nets, 833 cross the band's south edge
+    crossing_demand: gaps 45.12 114.56 133.28 54.56 um, 1444 tracks on Metal2 and Metal4 at 0.48 um, demand 57.7% of them
 
-Of the 871, 728 are nets that synthesis and repair named (the bin store's pair words and
-write words, addresses and enables, and the buffers on them), 40 the lanes' rails, 23 and
-18 the segment store's words and current partial, and 34 the peak search's first stage,
-whose registers the placer put in the field's channels. The plan counted about 750 before
-enables, clocks, scan and resets.
+Of the 833, 680 are nets that synthesis and repair named (the bin store's pair words and
+write words, addresses and enables, and the buffers on them), 33 the lanes' rails, 19 and
+18 the segment store's words and current partial, and 23 the peak search's first stage,
+part of whose registers the placer put in the field's channels. The plan counted about
+750 before enables, clocks, scan and resets.
 
 First trial: the plan's floorplan as given
 ------------------------------------------
@@ -60,8 +60,12 @@ By region, the channel between the west and centre columns took 4,962 of it, the
 between the centre and east columns 2,649, the outer margins 1,948 and the columns' own pin
 channels 138, and 72 was horizontal. The picture
 (``runs/psch-compact-trial1-placed.png``) and the congestion map
-(``runs/psch-compact-trial1-congestion.png``, overflowing grid cells in red over the
-trial's floorplan) show the cause. The placer kept every cell 40 um off the fixed macros
+(``runs/psch-compact-trial1-congestion.png``, drawn by ``scripts/congestion_map.py`` from
+the trial's congestion report, with vertical overflow in red and horizontal in yellow over
+the trial's floorplan, the gaps in blue) show the cause. The floorplan of that map was
+written again by ``flow/floorplan.py --align top --gap-blockage soft`` with the trial's
+shares, and its east column moved back by 7.2 um to the trial's place, since the east
+column now lies on the router's grid. The placer kept every cell 40 um off the fixed macros
 (MPL-0106: "cells keep off the fixed macros by their halos, up to 40.0 um, and fill 71.9 %
 of the free rows instead of 38.0 %"), so the captures of the upper west bank pair went
 into the band and their 64-bit buses crossed the edge. The count above found 1,997
@@ -73,29 +77,78 @@ Trials
 ------
 
 Each trial below changed what the one before it showed, judged at placement by the global
-route's overflow. The first nine ran on the provisional outline and the last three on the frozen
-ones. Trials with fewer threads than 8 are marked.
+route's overflow. The first nine ran on the provisional outline and the last three on the
+frozen ones. Trials with fewer threads than 8 are marked.
 
-========================================================  ========  ======  ======  ==========
-Change (cause seen in the trial before)                   Overflow  Metal2  Metal4  Wire (m)
-========================================================  ========  ======  ======  ==========
-Plan's floorplan as given                                 9,769     8,315   1,382   5.15
-Regions holding each channel's registers in its channel   60,326    36,198  18,048  7.44
-Regions, partial gap blockages (10%), density 0.75,       230,036   121,600 97,957  8.74
-hard blockages under the columns, halo 0 (5 threads)
-No regions, density 0.75, halo 0, partial gaps,           4,694     2,660   456     4.19
-hard rows under the columns (5 threads)
-Gaps shared 13/33/38/16%, since the channel between the   3,808     1,966   410     4.17
-centre and east columns carried most (7 threads)
-West and centre columns on the south edge (7 threads)     635       536     88      4.12
-Metal2 cut 50%, since the gaps hold few cells (7 threads) 221       164     36      4.10
-Hard gap blockages, Metal2 cut 40% (7 threads)            22        4       5       4.06
-The same with partial gap blockages (10%, 5 threads)      103       51      25      4.10
-First frozen outline, Metal2 cut 40%                      169       96      32      4.20
-First frozen outline, Metal2 cut 30%, east column on      51        0       0       4.18
-the router's 7.2 um grid
-Final outline                                             29        0       0       4.13
-========================================================  ========  ======  ======  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 12 12
+
+   * - Change (cause seen in the trial before)
+     - Overflow
+     - Metal2
+     - Metal4
+     - Wire (m)
+   * - Plan's floorplan as given
+     - 9,769
+     - 8,315
+     - 1,382
+     - 5.15
+   * - Regions holding each channel's registers in its channel
+     - 60,326
+     - 36,198
+     - 18,048
+     - 7.44
+   * - Regions, partial gap blockages (10%), density 0.75, hard blockages under the columns, halo 0 (5 threads)
+     - 230,036
+     - 121,600
+     - 97,957
+     - 8.74
+   * - No regions, density 0.75, halo 0, partial gaps, hard rows under the columns (5 threads)
+     - 4,694
+     - 2,660
+     - 456
+     - 4.19
+   * - Gaps shared 13/33/38/16%, since the channel between the centre and east columns carried most (7 threads)
+     - 3,808
+     - 1,966
+     - 410
+     - 4.17
+   * - West and centre columns on the south edge (7 threads)
+     - 635
+     - 536
+     - 88
+     - 4.12
+   * - Metal2 cut 50%, since the gaps hold few cells (7 threads)
+     - 221
+     - 164
+     - 36
+     - 4.10
+   * - Hard gap blockages, Metal2 cut 40% (7 threads)
+     - 22
+     - 4
+     - 5
+     - 4.06
+   * - The same with partial gap blockages (10%, 5 threads)
+     - 103
+     - 51
+     - 25
+     - 4.10
+   * - First frozen outline, Metal2 cut 40%
+     - 169
+     - 96
+     - 32
+     - 4.20
+   * - First frozen outline, Metal2 cut 30%, east column on the router's 7.2 um grid
+     - 51
+     - 0
+     - 0
+     - 4.18
+   * - Final outline
+     - 29
+     - 0
+     - 0
+     - 4.13
 
 Regions were dropped: the placer put each pair's selection gates outside them, in the
 band at the edge, 220 um from their captures, so 634 capture nets and 299 pair-word nets
@@ -115,20 +168,131 @@ grid).
 Full passes
 -----------
 
-==============================================  ==========  =======  ==========  ========  ===========
-Pass                                            Cells (um2) Util.    Setup (ns)  Hold (ns) Router DRC
-==============================================  ==========  =======  ==========  ========  ===========
-Provisional outline, Metal2 cut 40%             813,519     60.21%   +1.189      +0.092    0
-First frozen outline, Metal2 cut 40%            806,517     59.59%   +1.298      +0.094    0
-First frozen outline, final settings            803,186     59.52%   +1.121      +0.095    0
-Final outline                                   794,633     59.57%   +1.124      +0.083    0
-==============================================  ==========  =======  ==========  ========  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Pass
+     - Cells (um2)
+     - Utilization
+     - Setup (ns)
+     - Hold (ns)
+     - Router violations
+   * - Provisional outline, Metal2 cut 40%
+     - 813,519
+     - 60.21%
+     - +1.189
+     - +0.092
+     - 0
+   * - First frozen outline, Metal2 cut 40%
+     - 806,517
+     - 59.59%
+     - +1.298
+     - +0.094
+     - 0
+   * - First frozen outline, Metal2 cut 30%, east column on the router's grid
+     - 804,621
+     - 59.55%
+     - +1.187
+     - +0.095
+     - 0
+   * - The same with the SRAM output buffers
+     - 803,186
+     - 59.52%
+     - +1.121
+     - +0.095
+     - 0
+   * - Final outline
+     - 794,633
+     - 59.57%
+     - +1.124
+     - +0.083
+     - 0
 
 Setup and hold in this table are the ECO's own reading on nominal extracted wires, setup
-at slow and hold the worse of slow and fast. A trial sign-off of the first frozen outline's second pass failed one check,
-``electrical``: the top segment SRAM's ``A_DOUT[3]`` drove 66.12 fF against its limit of
-64 fF at slow, while the ECO read 59.9 fF on the nominal rules, which sign-off's maximum RC
-scales by 1.12. The routed ECO now buffers an SRAM output at its pin where the nominal
-figure exceeds 95% of 64 / 1.12 fF (three outputs in that pass, none in the final pass,
-whose placement left every SRAM output under the figure).
+at slow and hold the worse of slow and fast. A trial sign-off of the third pass failed one
+check, ``electrical``, and was stopped: the top segment SRAM's ``A_DOUT[3]`` drove
+66.12 fF against its limit of 64 fF at slow, while the ECO read 59.9 fF on the nominal
+rules, which sign-off's maximum RC scales by 1.12. The routed ECO now buffers an SRAM
+output at its pin where the nominal figure exceeds 95% of 64 / 1.12 fF (three outputs in
+the next pass, none in the final pass, whose placement left every SRAM output under the
+figure).
 
+Final trial
+-----------
+
+On the final outline the trial at placement has no Metal2 or Metal4 overflow, at the
+band's edge, in the gaps or anywhere else. The 29 that remain are horizontal, 19 on
+Metal3 and 10 on Metal5, in 22 grid cells (``runs/psch-compact-trial-congestion.png``, by
+``make compact-congestion-map``):
+15 in the band in front of the top segment SRAM's pins, at the west end of the east
+column, 5 in the segment store's upper channel, one at the mouth of the channel between
+the centre and east columns and one in a centre pin channel. Detailed routing left no
+violation:
+
+.. code-block:: text
+
+    Metal2          450804         70367           15.61%             0 /  0 /  0
+    Metal3          401086        114048           28.43%             2 /  0 / 19
+    Metal4          537611         88138           16.39%             0 /  0 /  0
+    Metal5         1038775        187151           18.02%             1 /  0 / 10
+    Total          2428276        459704           18.93%             3 /  0 / 29
+
+The placed picture (``runs/psch-compact-placed.png``) has the band full from the west
+pins to the east column, the captures and pair registers in each pin channel, the lanes
+and part of the segment store's logic in the store's channels, and the gaps empty. The
+routed picture (``runs/psch-compact-routed.png``) shows the Metal2 and Metal4 buses in the
+gaps and the Metal3 and Metal5 buses along the pin channels.
+
+Worst paths
+-----------
+
+The record run at 8ebd924 reads setup +0.848 ns at slow in functional mode and hold
++0.051 ns at fast. The worst setup path runs in the energy unit, from
+``u_engine.u_energy.select_q[0]`` to ``scaled_q[6]``, 7.06 ns from the clock pin through 20 cells. Its
+largest step is a ``nand3_1`` that drives 138 fF (two loads across the band) in 1.69 ns:
+
+.. code-block:: text
+
+     2  138.1832    1.8689    1.6947    7.4064 v _28731_/Y (sg13g2_nand3_1)
+                                        9.8888   data arrival time
+                                       10.7364   data required time
+                                        0.8476   slack (MET)
+
+The next paths end on the other bits of ``scaled_q``, and the first path of another group
+(``scan_in[7]`` to ``u_axil.s_axil_awready``) has +2.29 ns. The worst hold path runs from
+``scan_in[5]`` into a lane register, +0.051 ns at fast, then ``scan_in[4]`` into the report
+queue (+0.077 ns) and a write word into bank 0 (+0.089 ns).
+
+Against release 1.5's base
+--------------------------
+
+==========================  ======================  ======================
+Figure                      Release 1.5 ``lp``      Release 1.6 ``compact``
+==========================  ======================  ======================
+Die                         3190.56 x 1946.70 um    2721.12 x 1606.50 um
+Die area                    6,211,063 um2           4,371,479 um2 (-29.6%)
+Utilization                 41.90%                  59.57%
+Routed cells                802,270 um2             794,633 um2
+Wire length                 3.662 m                 3.540 m
+Setup, slow                 +0.954 ns               +0.848 ns
+Hold, fast                  +0.079 ns               +0.051 ns
+IR drop, VDD and VSS        0.044%, 0.049%          0.041%, 0.047%
+Power, workload             26.418 mW               25.211 mW
+==========================  ======================  ======================
+
+Release 1.5's figures are those of its release runs, release 1.6's those of the record run
+at 8ebd924, which the release run at 5c05186 gave again on a layout with the same digests.
+The die is 31.7% smaller than release 1.0's base (6,404,028 um2). The power falls by
+1.208 mW, 1.228 mW of it in the clock tree over the smaller die.
+
+Not checked
+-----------
+
+- The trials are placements and global routes of one placer seed. Between passes the
+  routed cell area moved by up to 1.1%, and the final layout keeps only 2,791 um2 of
+  cells over the window's low end, so a change that removes more cells needs the outline
+  frozen again.
+- The crossing count reads placement sides, not routed wires, and counts a net once
+  however many of its pins lie on each side.
+- The congestion maps show the grid cells over capacity only, not the usage under it.

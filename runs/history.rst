@@ -277,6 +277,47 @@ These items stay open in release 1.5:
   sees no delays, so glitches on the gated clocks are left to timing.
 - The power check counts no glitch power.
 
+Release 1.6
+-----------
+
+Release 1.6 is commit 5c05186, and the commits after it change documents and run records.
+Its record is *Pinyon-PSCH release 1.6*. It is the compact outline ``compact`` of a second
+product: release 1.5's base netlist, by digest, in a die of 2721.12 x 1606.50 um
+(4,371,479 um2) at 59.57% utilization. The run record *Compact outline* gives the trials
+and passes. The release run at 5c05186, in an empty build folder, was::
+
+    make signoff FLOW_VARIANT=compact SIGNOFF_ARGS=--release
+
+==============================  ===================================  ======  =========
+Run                             Verdict                              Passed  Own steps
+==============================  ===================================  ======  =========
+Release run at 5c05186            ``SIGNOFF PASS psch-compact``        31      26 of 26
+==============================  ===================================  ======  =========
+
+The run first rebuilt release 1.0's base and release 1.5's base (routed netlists and DEFs)
+and release 1.1's base (routed netlist and DEF) and checked them against their records.
+A sign-off run without the release bars in the working checkout, on a layout with the
+release's routed netlist and DEF digests, ran all 862 DRC rules with 0 markers.
+
+Release 1.6 changes these items from release 1.5's base:
+
+- The outline: a die of 2721.12 x 1606.50 um, 29.6% smaller than release 1.5's base and
+  31.7% smaller than release 1.0's, with no strip revision.
+- The floorplan: the west and centre columns stand on the core's south edge, the gaps
+  beside the columns are blocked for logic and carry the vertical buses, and the pins keep
+  their names, edges, layers, shapes and order at new offsets.
+- The layout, the clock trees, the timing views and the scan chains (5 x 995, 2 x 996 and
+  104 flops), so test patterns must be generated again.
+- The power in the sign-off's power check: 25.211 mW, against 26.418 mW.
+
+These items stay open in release 1.6:
+
+- The routed layout keeps 2,791 um2 of cells over the floorplan window's low end of 59.5%,
+  so a change that removes more cells needs the outline frozen again.
+- The items of release 1.5 that concern its netlist (the reset term of the gate enables,
+  the six mutant survivors, the unit equivalence's cuts, no glitch power) hold for the same
+  netlist here.
+
 Scope of the figures
 --------------------
 
@@ -304,10 +345,11 @@ the plan's budget allows and the sign-off times.
 Current state
 -------------
 
-Both revisions of releases 1.0, 1.1, 1.2 and 1.5, the derivative of release 1.3 and its
-metal-only revision of release 1.4 are signed off with the release bars, and nothing is
-pending or failing. Releases 1.1, 1.2, 1.3 and 1.4 stay current beside release 1.5.
-Release 1.5's release runs rebuilt releases 1.0, 1.1 and 1.3 (section *Release 1.5*), and
-at 63a9fd2 ``make lp-earlier-releases`` rebuilt releases 1.1, 1.2 and 1.4 with the routed
-netlists and DEFs of their records (*Pinyon-PSCH release 1.5*, section *Earlier
-releases*), so the checkout still rebuilds every earlier release.
+Both revisions of releases 1.0, 1.1, 1.2 and 1.5, the derivative of release 1.3, its
+metal-only revision of release 1.4 and the compact outline of release 1.6 are signed off
+with the release bars, and nothing is pending or failing. Releases 1.1 to 1.5 stay current
+beside release 1.6. Release 1.6's release run rebuilt releases 1.0, 1.1 and 1.5 (section
+*Release 1.6*), and at 5c05186 ``make compact-earlier-releases`` rebuilt release 1.0's
+strip and releases 1.1 to 1.4 with the routed netlists and DEFs of their records
+(*Pinyon-PSCH release 1.6*, section *Earlier releases*), so the checkout still rebuilds
+every earlier release.
