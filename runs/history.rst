@@ -280,7 +280,9 @@ These items stay open in release 1.5:
 Release 1.6
 -----------
 
-Release 1.6 is commit 5c05186, and the commits after it change documents and run records.
+Release 1.6 is commit 5c05186, and the commits after it change documents and run records,
+make ``compact-trial`` write the placed DEF before its crossing count and add the release's
+digest file.
 Its record is *Pinyon-PSCH release 1.6*. It is the compact outline ``compact`` of a second
 product: release 1.5's base netlist, by digest, in a die of 2721.12 x 1606.50 um
 (4,371,479 um2) at 59.57% utilization. The run record *Compact outline* gives the trials

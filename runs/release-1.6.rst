@@ -1,7 +1,9 @@
 Pinyon-PSCH release 1.6
 =======================
 
-Release 1.6 is commit 5c05186. The commits after it change documents and run records only.
+Release 1.6 is commit 5c05186. The commits after it change documents and run records,
+make ``compact-trial`` write the placed DEF before its crossing count and add the digest
+file ``eco/release-1.6-compact.sha256``, none of which a build result depends on.
 It is the compact outline ``compact`` of a second product: release 1.5's base netlist, by
 digest, laid out anew at 59.57% utilization in a die of 2721.12 x 1606.50 um
 (4,371,479 um2, the product's slot at most 4,400,000 um2), with release 1.0's edges and
