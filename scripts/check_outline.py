@@ -341,6 +341,7 @@ def compare_new_outline(base, new, cells, positions):
     if positions:
         try:
             with open(positions, "w") as handle:
+                handle.write("# written by scripts/check_outline.py --new-outline; do not edit\n")
                 handle.write("# signal pin offsets along each edge in um, west and east pins from the die's south edge, "
                              "north and south pins from its west edge\n")
                 handle.write("".join(f"# {die}\n" for die in dies))

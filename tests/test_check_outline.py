@@ -327,8 +327,9 @@ def test_new_outline_passes():
         assert "  west_0   west   Metal3      150.000     120.000" in output, output
         with open(table) as handle:
             lines = handle.read().splitlines()
-        assert lines[1:3] == ["# base die 400.000 x 300.000 um", "# new die 340.000 x 240.000 um"], lines
-        assert [line.split() for line in lines[3:]] == [
+        assert lines[0] == "# written by scripts/check_outline.py --new-outline; do not edit", lines
+        assert lines[2:4] == ["# base die 400.000 x 300.000 um", "# new die 340.000 x 240.000 um"], lines
+        assert [line.split() for line in lines[4:]] == [
             ["pin", "edge", "layer", "base_offset", "new_offset"], ["north_0", "north", "Metal2", "100.000", "80.000"],
             ["north_1", "north", "Metal2", "200.000", "170.000"], ["west_0", "west", "Metal3", "150.000", "120.000"],
             ["east_0", "east", "Metal3", "160.000", "130.000"]], lines
