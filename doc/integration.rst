@@ -433,7 +433,7 @@ What changes for the chip:
   new width at 3.84 um (``s_axil_*`` and ``irq`` from 465.12 to 895.20 um, clocks, resets
   and scan from 1321.92 to 1398.72 um, reports from 2331.36 to 2458.08 um from the die's
   west edge). ``pin_positions.txt`` lists every pin's offset in release 1.0's base and in
-  the compact outline, for the top level.
+  the compact outline, for the top level (also in ``runs/psch-compact-pin-offsets.txt``).
 - The supply pins. 31 VDD and 30 VSS TopMetal1 straps, 4 um wide, at the grid's pitch of
   100.8 um from the new west edge, over the die's height. TopMetal2 stays the chip's.
 - The feed points. The IR-drop figure is fed at the crossings of the straps with eight

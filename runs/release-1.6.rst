@@ -114,7 +114,10 @@ typical and fast corners, the SDC of both modes, Liberty views for each mode and
 each written in a session of its own with one corner loaded, ``scan_chains.txt``,
 ``pins_against_base.txt`` and ``pin_positions.txt``, which lists each signal pin's offset
 along its edge in release 1.0's base and in the compact outline. The integration notes'
-section *Release 1.6* gives what changes for the chip.
+section *Release 1.6* gives what changes for the chip. ``runs/psch-compact-pin-offsets.txt``
+is that table, written again after the run from the run's two DEFs by
+``scripts/check_outline.py --new-outline``, which now heads it with a line that names the
+script. Its other lines equal the hand-off's ``pin_positions.txt``.
 
 Earlier releases
 ----------------
