@@ -1153,7 +1153,9 @@ core's width that no macro covers. That width is shared out as 13%, 33%, 38% and
 tracks on the two layers at 0.48 um. The east column's channel takes the most,
 since it carries the segment store's words and the centre column's buses. Hard
 placement blockages cover the margins and column channels up to the higher column beside
-each, and slits between back-to-back SRAMs, so no logic is placed there. The east
+each, and slits between back-to-back SRAMs, so no cell is placed there, repeaters, clock
+buffers and hold cells included: soft blockages kept no logic out of the gaps in the
+trials, and partial ones (10%) left more overflow. The east
 column's west edge lies on the global router's 7.2 um grid, so that no grid cell at the
 corner where the east column channel opens into the band is part covered by SRAM 0.
 Every SRAM pin edge faces at least 160 um of channel (80 um for each SRAM of a pair) or

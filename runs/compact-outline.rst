@@ -286,8 +286,24 @@ at 8ebd924, which the release run at 5c05186 gave again on a layout with the sam
 The die is 31.7% smaller than release 1.0's base (6,404,028 um2). The power falls by
 1.208 mW, 1.228 mW of it in the clock tree over the smaller die.
 
+Own checks on bad inputs
+------------------------
+
+``tests/test_check_sram_clearance.py`` (SRAMs 60 um apart, pins 40 um from the core's
+edge, an unread orientation, a DEF without rows), ``tests/test_check_outline.py`` (a pin on
+another layer, of another shape, out of order, missing or on another edge) and
+``tests/test_crossing_demand.py`` fail as they must, in ``make checks-selftest``. The
+floorplan check failed on two real passes, at 60.21% and 59.42%. The digest check of the
+synthesized netlist (``sha256sum --check`` of ``eco/release-1.5-synth.sha256``) failed
+with one changed digit in the record: ``build/lp/synth/psch.v: FAILED``.
+
 Not checked
 -----------
+
+- The gaps beside the columns carry hard placement blockages, not the soft blockages that
+  the plan names, so no repeater, clock buffer or hold cell is placed there either: the
+  vertical buses are driven from the band and the pin channels. Soft blockages kept no
+  logic out of the gaps in the first trials, and partial ones (10%) left more overflow.
 
 - The trials are placements and global routes of one placer seed. Between passes the
   routed cell area moved by up to 1.1%, and the final layout keeps only 2,791 um2 of

@@ -314,6 +314,8 @@ Release 1.6 changes these items from release 1.5's base:
 
 These items stay open in release 1.6:
 
+- The gaps beside the macro columns carry hard placement blockages, not soft ones, so no
+  repeater, clock buffer or hold cell is placed there either.
 - The routed layout keeps 2,791 um2 of cells over the floorplan window's low end of 59.5%,
   so a change that removes more cells needs the outline frozen again.
 - The items of release 1.5 that concern its netlist (the reset term of the gate enables,

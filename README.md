@@ -114,6 +114,8 @@ fails, and *Pinyon-PSCH release history* gives the detail of each.
 - Two gates (the load enable) stand between DOUT and the capture register in
   the 512x64 read path of releases 1.0 to 1.2, which the plan's budget allows.
 - The IR figure counts the block's own grid only.
+- The compact outline's gaps beside the macro columns carry hard placement
+  blockages, so no repeater, clock buffer or hold cell stands there either.
 - The compact outline's routed layout keeps 2,791 um2 of cells over the
   floorplan window's low end of 59.5%, so a change that removes more cells
   needs its outline frozen again.
