@@ -47,14 +47,10 @@ The first trial placed the plan's floorplan as written: all three columns top-al
 the band, the gaps shared 1:2:2:1 (57.60, 114.56, 115.04, 57.44 um) with soft blockages over
 them, the flow's placement density of 0.55 and the platform's Metal2 cut of 65%
 (``make grt-trial``). Global routing at placement overflowed by 9,769, almost all of it
-vertical and in the gaps beside the columns:
-
-.. code-block:: text
-
-    Metal2          221715         88259           39.81%             0 / 11 / 8315
-    Metal4          530511        126984           23.94%             0 /  2 / 1382
-    Total          2188800        590379           26.97%             5 / 13 / 9769
-    [INFO GRT-9011] Tightest area (2635.2, 1180.8) (2664.0, 1209.6) um: 109% of what detailed routing can fill; 0.4% of the die is above 100%.
+vertical and in the gaps beside the columns: 8,315 on Metal2 (used to 39.8% of its
+capacity after the 65% cut), 1,382 on Metal4, 55 on Metal3 and 17 on Metal5, with the
+tightest area at the east column's north-east corner at 109% of what detailed routing can
+fill. The router's lines are in ``tools/excerpts/compact-trials.txt``.
 
 By region, the channel between the west and centre columns took 4,962 of it, the channel
 between the centre and east columns 2,649, the outer margins 1,948 and the columns' own pin
@@ -66,8 +62,8 @@ the trial's floorplan, the gaps in blue) show the cause. The floorplan of that m
 written again by ``flow/floorplan.py --align top --gap-blockage soft`` with the trial's
 shares, and its east column moved back by 7.2 um to the trial's place, since the east
 column now lies on the router's grid. The placer kept every cell 40 um off the fixed macros
-(MPL-0106: "cells keep off the fixed macros by their halos, up to 40.0 um, and fill 71.9 %
-of the free rows instead of 38.0 %"), so the captures of the upper west bank pair went
+(the placer's warning, in ``tools/excerpts/compact-trials.txt``, gives 71.9% of the free
+rows filled instead of 38.0%), so the captures of the upper west bank pair went
 into the band and their 64-bit buses crossed the edge. The count above found 1,997
 crossing nets in that placement. The next trial's placement, read by region, held 2,429
 cells in the soft-blocked gaps and 2,247 in the rows under the west and centre columns,
@@ -228,15 +224,8 @@ Metal3 and 10 on Metal5, in 22 grid cells (``runs/psch-compact-trial-congestion.
 15 in the band in front of the top segment SRAM's pins, at the west end of the east
 column, 5 in the segment store's upper channel, one at the mouth of the channel between
 the centre and east columns and one in a centre pin channel. Detailed routing left no
-violation:
-
-.. code-block:: text
-
-    Metal2          450804         70367           15.61%             0 /  0 /  0
-    Metal3          401086        114048           28.43%             2 /  0 / 19
-    Metal4          537611         88138           16.39%             0 /  0 /  0
-    Metal5         1038775        187151           18.02%             1 /  0 / 10
-    Total          2428276        459704           18.93%             3 /  0 / 29
+violation. Metal2 is used to 15.6% and Metal4 to 16.4% of their capacity after the cuts,
+and the router's lines are in ``tools/excerpts/compact-trials.txt``.
 
 The placed picture (``runs/psch-compact-placed.png``) has the band full from the west
 pins to the east column, the captures and pair registers in each pin channel, the lanes
