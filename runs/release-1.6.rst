@@ -142,6 +142,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone at 5c05186, with an empty HOME and an empty build folder, passed
-30 of 30 steps in 23.5 minutes, while the release run shared the machine. The compact
+30 of 30 steps in 23.5 minutes, while the release run shared the machine, and again at
+f47354c, after the documents and the pin table's header line, in 22 minutes. The compact
 outline's steps took 1 s (synthesis digest), 28 s (global placement) and 49 s (early
 sign-off).
