@@ -4,7 +4,8 @@ LP_UNIT_BUILD := $(BUILD)/lp/unit
 LP_UNIT_MUTANT_BUILD := $(BUILD)/lp/unit-mutants
 LP_UNIT_SOURCE := $(BUILD)/lp/src
 LP_UNIT_MUTANTS := lp/unit/mutants.txt
-LP_UNIT_TESTS := psch_bin_store_tb psch_registers_tb psch_axil_bridge_tb
+LP_UNIT_TESTS := psch_bin_store_tb psch_registers_tb psch_axil_bridge_tb psch_dwell_control_tb \
+                  psch_peak_search_tb
 LP_UNIT_SEED ?= 1
 
 # Files and clock of each test: the RTL modules by name, the kit's models and the index of the
@@ -19,6 +20,12 @@ LP_UNIT_CLOCK_psch_registers_tb := 0
 LP_UNIT_RTL_psch_axil_bridge_tb := psch_clock_gate.sv psch_axil_bridge.sv
 LP_UNIT_MODELS_psch_axil_bridge_tb = $(BENCH_CELLS)
 LP_UNIT_CLOCK_psch_axil_bridge_tb := 1
+LP_UNIT_RTL_psch_dwell_control_tb := psch_pkg.sv psch_dwell_control.sv
+LP_UNIT_MODELS_psch_dwell_control_tb =
+LP_UNIT_CLOCK_psch_dwell_control_tb := 0
+LP_UNIT_RTL_psch_peak_search_tb := psch_pkg.sv psch_clock_gate.sv psch_peak_search.sv
+LP_UNIT_MODELS_psch_peak_search_tb = $(BENCH_CELLS)
+LP_UNIT_CLOCK_psch_peak_search_tb := 0
 
 .PHONY: lp-unit-tests lp-unit-mutants lp-unit-run
 
