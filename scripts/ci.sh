@@ -51,10 +51,13 @@ step sat_bench make sat-bench
 step sat_four_state make sat-four-state
 
 # release 1.5: the locked testbench on the power revision's RTL, each changed unit against release
-# 1.1, and the revision's synthesis, global placement and early sign-off
+# 1.1, the mutant proofs, the unit tests, and the revision's synthesis, global placement and early
+# sign-off
 step lp_bench make lp-bench LP_BENCH_CHECKS=lock,design,bench,coverage
 step lp_equivalence make lp-equiv
 step lp_equivalence_fault make lp-equiv-fault
+step lp_mutant_proofs make lp-mutant-proofs
+step lp_mutant_proofs_fault make lp-mutant-proofs-fault
 step lp_unit_tests make lp-unit-mutants
 step lp_synth make lp-synth
 step lp_place make flow-ci FLOW_VARIANT=lp

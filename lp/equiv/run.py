@@ -143,10 +143,21 @@ def side_sources(golden, candidate):
     return library, [package] + [files[name] for name in sorted(files)]
 
 
-def prepare_side(unit, side, folder, args):
+def prepare_side(unit, side, folder, args, cut=None, instances=(), abstracted=()):
     library, sources = side_sources(args.golden, args.candidate if side == "gate" else None)
-    cut = [name for name in UNITS if name != unit] + UNITS[unit].get("black_boxes", [])
-    script = fill("side.ys", unit=unit, side=side, cell=args.cell,
+    if cut is None:
+        cut = [name for name in UNITS if name != unit] + UNITS[unit].get("black_boxes", [])
+    # Flatten single instances (path, module) of a cut module: read the module on its own under
+    # another name and give the instance that type.
+    flat_instances = retype = ""
+    for path, module in instances:
+        flat_instances += (f"read_slang --no-implicit-memories {' '.join(sources)} --top {module}\n"
+                           f"rename {module} {module}_flat\n")
+        retype += f"chtype -set {module}_flat {unit}/{re.sub(r'[][]', '?', path)}\n"
+    # Abstract signals: cut each from its driver and make it an input of the side.
+    abstract = "".join(f"expose -input {unit}/w:{re.sub(r'[][]', '?', name)}\n" for name in abstracted)
+    script = fill("side.ys", unit=unit, side=side, cell=args.cell, flat_instances=flat_instances, retype=retype,
+                  abstract=abstract,
                   library="\n".join(f"read_verilog -sv -lib {path}" for path in library),
                   blackboxes=" ".join(f"--blackboxed-module {name}" for name in cut),
                   sources=" ".join(sources),
@@ -242,11 +253,14 @@ def describe_side(module, ports, layouts):
     for body in module["cells"].values():
         if "Q" in body["connections"]:
             stored.update(bit for bit in body["connections"]["Q"] if isinstance(bit, int))
-    side = {"inputs": {}, "outputs": {}, "registers": {}}
+    side = {"inputs": {}, "outputs": {}, "registers": {}, "abstracted": {}}
     for name, port in module["ports"].items():
         bits = port["bits"]
         if name in ports:
             side["inputs" if port["direction"] == "input" else "outputs"][name] = len(bits)
+        elif port["direction"] == "input":
+            side["abstracted"][name] = len(bits)
+            continue
 
         # place each bit as in a packed [N-1:0] array of the same elements
         place = list(range(len(bits)))
@@ -293,7 +307,7 @@ def select_bits(wire, width, bits):
     return "{ " + " ".join(f"{wire} [{bit}]" for bit in reversed(bits)) + " }"
 
 
-def build_miter(gold, gate, folder):
+def build_miter(gold, gate, folder, free=()):
     miter = Rtlil()
     notes = []
     connections = {"gold": {}, "gate": {}}
@@ -313,6 +327,14 @@ def build_miter(gold, gate, folder):
         wire = miter.wire(name, widths["gold"], f"input {inputs}")
         connections["gold"][name] = wire
         connections["gate"][name] = wire
+
+    # Drive each abstracted signal of a side from a free input of its own. Only assumptions
+    # relate it to the side's logic.
+    for side, ports in (("gold", gold), ("gate", gate)):
+        for name, width in sorted(ports["abstracted"].items()):
+            inputs += 1
+            connections[side][name] = miter.wire(f"{side}_{name}", width, f"input {inputs}")
+            notes.append(f"{name} abstracted on the {side} side")
 
     # bring every output and register of both sides out
     for side, ports in (("gold", gold), ("gate", gate)):
@@ -343,6 +365,7 @@ def build_miter(gold, gate, folder):
     first = miter.wire("initial", 1)
     miter.cell("$initstate", None, {}, {"Y": first})
     matched = 0
+    unchecked = 0
     gates = {"gold": 0, "gate": 0}
     for name in sorted(set(gold["registers"]) | set(gate["registers"])):
         if name not in gold["registers"] or name not in gate["registers"]:
@@ -359,11 +382,20 @@ def build_miter(gold, gate, folder):
             continue
         left = select_bits(connections["gold"][name], width, [gold_bits[place] for place in places])
         right = select_bits(connections["gate"][name], width, [gate_bits[place] for place in places])
-        same = miter.equal(left, right, len(places), f"same_reg_{name}")
+
+        # A register that may differ (free, where * matches any text) starts equal but is not
+        # compared.
+        unchecked_register = any(re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) for pattern in free)
+        same = miter.equal(left, right, len(places), f"{'start_reg' if unchecked_register else 'same_reg'}_{name}")
         miter.cell("$assume", f"\\start.{name}", {}, {"A": same, "EN": first})
+        if unchecked_register:
+            unchecked += 1
+            continue
         miter.cell("$assert", f"\\register.{name}", {}, {"A": same, "EN": "1'1"})
         matched += 1
     notes += [f"{count} clock gates on the {side} side only" for side, count in gates.items() if count]
+    if unchecked:
+        notes.append(f"{unchecked} registers start equal and are not compared")
 
     for side in ("gold", "gate"):
         miter.cell(f"\\{side}", f"\\{side}", {}, dict(sorted(connections[side].items())))
@@ -441,6 +473,14 @@ def read_vcd(path):
     return times
 
 
+def describe_compare(name):
+    # name the register, lemma or output that a same_ wire compares
+    for prefix, kind in (("same_reg_", "register "), ("same_lemma_", "lemma ")):
+        if name.startswith(prefix):
+            return kind + name[len(prefix):]
+    return "output " + name[5:]
+
+
 def explain_trace(job_folder):
     # length of the counterexample, its first difference and the clock edges up to it
     traces = sorted(os.path.join(root, name) for root, _, names in os.walk(job_folder)
@@ -455,8 +495,8 @@ def explain_trace(job_folder):
     times = read_vcd(vcd)
     steps = [times.get(10 * step) or times[max(key for key in times if key <= 10 * step)] for step in range(length)]
     for step, values in enumerate(steps):
-        differing = sorted(("register " + name[9:]) if name.startswith("same_reg_") else ("output " + name[5:])
-                           for name, value in values.items() if name.startswith("same_") and value == "0")
+        differing = sorted(describe_compare(name) for name, value in values.items()
+                           if name.startswith("same_") and value == "0")
         if differing:
             break
     else:
