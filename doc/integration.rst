@@ -626,7 +626,9 @@ and ends with a line ``N passed, N failed``:
   and the four-state reset simulation on its RTL (``make sat-four-state``),
 - the locked testbench on the power revision's RTL with coverage (``make lp-bench``), the
   unit equivalence and its fault test (``make lp-equiv``, ``make lp-equiv-fault``), the
-  unit tests on their mutants (``make lp-unit-mutants``), and the revision's synthesis,
+  mutant proofs and their fault test (``make lp-mutant-proofs``, ``make
+  lp-mutant-proofs-fault``), the unit tests on their mutants (``make lp-unit-mutants``),
+  and the revision's synthesis,
   flow through global placement (``make flow-ci FLOW_VARIANT=lp``) and ``signoff run
   --early`` of ``signoff/psch-lp.toml`` on its placed DEF (``make lp-early``),
 - release 1.5's synthesized netlist against its digest (``make compact-synth-digest``), the
@@ -653,7 +655,8 @@ The other targets are ``make cases`` (test cases from the model), ``make bench``
 ``make lp-enable-paths``, ``make lp-measure-runs``, ``make lp-power-table``,
 ``make lp-load-rates``, ``make lp-gate-rates``, ``make lp-predict``,
 ``make lp-power-compare``, ``make lp-equiv``, ``make lp-equiv-fault``,
-``make lp-unit-tests``, ``make lp-unit-mutants``, ``make compact-synth-digest``,
+``make lp-unit-tests``, ``make lp-unit-mutants``, ``make lp-mutant-proofs``,
+``make lp-mutant-proofs-fault``, ``make compact-synth-digest``,
 ``make compact-trial``, ``make compact-crossing``, ``make compact-congestion-map``,
 ``make compact-early``, ``make compact-clearance``, ``make compact-pins``,
 ``make compact-power-sources`` and ``make compact-earlier-releases``.

@@ -1074,9 +1074,10 @@ insertion, TopMetal2, scan flush, four-state reset, hand-off), and also:
   each followed by a buffer level.
 - ``unit_equivalence`` proves each changed unit equal to its release 1.1 version by
   sequential equivalence (``make lp-equiv``).
-- ``unit_tests`` runs the unit testbenches of the bin store, the register block and the
-  AXI4-Lite bridge, each on the revision's RTL and on the mutant that it kills
-  (``make lp-unit-mutants``).
+- ``unit_tests`` runs the unit testbenches of the bin store, the register block, the
+  AXI4-Lite bridge, the dwell control and the peak search, each on the revision's RTL and on
+  the mutant that it kills (``make lp-unit-mutants``). Release 1.5's runs had the first
+  three.
 - ``power_table`` sets release 1.1 against release 1.5 by unit and by class, from the
   two sign-off power runs.
 

@@ -978,6 +978,18 @@ PASS psch-lp-strip: 31 passed`` from empty build folders, with 26 of 26 own step
 the figures of the record runs. The release record, *Pinyon-PSCH release 1.5*, gives the
 verdicts, the figures and the digests.
 
+Three of the six mutants that survive the locked testbench on release 1.5's RTL (9, 99 and
+105) had been reasoned, not proved, to change only power or state cleared before it is read.
+A sequential equivalence proof of each mutated unit against the release 1.5 unit then
+failed at once for mutant 9, whose change is an output of the dwell control, and a unit
+test of that output kills it. Mutant 105's difference needs a full pass of reads, so the
+peak search's unit test kills it with a word returned in a search's start cycle. Mutant 99
+did not prove within 900 s with both sides' multipliers in the model (PDR and k-induction
+on Z3, with and without lemmas, and on Yices with them). With lane 0 flattened, lanes 1 and
+2 cut, lane 0's products abstracted under three assumptions and eight lemmas on lane 0's
+pipeline, k-induction at depth 4 on Z3 proved it in 209 s. The run record *Power recovery by
+clock gating*, section *Mutants*, gives the outcomes.
+
 Release 1.6: compact outline
 ----------------------------
 

@@ -271,8 +271,9 @@ These items stay open in release 1.5:
   has a reset, because a reset term would make a register without one load in reset
   cycles where release 1.1 holds it.
 - Six mutants survive the locked testbench (*Power recovery by clock gating*, section
-  *Mutants*). Unit tests kill three of them, and the other three change only power or
-  state that is cleared before it is read, which was reasoned but not proved.
+  *Mutants*). Unit tests of their own units kill five of them (0, 9, 20, 92 and 105), and
+  a sequential equivalence proof shows mutant 99 equal to release 1.5 at the lanes' ports,
+  under three assumptions about one lane's products.
 - The unit equivalence holds ``scan_en`` low, cuts the SRAMs and the unchanged lane, and
   sees no delays, so glitches on the gated clocks are left to timing.
 - The power check counts no glitch power.
@@ -357,3 +358,57 @@ beside release 1.6. Release 1.6's release run rebuilt releases 1.0, 1.1 and 1.5 
 strip and releases 1.1 to 1.4 with the routed netlists and DEFs of their records
 (*Pinyon-PSCH release 1.6*, section *Earlier releases*), so the checkout still rebuilds
 every earlier release.
+
+Open items
+----------
+
+These items stay open in the current releases, 1.1 to 1.6. None of them fails a check,
+and nothing is pending in the sign-off configuration.
+
+For the chip:
+
+- The DRC decks ran without a density check, so the chip's fill and density run must
+  cover the block (every release).
+- The SRAMs are the kit's black boxes in DRC and LVS, so their insides are checked only
+  by the kit (every release).
+- The IR figure counts the block's own grid only, fed from the TopMetal2 crossings of the
+  integration notes, and the chip's grid comes on top (every release).
+- The power check counts no glitch power, so the figures are short of the glitches on the
+  gated clocks and the datapath (every release, and the goals of releases 1.5 and 1.6).
+- The release runs ran the kit's main DRC deck (590 rules), because the sign-off leaves
+  the extra rules out of a release of over 10,000 cells. All 862 rules ran with 0 markers
+  in the runs that each release's section names, on layouts with the release's digests.
+- The compact outline's routed layout keeps 2,791 um2 of cells over its window's low end
+  of 59.5%, so a change that removes more cells needs its outline frozen again (release
+  1.6).
+- The compact outline's gaps beside the macro columns carry hard placement blockages,
+  where the plan names soft ones, because the placer did not keep logic out of soft ones.
+  No repeater, clock buffer or hold cell is placed there either (release 1.6).
+
+For the netlist and its verification:
+
+- A clock gate's enable includes the synchronous reset only where a register behind it
+  has a reset, because a reset term would make a register without one load in reset
+  cycles where release 1.1 holds it (releases 1.5 and 1.6).
+- The locked testbench misses six mutants of release 1.5's RTL (*Power recovery by clock
+  gating*, section *Mutants*), because they change behaviour that the block never shows at
+  its ports. Unit tests of their units kill five of them, and mutant 99 is proved equal to
+  release 1.5 at the lanes' ports under three assumptions about one lane's products. That
+  mutant 9 changes only the bin clock at the block's ports rests on reasoning (releases 1.5
+  and 1.6).
+- The unit equivalence holds ``scan_en`` low, cuts the SRAMs and the unchanged lane and
+  has no delays, so scan shift through the gates and glitches on the gated clocks are
+  left to the scan flush and to timing (releases 1.5 and 1.6).
+- The sign-off's RTL check rests on random cycles for the lane accumulator bits, which it
+  notes as not a full proof (every release).
+- The SAT tests judge a START or ABORT only within its write's window (29 edges), no
+  mutant fell on the SAT patch, the tapped carries rest on the equivalence check, and the
+  254 unused spares are tied and counted but not tested (release 1.4).
+- The derivative's mutant that cuts the bin write address to 9 bits is killed only by the
+  bin store's unit test, an own step (releases 1.3 and 1.4).
+- Releases 1.0 to 1.2 are synthesized against the kit's newer cell Liberty, so they map
+  against slower cells than the flow and sign-off time with (section *Scope of the
+  figures*).
+- In the 512x64 read path of releases 1.0 to 1.2, two gates (the capture register's load
+  enable) stand between DOUT and the capture register, which the plan's budget allows and
+  the sign-off times.

@@ -114,17 +114,17 @@ included, are kept.
 Outline passes
 --------------
 
-=====  ==================================  ===========  ==========  ========  =============
+=====  ==================================  ============  ==========  ========  =============
 Pass   Cell area for S (um2)               S lp / strip  Power (mW)  Setup     Routed cells
-                                           (um)                      (ns)      (um2)
-=====  ==================================  ===========  ==========  ========  =============
-1      824,537, the synthesis's estimate   45.36 /      26.616 /    +1.035 /  804,460 /
-       for both                            287.28       25.757      +0.947    799,586
-2      804,460 and 799,586, frozen         60.48 /      26.420 /    +0.945 /  802,600 /
-                                           306.18       26.628      +0.992    800,214
-3      as pass 2, with the SRAM lead       60.48 /      26.418 /    +0.954 /  802,270 /
-       repair                              306.18       26.634      +0.992    800,499
-=====  ==================================  ===========  ==========  ========  =============
+                                           (um)                       (ns)      (um2)
+=====  ==================================  ============  ==========  ========  =============
+1      824,537, the synthesis's estimate   45.36 /       26.616 /    +1.035 /  804,460 /
+       for both                            287.28        25.757      +0.947    799,586
+2      804,460 and 799,586, frozen         60.48 /       26.420 /    +0.945 /  802,600 /
+                                           306.18        26.628      +0.992    800,214
+3      as pass 2, with the SRAM lead       60.48 /       26.418 /    +0.954 /  802,270 /
+       repair                              306.18        26.634      +0.992    800,499
+=====  ==================================  ============  ==========  ========  =============
 
 Pass 1's figures come from ``--only power,slack`` runs on its layouts, made on the
 working tree before the RTL's commit d51e5fb, and pass 2's and 3's from record runs at
@@ -211,16 +211,16 @@ release 1.1's base. Hold is +0.079 ns at fast, into the segment store's SRAM (re
 +0.056 ns). ``make lp-enable-paths`` times every gate's enable at slow on the release run's
 layout:
 
-=================================================  =========  ========================
+=================================================  ==========  ========================
 Gate (base)                                        Slack (ns)  Start
-=================================================  =========  ========================
-``u_engine.u_lanes.g_lane[0].u_lane.u_gate``       +1.610     ``u_lanes.step_q[7]``
+=================================================  ==========  ========================
+``u_engine.u_lanes.g_lane[0].u_lane.u_gate``       +1.610      ``u_lanes.step_q[7]``
 (release 1.0's)
-``u_report.g_queue[3].u_queue_gate``               +1.802     ``pk_ready``
-``u_report.g_queue[0].u_queue_gate``               +1.813     ``pk_ready``
-``u_bins.g_pair[4].u_addr_gate``                   +1.956     ``u_bins.rmw_pipe[4]``
-``u_bins.g_pair[4].u_din_gate``                    +2.152     ``u_bins.rmw_pipe[4]``
-=================================================  =========  ========================
+``u_report.g_queue[3].u_queue_gate``               +1.802      ``pk_ready``
+``u_report.g_queue[0].u_queue_gate``               +1.813      ``pk_ready``
+``u_bins.g_pair[4].u_addr_gate``                   +1.956      ``u_bins.rmw_pipe[4]``
+``u_bins.g_pair[4].u_din_gate``                    +2.152      ``u_bins.rmw_pipe[4]``
+=================================================  ==========  ========================
 
 The report queue's gates take the enable from ``pk_ready`` (input delay 4.3 ns), the
 latest of the new enables, and keep 1.8 ns. The SRAM clock leads stay in release 1.0's
@@ -235,40 +235,85 @@ The sign-off's mutation check in the release runs caught 27 of 30 mutants (90%) 
 18, and 101 in control) and set three aside by its rule as changes of idle SRAM pins or an
 open gate's enable (8, 15, and 95 in control), redrawing each. Six survived:
 
-=====  ====================================================  ================================
-No.    Mutation                                              Why the locked testbench misses it
-=====  ====================================================  ================================
-0      ``sample_pos[12]`` stuck at 0 in pair 0's write        Pair 0's address register also
-       decode (``psch_bin_store``)                           loads on writes to pair 4. It
-                                                             matters only when a search read
-                                                             and a bin write meet in one
-                                                             cycle, which the dwell control
-                                                             never lets happen. The bin
-                                                             store's unit test makes them meet.
-9      ``state_armed`` inverted in ``bin_active``            The bin gate opens while idle and
-       (``psch_dwell_control``)                              closes while armed, where no bin
-                                                             access is in flight and each access
-                                                             opens it anyway. Only power changes.
-20     ``ctrl_rst_q`` stuck at 0 (``psch_registers``)        The core takes a toggle edge in a
-                                                             ctrl reset as a request. The
-                                                             register block's unit test makes
-                                                             that edge with a write pending.
-92     ``ar_grant`` stuck at 0 in ``s_axil_wready``          WREADY rises in the cycle a read
-       (``psch_axil_bridge``)                                is taken, which the testbench's
-                                                             master never offers together. The
-                                                             bridge's unit test does.
-99     lane ``op_valid`` stuck at 1 (``psch_lanes``)         The lane adds zero terms outside its
-                                                             operations, so only power changes.
-105    ``take`` stuck at 1 in the ``taken`` logic            A last, failed check marks a peak
-       (``psch_peak_search``)                                taken as the search ends, and the
-                                                             mark is cleared at the next start.
-=====  ====================================================  ================================
+=====  ======================================================  ================================
+No.    Mutation                                                Why the locked testbench misses it
+=====  ======================================================  ================================
+0      ``sample_pos[12]`` stuck at 0 in pair 0's write         Pair 0's address register also
+       decode (``psch_bin_store``)                             loads on writes to pair 4. It
+                                                               matters only when a search read
+                                                               and a bin write meet in one
+                                                               cycle, which the dwell control
+                                                               never lets happen. The bin
+                                                               store's unit test makes them meet.
+9      ``state_armed`` inverted in ``bin_active``              The bin gate opens while idle and
+       (``psch_dwell_control``)                                reporting and closes while armed,
+                                                               where no bin access is in flight
+                                                               and each access opens it anyway.
+                                                               The dwell control's own output
+                                                               changes, and its unit test checks
+                                                               ``bin_active`` in every state.
+20     ``ctrl_rst_q`` stuck at 0 (``psch_registers``)          The core takes a toggle edge in a
+                                                               ctrl reset as a request. The
+                                                               register block's unit test makes
+                                                               that edge with a write pending.
+92     ``ar_grant`` stuck at 0 in ``s_axil_wready``            WREADY rises in the cycle a read
+       (``psch_axil_bridge``)                                  is taken, which the testbench's
+                                                               master never offers together. The
+                                                               bridge's unit test does.
+99     lane ``op_valid`` stuck at 1 (``psch_lanes``)           The lane adds zero terms outside its
+                                                               operations, so only power changes.
+                                                               Proved equal at the lanes' ports.
+105    ``take`` stuck at 1 in the ``taken`` logic              A last, failed check marks a peak
+       (``psch_peak_search``)                                  taken as the search ends. The next
+                                                               start clears the mark, but the
+                                                               candidate stage reads it at that
+                                                               same edge, so a word returned in
+                                                               the start cycle is judged against
+                                                               a stale peak. The bin store never
+                                                               returns one then. The peak
+                                                               search's unit test does.
+=====  ======================================================  ================================
 
-No survivor lies on a line that the revision changed. The unit tests (``make
-lp-unit-tests``) and their runs on each mutant (``make lp-unit-mutants``) are listed in
-*Pinyon-PSCH release 1.5*. By the reasoning in the table, mutants 9, 99 and 105 change
-only power or state that is cleared before it is read, so no test can see them at a port.
-That reasoning was not proved, and they stay listed as survivors.
+No survivor lies on a line that the revision changed. Mutants 9, 99 and 105 were at first
+reasoned to change only power or state that is cleared before it is read. That reasoning was
+put to a sequential equivalence proof of each mutated unit against the release 1.5 unit
+(``make lp-mutant-proofs``, described in *Unit equivalence of the power revision*, section
+*Mutant proofs*), and unit tests now kill five of the six survivors, each test on the
+revision's RTL and on its mutant (``make lp-unit-tests`` and ``make lp-unit-mutants``):
+
+=======  ======================  ===============================  ================================
+Mutant   Unit                    Proof (engine, time)             Outcome
+=======  ======================  ===============================  ================================
+0        ``psch_bin_store``      not run                          killed by ``psch_bin_store_tb``
+9        ``psch_dwell_control``  fails in step 0, ``bin_active``  killed by
+                                 differs in IDLE (PDR, 1 s)       ``psch_dwell_control_tb``
+20       ``psch_registers``      not run                          killed by ``psch_registers_tb``
+92       ``psch_axil_bridge``    fails after one edge at          killed by ``psch_axil_bridge_tb``
+                                 ``s_axil_wready`` (PDR, 1 s)
+99       ``psch_lanes``          passes (k-induction at depth 4   equivalent at the lanes' ports
+                                 on Z3, 209 s)
+105      ``psch_peak_search``    not run                          killed by ``psch_peak_search_tb``
+=======  ======================  ===============================  ================================
+
+Mutant 9 changes an output of the dwell control, so its proof fails in the first step, and
+that counterexample became the dwell control's unit test, which checks ``bin_active`` in
+every state against the plan's rule (open from START until the search ends). At the
+block's ports the mutant changes only when the bin clock runs, which the reasoning above
+still holds but no proof covers. Mutant 92's proof is the one that is seen to fail on a
+mutant that changes a port.
+
+Mutant 105's reasoning was wrong at the unit's ports, because the stale mark is read once
+more, at the start edge. Its difference needs a full pass of 5,120 reads after that start,
+beyond a bounded proof, so no proof was run. The peak search's unit test runs a search that
+takes its first peak at position 0, one that takes none, and one with a word on the read
+port in the start cycle, which the release 1.5 unit reports as the first peak and the
+mutant drops.
+
+Mutant 99 is equivalent. The proof holds the lanes' outputs, the inputs of the two cut lanes,
+lane 0's accumulators and every other register equal in every step, from any common start
+state. It rests on three assumptions about lane 0's products (equal operands give equal
+products, zero samples give zero products), because no solver proved the two sides'
+multipliers equal within 900 s.
 
 Pictures
 --------

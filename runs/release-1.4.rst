@@ -63,16 +63,19 @@ Power (workload at 8.51 ns, typical)        49.2 mW
 Wire length                                 3.360 m
 DRC markers, LVS                            0, clean
 Equivalence with the patched RTL's netlist  6 of 6 items
+Testbench on the patched RTL (bench check)  16 of 16 items
 Coverage, lines and branches                99.4%, 99.0%
 Mutants, all and control                    28 of 30, 15 of 20
 SRAM clock leads, slow                      0.886 to 1.064 ns
 SRAM clock leads, fast                      0.374 to 0.462 ns
 Crossings, ctrl minus core, worst           0.111 ns (slow)
 core_clk insertion at slow                  2.888 to 3.199 ns
-Scan chains                                 7 x 947, 104 (6,733 flops)
+Scan chains, each flushed                   7 x 947, 104 (6,733 flops)
 Pins compared with release 1.3              409 of 409 in layer, shape and position
 ==========================================  ==========================================
 
+The derivative keeps release 1.1's four clock gates (the three lanes' and the bin path's),
+and the power revision's check of a buffer level behind each gate does not apply to it.
 Against release 1.3, the worst setup and hold paths are the same, and shift mode keeps
 0.81 ns less setup slack (+8.520 ns), on the 1,020 um of scan links of the clamp flop.
 

@@ -76,7 +76,7 @@ SRAM clock leads, slow                      0.591 to 0.748 ns             0.565 
 SRAM clock leads, fast                      0.249 to 0.337 ns             0.254 to 0.320 ns
 Crossings, ctrl minus core, worst           0.093 ns (slow)               0.080 ns (slow)
 core_clk insertion at slow                  2.475 to 2.796 ns             2.558 to 2.857 ns
-Scan chains                                 5 x 995, 2 x 996, 104         5 x 995, 2 x 996, 104
+Scan chains, each flushed                   5 x 995, 2 x 996, 104         5 x 995, 2 x 996, 104
                                             (7,071 flops)                 (7,071 flops)
 Signal pins against release 1.0's base      409 of 409 in position,       409 of 409 in position,
                                             layer and shape               layer and shape
@@ -86,9 +86,14 @@ Supply straps against release 1.0's base    63 of 63 by x, width and      63 of 
 
 Release 1.1's base kept +0.953 ns of setup and +0.056 ns of hold, and its SRAM leads were
 0.542 to 0.713 ns at slow and 0.233 to 0.308 ns at fast, so both revisions keep release
-1.1's timing and SRAM window. In the ``lp`` run the unit equivalence proved every unit with ``abc pdr``
+1.1's timing and SRAM window. The clearance at the SRAM pin edges, a target of the compact
+outline alone, was not measured on these layouts. In the ``lp`` run the unit equivalence proved every unit with ``abc pdr``
 (the register block in 246 s, the lanes in 137 s) or, for the first stage, the bin store
 and the peak search, by k-induction at depth 4 with ``smtbmc z3`` (at most 124 s).
+After the release, the unit tests of the dwell control and the peak search joined ``make
+lp-unit-mutants`` and kill mutants 9 and 105, and ``make lp-mutant-proofs`` proves mutant 99
+equal to release 1.5 at the lanes' ports (run record *Power recovery by clock gating*,
+section *Mutants*). The release runs' own step ``unit_tests`` ran the first three tests.
 
 Digests
 -------
@@ -96,19 +101,19 @@ Digests
 SHA-256 of the files that the release runs wrote, with the layout flow on 8 threads. The
 GDS carries the commit time of the checkout as its dates (``scripts/gds_dates.py``):
 
-========================  ================================================================
-File                      SHA-256
-========================  ================================================================
-Synthesized ``psch.v``    ca33300bb3515f5e3dbc578e7ab8e37c6668e92d2552894089d3a727bb0c4f12
-``lp`` ``6_final.v``      603917d51ac0bb480b384fb4b4f3b68c9641aeb6c5d4d8704dee19c5a4ae827b
-``lp`` ``6_final.def``    1ebfa23923ece8d8833fe83c408b04058e0160d83f22783fe1d13a900ae10ac3
-``lp`` ``psch.gds``       91cad99f881b8399e40bcd5b48803816d554bd6cee2133c44dcd2195ad67a702
-``lp`` ``psch.lef``       93895ca2920624cd80fa144c0ff3fd8fb58d608d853fca61c4cff1b26b61330a
+============================  ================================================================
+File                          SHA-256
+============================  ================================================================
+Synthesized ``psch.v``        ca33300bb3515f5e3dbc578e7ab8e37c6668e92d2552894089d3a727bb0c4f12
+``lp`` ``6_final.v``          603917d51ac0bb480b384fb4b4f3b68c9641aeb6c5d4d8704dee19c5a4ae827b
+``lp`` ``6_final.def``        1ebfa23923ece8d8833fe83c408b04058e0160d83f22783fe1d13a900ae10ac3
+``lp`` ``psch.gds``           91cad99f881b8399e40bcd5b48803816d554bd6cee2133c44dcd2195ad67a702
+``lp`` ``psch.lef``           93895ca2920624cd80fa144c0ff3fd8fb58d608d853fca61c4cff1b26b61330a
 ``lp-strip`` ``6_final.v``    0bbadf16edad2d4b2b0e5c38dece9dc129b02b0e0e215229ae611fe82f6314ce
 ``lp-strip`` ``6_final.def``  2a14bbc311e444fccbc43bca3d911427d77bd35b7a264dc5b149421d3f12d11b
 ``lp-strip`` ``psch.gds``     bcf271a1dc0010cc606f8222f58e23a783a5d99baf36be8acd902df63f08dd06
 ``lp-strip`` ``psch.lef``     663b9cdc47c2d06b9e84a0a6d3f359245ad48e293c12395c789d1eb7b8060466
-========================  ================================================================
+============================  ================================================================
 
 The synthesized netlist and both routed netlists equal those of the record runs' layouts
 in another build folder and checkout.

@@ -74,7 +74,7 @@ SRAM clock leads, slow                       0.550 to 0.725 ns
 SRAM clock leads, fast                       0.251 to 0.318 ns
 Crossings, ctrl minus core, worst            0.033 ns (slow)
 core_clk insertion at slow                   2.334 to 2.808 ns
-Scan chains                                  5 x 995, 2 x 996, 104 (7,071 flops)
+Scan chains, each flushed                    5 x 995, 2 x 996, 104 (7,071 flops)
 Signal pins against release 1.0's base       409 of 409 by name, edge, layer, shape
                                              and order
 Supply straps                                31 VDD and 30 VSS on TopMetal1, 4 um
