@@ -373,8 +373,9 @@ For the chip:
   by the kit (every release).
 - The IR figure counts the block's own grid only, fed from the TopMetal2 crossings of the
   integration notes, and the chip's grid comes on top (every release).
-- The power check counts no glitch power, so the figures are short of the glitches on the
-  gated clocks and the datapath (every release, and the goals of releases 1.5 and 1.6).
+- The power check counts no glitch power, so the figures and the power goals of releases
+  1.5 and 1.6 leave out any power of glitches on the gated clocks and in the datapath
+  (every release).
 - The release runs ran the kit's main DRC deck (590 rules), because the sign-off leaves
   the extra rules out of a release of over 10,000 cells. All 862 rules ran with 0 markers
   in the runs that each release's section names, on layouts with the release's digests.
