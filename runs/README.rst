@@ -987,8 +987,11 @@ peak search's unit test kills it with a word returned in a search's start cycle.
 did not prove within 900 s with both sides' multipliers in the model (PDR and k-induction
 on Z3, with and without lemmas, and on Yices with them). With lane 0 flattened, lanes 1 and
 2 cut, lane 0's products abstracted under three assumptions and eight lemmas on lane 0's
-pipeline, k-induction at depth 4 on Z3 proved it in 209 s. The run record *Power recovery by
-clock gating*, section *Mutants*, gives the outcomes.
+pipeline, k-induction at depth 4 on Z3 proved it in 209 s (``make lp-mutant-proofs`` on the
+files of b053814). The run record *Power recovery by clock gating*, section *Mutants*, gives
+the outcomes. ``.ci/run`` on a clean clone at a869f0e, with an empty HOME, passed 32 of 32
+steps in 26 minutes, the mutant proofs in 238 s (mutant 99 in 237 s) and their fault test in
+9 s.
 
 Release 1.6: compact outline
 ----------------------------

@@ -279,7 +279,8 @@ reasoned to change only power or state that is cleared before it is read. That r
 put to a sequential equivalence proof of each mutated unit against the release 1.5 unit
 (``make lp-mutant-proofs``, described in *Unit equivalence of the power revision*, section
 *Mutant proofs*), and unit tests now kill five of the six survivors, each test on the
-revision's RTL and on its mutant (``make lp-unit-tests`` and ``make lp-unit-mutants``):
+revision's RTL and on its mutant (``make lp-unit-tests`` and ``make lp-unit-mutants``). The
+proofs' figures below come from ``make lp-mutant-proofs`` on the files of b053814:
 
 =======  ======================  ===============================  ================================
 Mutant   Unit                    Proof (engine, time)             Outcome
