@@ -107,8 +107,8 @@
    end
  
 +  // flag the edge at which warm rises
-+  assign warm_rise = !rst & push & !warm & (warm_count == 9'(WARM_SAMPLES - 1));
++  assign warm_rise = !rst & take & !warm & (warm_count == 10'(WARM_SAMPLES - 1));
 +
-   // count the warm-up, restarted by a drop
-   always_ff @(posedge clk) begin
-     if (rst) begin
+   // Count the warm-up in samples taken, restarted by a drop. A drop finds the store full, and
+   // its DEPTH samples from before the drop are taken first, so the count restarts DEPTH below
+   // zero and counts only samples written after the drop.

@@ -280,6 +280,7 @@ module psch
     .rst            (ctrl_rst_q),
     .rst_next       (!ctrl_rst_n),
     .core_rst       (core_rst_q),
+    .core_rst_next  (!core_rst_n),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awprot  (s_axil_awprot),
     .s_axil_awvalid (s_axil_awvalid),

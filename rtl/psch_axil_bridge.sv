@@ -5,6 +5,7 @@ module psch_axil_bridge (
   input  logic        rst,
   input  logic        rst_next,
   input  logic        core_rst,
+  input  logic        core_rst_next,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] s_axil_awaddr,
@@ -123,8 +124,9 @@ module psch_axil_bridge (
   assign bvalid_next = b_keep | (answer & req_write) | write_fail;
   assign rvalid_next = r_keep | (answer & !req_write) | read_fail;
 
-  // open the ready outputs only when idle and out of both resets
-  assign open_next = !rst_next & !core_rst & (rst | (!waiting_next & !bvalid_next & !rvalid_next));
+  // Open the ready outputs only when idle and out of both resets. The core reset pin closes
+  // them at the ctrl edge that samples it low, as rst_next does for the ctrl reset.
+  assign open_next = !rst_next & !core_rst_next & !core_rst & (rst | (!waiting_next & !bvalid_next & !rvalid_next));
   assign aw_open = rst | (!aw_have_next & (w_have_next | !ar_have_next));
   assign w_open = rst | (!w_have_next & (aw_have_next | !ar_have_next));
   assign ar_open = rst | (!aw_have_next & !w_have_next & !ar_have_next);

@@ -287,6 +287,7 @@ module psch
     .rst            (ctrl_rst_q),
     .rst_next       (!ctrl_rst_n),
     .core_rst       (core_rst_q),
+    .core_rst_next  (!core_rst_n),
     .scan_en        (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awprot  (s_axil_awprot),

@@ -39,7 +39,7 @@ module psch_sample_input
   logic [2:0]        read_ptr;
   logic [3:0]        fill;
   logic [4:0]        gap;
-  logic [8:0]        warm_count;
+  logic [9:0]        warm_count;
 
   logic take;
   logic lose;
@@ -145,7 +145,7 @@ module psch_sample_input
   end
 
   // flag the edge at which warm rises
-  assign warm_rise = !rst & push & !warm & (warm_count == 9'(WARM_SAMPLES - 1));
+  assign warm_rise = !rst & take & !warm & (warm_count == 10'(WARM_SAMPLES - 1));
 
   // flag a drop
   always_ff @(posedge clk) begin
@@ -156,24 +156,26 @@ module psch_sample_input
     end
   end
 
-  // count the warm-up, restarted by a drop
+  // Count the warm-up in samples taken, restarted by a drop. A drop finds the store full, and
+  // its DEPTH samples from before the drop are taken first, so the count restarts DEPTH below
+  // zero and counts only samples written after the drop.
   psch_clock_gate u_warm_gate (
     .clk         (clk),
-    .enable      (rst | lose | (push & !warm)),
+    .enable      (rst | lose | (take & !warm)),
     .test_enable (scan_en),
     .gated_clk   (warm_clk)
   );
 
   always_ff @(posedge warm_clk) begin
     if (rst) begin
-      warm_count <= 9'd0;
+      warm_count <= 10'd0;
       warm <= 1'b0;
     end else if (lose) begin
-      warm_count <= 9'd0;
+      warm_count <= 10'(-DEPTH);
       warm <= 1'b0;
     end else begin
-      warm_count <= warm_count + 9'd1;
-      warm <= warm_count == 9'(WARM_SAMPLES - 1);
+      warm_count <= warm_count + 10'd1;
+      warm <= warm_count == 10'(WARM_SAMPLES - 1);
     end
   end
 
