@@ -126,7 +126,7 @@ proc psch_balance_clocks {} {
   psch_estimate
   set pairs [crossing_pairs]
   set offset [psch_crossing_offset $pairs $scene]
-  puts [format "clock balance: ctrl minus core %.3f ns at the crossings before, with %s" $offset $cell]
+  puts [format "clock balance: ctrl minus core %.3f ns at %d crossing pairs before, with %s" $offset [llength $pairs] $cell]
   set count 0
   while {$offset < -$ctrl_aim && $count < 80} {
     set buffer [insert_buffer -buffer_cell $cell -net [[$port getNet] getName] \

@@ -111,34 +111,61 @@ proc sram_lead {inst scene} {
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
 }
 
-# Flop pairs across the clocks: a flop fed through buffers alone from a flop
-# of the other clock, as a list of {launch capture}
+# Register pairs across the clocks, from the launch and capture registers of every timing
+# path between them, as a list of {launch_clock_pin capture_clock_pin}. Scan pins and paths
+# from or to ports are left out.
 proc crossing_pairs {} {
+  set block [ord::get_db_block]
   set pairs {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} {
-      continue
-    }
-    set source [source_flop [[$inst findITerm D] getNet]]
-    if {$source ne "NULL"} {
-      lappend pairs [list [$source getName] [$inst getName]]
+  foreach {from to} {core_clk ctrl_clk ctrl_clk core_clk} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+      -group_path_count 1000000 -endpoint_path_count 1000000 -unique_paths_to_endpoint]
+    foreach end $ends {
+      set path [$end path]
+      set capture_pin [get_full_name [$path pin]]
+      set pins [lmap pin [$path pins] {get_full_name $pin}]
+      if {[lindex $pins 0] ne $capture_pin} {
+        utl::error FLW 957 "crossing pairs: path to $capture_pin does not list its end first"
+      }
+      if {![string match */* $capture_pin] || [regexp {/(SCD|SCE)$} $capture_pin]} {
+        continue
+      }
+      set launch_pin [lsearch -inline -regexp [lrange $pins 1 end] {/(A_)?CLK$}]
+      if {$launch_pin eq ""} {
+        continue
+      }
+      regsub {/[^/]+$} $capture_pin {} capture
+      set inst [$block findInst $capture]
+      if {$inst eq "NULL"} {
+        utl::error FLW 958 "crossing pairs: no instance $capture"
+      }
+      set capture_clock_pin "$capture/[expr {[[$inst getMaster] isBlock] ? "A_CLK" : "CLK"}]"
+      dict set pairs [list $launch_pin $capture_clock_pin] 1
     }
   }
-  return $pairs
+  return [dict keys $pairs]
 }
 
-# ctrl minus core arrival for each crossing pair, as a dict from direction to values
-proc crossing_differences {pairs scene} {
+# ctrl minus core arrival for each crossing pair, as a dict from direction to values; the
+# worst pair of each direction goes into the caller's variable worst_pairs if one is named
+proc crossing_differences {pairs scene {worst_pairs ""}} {
   set differences {}
   foreach pair $pairs {
-    lassign $pair launch_name capture_name
-    lassign [clock_arrival "$capture_name/CLK" $scene 1] capture_clock capture
-    lassign [clock_arrival "$launch_name/CLK" $scene 1] launch_clock launch
+    lassign $pair launch_pin capture_pin
+    lassign [clock_arrival $capture_pin $scene 1] capture_clock capture
+    lassign [clock_arrival $launch_pin $scene 1] launch_clock launch
     if {$capture_clock eq $launch_clock || $capture eq "" || $launch eq ""} {
       continue
     }
     set ctrl_minus_core [expr {$capture_clock eq "ctrl_clk" ? $capture - $launch : $launch - $capture}]
     dict lappend differences "$launch_clock to $capture_clock" $ctrl_minus_core
+    if {$worst_pairs ne ""} {
+      upvar 1 $worst_pairs worst
+      set direction "$launch_clock to $capture_clock"
+      if {![dict exists $worst $direction] || abs($ctrl_minus_core) > abs([lindex [dict get $worst $direction] 0])} {
+        dict set worst $direction [list $ctrl_minus_core $launch_pin $capture_pin]
+      }
+    }
   }
   return $differences
 }

@@ -6,7 +6,9 @@
 # - R11: each SRAM clock pin 0.5 to 0.8 ns ahead of the mean of its channel
 #   registers, at the slow corner, where the SRAMs' hold need was sized;
 # - R12: at every crossing register pair, ctrl_clk arrives within 0.2 ns of
-#   core_clk, at each corner.
+#   core_clk, at each corner, in both directions. The pairs are the launch and
+#   capture registers of every timing path between the two clocks; a clock
+#   gate's capture register is its enable latch, clocked at the gate's CLK pin.
 # Prints one 'insertion verdict' line and exits 1 when a rule fails or a
 # figure cannot be read.
 #
@@ -90,16 +92,21 @@ foreach scene $::env(CORNERS) {
 # R12: ctrl tree against core tree at the crossing registers
 set pairs [crossing_pairs]
 foreach scene $::env(CORNERS) {
-  set differences [crossing_differences $pairs $scene]
-  if {[dict size $differences] == 0} {
-    lappend failures "no crossing register pair found at $scene"
+  set worst_pairs {}
+  set differences [crossing_differences $pairs $scene worst_pairs]
+  foreach direction {"core_clk to ctrl_clk" "ctrl_clk to core_clk"} {
+    if {![dict exists $differences $direction]} {
+      lappend failures "no crossing register pair $direction found at $scene"
+    }
   }
   dict for {direction values} $differences {
     set worst [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
     puts [format "insertion %s crossing %s: %d pairs, ctrl minus core %.3f to %.3f ns, worst %.3f ns against 0.2 ns" \
       $scene $direction [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $worst]
+    lassign [dict get $worst_pairs $direction] difference launch_pin capture_pin
+    puts [format "insertion %s crossing %s worst pair: %s to %s, %+.3f ns" $scene $direction $launch_pin $capture_pin $difference]
     if {$worst > 0.2} {
-      lappend failures [format "R12: %s at %s differs by %.3f ns" $direction $scene $worst]
+      lappend failures [format "R12: %s at %s differs by %.3f ns, %s to %s" $direction $scene $worst $launch_pin $capture_pin]
     }
   }
 }
