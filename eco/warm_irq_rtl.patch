@@ -1,22 +1,22 @@
 --- a/rtl/psch.sv
 +++ b/rtl/psch.sv
-@@ -58,6 +58,7 @@
-   logic signed [7:0] frame_q;
+@@ -59,6 +59,7 @@
    logic [12:0]       frame_pos;
+   logic              frame_warm;
    logic              warm;
 +  logic              warm_rise;
    logic              drop;
  
    // dwell control
-@@ -139,6 +140,7 @@
-     .frame_q     (frame_q),
+@@ -141,6 +142,7 @@
      .frame_pos   (frame_pos),
+     .frame_warm  (frame_warm),
      .warm        (warm),
 +    .warm_rise   (warm_rise),
      .drop        (drop)
    );
  
-@@ -258,6 +260,7 @@
+@@ -261,6 +263,7 @@
      .start_ok        (start_ok),
      .abort_ok        (abort_ok),
      .warm            (warm),
@@ -94,21 +94,21 @@
        irq_level <= |(irq_status & irq_enable);
 --- a/rtl/psch_sample_input.sv
 +++ b/rtl/psch_sample_input.sv
-@@ -13,6 +13,7 @@
-   output logic signed [7:0] frame_q,
+@@ -14,6 +14,7 @@
    output logic [12:0]       frame_pos,
+   output logic              frame_warm,
    output logic              warm,
 +  output logic              warm_rise,
    output logic              drop
  );
  
-@@ -115,6 +116,9 @@
+@@ -120,6 +121,9 @@
      end
    end
  
 +  // flag the edge at which warm rises
-+  assign warm_rise = !rst & take & !warm & (warm_count == 10'(WARM_SAMPLES - 1));
++  assign warm_rise = !rst & push & !warm & (warm_count == 9'(WARM_SAMPLES - 1));
 +
-   // Count the warm-up in samples taken, restarted by a drop. A drop finds the store full, and
-   // its DEPTH samples from before the drop are taken first, so the count restarts DEPTH below
-   // zero and counts only samples written after the drop.
+   // count the warm-up, restarted by a drop
+   always_ff @(posedge clk) begin
+     if (rst) begin

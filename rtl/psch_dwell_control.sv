@@ -7,6 +7,7 @@ module psch_dwell_control
   input  logic        rst,
   input  logic        frame_start,
   input  logic [12:0] frame_pos,
+  input  logic        frame_warm,
   input  logic        warm,
   input  logic        drop,
   input  logic        cmd_start,
@@ -67,7 +68,8 @@ module psch_dwell_control
   // Tag the frames of the dwell
   assign slot_first = slot == 6'd0;
   assign slot_last = slot == (dwell_len - 6'd1);
-  assign dwell_frame = frame_start && !cancel && ((state_armed && (frame_pos == '0)) || state_running);
+  assign dwell_frame = frame_start && !cancel
+                       && ((state_armed && (frame_pos == '0) && frame_warm) || state_running);
 
   always_ff @(posedge clk) begin
     if (rst) begin

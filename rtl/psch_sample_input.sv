@@ -12,6 +12,7 @@ module psch_sample_input
   output logic signed [7:0] frame_i,
   output logic signed [7:0] frame_q,
   output logic [12:0]       frame_pos,
+  output logic              frame_warm,
   output logic              warm,
   output logic              drop
 );
@@ -23,6 +24,7 @@ module psch_sample_input
     logic [7:0]  i;
     logic [7:0]  q;
     logic [12:0] pos;
+    logic        warm;
   } entry_t;
 
   logic              valid_pin;
@@ -34,7 +36,7 @@ module psch_sample_input
   logic [2:0]        read_ptr;
   logic [3:0]        fill;
   logic [4:0]        gap;
-  logic [9:0]        warm_count;
+  logic [8:0]        warm_count;
 
   logic take;
   logic lose;
@@ -63,10 +65,12 @@ module psch_sample_input
     end
   end
 
-  // write the store
+  // Write the store. Each sample keeps the warm flag of its write, so that a dwell can start
+  // only on a sample written after the warm-up, whose correlations then never reach back
+  // across a drop.
   always_ff @(posedge clk) begin
     if (push) begin
-      store[write_ptr] <= '{i: i_pin, q: q_pin, pos: position};
+      store[write_ptr] <= '{i: i_pin, q: q_pin, pos: position, warm: warm};
     end
   end
 
@@ -112,25 +116,24 @@ module psch_sample_input
       frame_i <= store[read_ptr].i;
       frame_q <= store[read_ptr].q;
       frame_pos <= store[read_ptr].pos;
+      frame_warm <= store[read_ptr].warm;
     end
   end
 
-  // Count the warm-up in samples taken, restarted by a drop. A drop finds the store full, and
-  // its DEPTH samples from before the drop are taken first, so the count restarts DEPTH below
-  // zero and counts only samples written after the drop.
+  // count the warm-up, restarted by a drop
   always_ff @(posedge clk) begin
     if (rst) begin
-      warm_count <= 10'd0;
+      warm_count <= 9'd0;
       warm <= 1'b0;
       drop <= 1'b0;
     end else begin
       drop <= lose;
       if (lose) begin
-        warm_count <= 10'(-DEPTH);
+        warm_count <= 9'd0;
         warm <= 1'b0;
-      end else if (take & !warm) begin
-        warm_count <= warm_count + 10'd1;
-        warm <= warm_count == 10'(WARM_SAMPLES - 1);
+      end else if (push & !warm) begin
+        warm_count <= warm_count + 9'd1;
+        warm <= warm_count == 9'(WARM_SAMPLES - 1);
       end
     end
   end

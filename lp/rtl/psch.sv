@@ -57,6 +57,7 @@ module psch
   logic signed [7:0] frame_i;
   logic signed [7:0] frame_q;
   logic [12:0]       frame_pos;
+  logic              frame_warm;
   logic              warm;
   logic              warm_rise;
   logic              drop;
@@ -140,6 +141,7 @@ module psch
     .frame_i     (frame_i),
     .frame_q     (frame_q),
     .frame_pos   (frame_pos),
+    .frame_warm  (frame_warm),
     .warm        (warm),
     .warm_rise   (warm_rise),
     .drop        (drop)
@@ -150,6 +152,7 @@ module psch
     .rst             (core_rst_q),
     .frame_start     (frame_start),
     .frame_pos       (frame_pos),
+    .frame_warm      (frame_warm),
     .warm            (warm),
     .drop            (drop),
     .cmd_start       (cmd_start),

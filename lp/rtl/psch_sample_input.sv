@@ -13,6 +13,7 @@ module psch_sample_input
   output logic signed [7:0] frame_i,
   output logic signed [7:0] frame_q,
   output logic [12:0]       frame_pos,
+  output logic              frame_warm,
   output logic              warm,
   output logic              warm_rise,
   output logic              drop
@@ -25,6 +26,7 @@ module psch_sample_input
     logic [7:0]  i;
     logic [7:0]  q;
     logic [12:0] pos;
+    logic        warm;
   } entry_t;
 
   logic              valid_pin;
@@ -39,7 +41,7 @@ module psch_sample_input
   logic [2:0]        read_ptr;
   logic [3:0]        fill;
   logic [4:0]        gap;
-  logic [9:0]        warm_count;
+  logic [8:0]        warm_count;
 
   logic take;
   logic lose;
@@ -80,7 +82,9 @@ module psch_sample_input
     end
   end
 
-  // write the store, one gate per entry
+  // Write the store, one gate per entry. Each sample keeps the warm flag of its write, so
+  // that a dwell can start only on a sample written after the warm-up, whose correlations
+  // then never reach back across a drop.
   for (genvar k = 0; k < DEPTH; k++) begin : g_store
     psch_clock_gate u_store_gate (
       .clk         (clk),
@@ -90,7 +94,7 @@ module psch_sample_input
     );
 
     always_ff @(posedge store_clk[k]) begin
-      store[k] <= '{i: i_pin, q: q_pin, pos: position};
+      store[k] <= '{i: i_pin, q: q_pin, pos: position, warm: warm};
     end
   end
 
@@ -142,10 +146,11 @@ module psch_sample_input
     frame_i <= store[read_ptr].i;
     frame_q <= store[read_ptr].q;
     frame_pos <= store[read_ptr].pos;
+    frame_warm <= store[read_ptr].warm;
   end
 
   // flag the edge at which warm rises
-  assign warm_rise = !rst & take & !warm & (warm_count == 10'(WARM_SAMPLES - 1));
+  assign warm_rise = !rst & push & !warm & (warm_count == 9'(WARM_SAMPLES - 1));
 
   // flag a drop
   always_ff @(posedge clk) begin
@@ -156,26 +161,24 @@ module psch_sample_input
     end
   end
 
-  // Count the warm-up in samples taken, restarted by a drop. A drop finds the store full, and
-  // its DEPTH samples from before the drop are taken first, so the count restarts DEPTH below
-  // zero and counts only samples written after the drop.
+  // count the warm-up, restarted by a drop
   psch_clock_gate u_warm_gate (
     .clk         (clk),
-    .enable      (rst | lose | (take & !warm)),
+    .enable      (rst | lose | (push & !warm)),
     .test_enable (scan_en),
     .gated_clk   (warm_clk)
   );
 
   always_ff @(posedge warm_clk) begin
     if (rst) begin
-      warm_count <= 10'd0;
+      warm_count <= 9'd0;
       warm <= 1'b0;
     end else if (lose) begin
-      warm_count <= 10'(-DEPTH);
+      warm_count <= 9'd0;
       warm <= 1'b0;
     end else begin
-      warm_count <= warm_count + 10'd1;
-      warm <= warm_count == 10'(WARM_SAMPLES - 1);
+      warm_count <= warm_count + 9'd1;
+      warm <= warm_count == 9'(WARM_SAMPLES - 1);
     end
   end
 

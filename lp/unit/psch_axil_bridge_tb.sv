@@ -16,6 +16,7 @@ module psch_axil_bridge_tb;
   logic rst_pin = 1'b1;
   logic rst = 1'b1;
   logic core_rst = 1'b1;
+  logic core_rst_pin = 1'b1;
   logic scan_en = 1'b0;
 
   // AXI4-Lite master
@@ -53,6 +54,7 @@ module psch_axil_bridge_tb;
     .rst            (rst),
     .rst_next       (rst_pin),
     .core_rst       (core_rst),
+    .core_rst_next  (core_rst_pin),
     .scan_en        (scan_en),
     .s_axil_awaddr  (awaddr),
     .s_axil_awprot  (3'd0),
@@ -307,6 +309,7 @@ module psch_axil_bridge_tb;
     $display("reset: %0d cycles at %.2f ns", RESET_CYCLES, period_ns);
     repeat (RESET_CYCLES) @(posedge clk);
     rst_pin <= 1'b0;
+    core_rst_pin <= 1'b0;
     core_rst <= 1'b0;
     repeat (3) @(posedge clk);
 

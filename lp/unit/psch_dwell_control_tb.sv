@@ -22,6 +22,7 @@ module psch_dwell_control_tb;
   logic        rst = 1'b1;
   logic        frame_start = 1'b0;
   logic [12:0] frame_pos = '0;
+  logic        frame_warm = 1'b1;
   logic        warm = 1'b0;
   logic        drop = 1'b0;
   logic        cmd_start = 1'b0;
@@ -49,6 +50,7 @@ module psch_dwell_control_tb;
     .rst             (rst),
     .frame_start     (frame_start),
     .frame_pos       (frame_pos),
+    .frame_warm      (frame_warm),
     .warm            (warm),
     .drop            (drop),
     .cmd_start       (cmd_start),
