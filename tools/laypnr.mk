@@ -6,21 +6,24 @@
 LAYOUT_TOOL ?= /usr/local/bin/laypnr
 PICTURE_TOOL ?= $(shell command -v openroad)
 LAYOUT_CORES := 8
-# The speed grade's revisions fast and fast-strip take the grade's netlist (fast/fast.mk), the
-# derivative deep its own (deep/deep.mk), and the power revision's lp and lp-strip theirs
-# (lp/lp.mk), the last two each in a work folder of its own with its own floorplan; the compact
-# outline compact takes the power revision's netlist in a work folder and floorplan of its own
+# Netlists: release 1.1's base-eco and strip-eco take eco/eco.mk's, the speed grade's fast and
+# fast-strip fast/fast.mk's, the derivative deep deep/deep.mk's, release 1.4's deep-eco
+# eco/sat.mk's, and lp, lp-strip and compact lp/lp.mk's. Both derivatives share the derivative's
+# work folder and floorplan; lp with lp-strip, and compact, have a work folder and floorplan of
+# their own.
 FLOW_VARIANT ?= base
+ECO_VARIANTS := base-eco strip-eco
+DEEP_VARIANTS := deep deep-eco
 LP_VARIANTS := lp lp-strip
-LAYOUT_NETLIST ?= $(if $(filter fast fast-strip,$(FLOW_VARIANT)),$(BUILD)/fast/synth/psch.v,$(if $(filter deep,$(FLOW_VARIANT)),$(BUILD)/deep/synth/psch.v,$(if $(filter $(LP_VARIANTS) compact,$(FLOW_VARIANT)),$(BUILD)/lp/synth/psch.v,$(BUILD)/synth/psch.v)))
+LAYOUT_NETLIST ?= $(if $(filter $(ECO_VARIANTS),$(FLOW_VARIANT)),$(BUILD)/eco/synth/psch.v,$(if $(filter fast fast-strip,$(FLOW_VARIANT)),$(BUILD)/fast/synth/psch.v,$(if $(filter deep,$(FLOW_VARIANT)),$(BUILD)/deep/synth/psch.v,$(if $(filter deep-eco,$(FLOW_VARIANT)),$(BUILD)/deep-eco/synth/psch.v,$(if $(filter $(LP_VARIANTS) compact,$(FLOW_VARIANT)),$(BUILD)/lp/synth/psch.v,$(BUILD)/synth/psch.v)))))
 LAYOUT_SDC ?= flow/psch_func.sdc
-FLOW_WORK ?= $(if $(filter deep deep-eco,$(FLOW_VARIANT)),$(BUILD)/flow-deep,$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),$(BUILD)/flow-lp,$(if $(filter compact,$(FLOW_VARIANT)),$(BUILD)/flow-compact,$(BUILD)/flow)))
-FLOORPLAN_LAYOUT = $(if $(filter deep,$(FLOW_VARIANT)),deep,$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),lp,$(if $(filter compact,$(FLOW_VARIANT)),compact,base)))
+FLOW_WORK ?= $(if $(filter $(DEEP_VARIANTS),$(FLOW_VARIANT)),$(BUILD)/flow-deep,$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),$(BUILD)/flow-lp,$(if $(filter compact,$(FLOW_VARIANT)),$(BUILD)/flow-compact,$(BUILD)/flow)))
+FLOORPLAN_LAYOUT = $(if $(filter $(DEEP_VARIANTS),$(FLOW_VARIANT)),deep,$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),lp,$(if $(filter compact,$(FLOW_VARIANT)),compact,base)))
 # Cell area of the outline in um2, frozen at the routed cell area of the first
 # full pass, or "netlist" for an estimate from the synthesized netlist; the
 # derivative's is DEEP_CELL_AREA (deep/deep.mk), the power revision's LP_CELL_AREA (lp/lp.mk) and
 # the compact outline's COMPACT_CELL_AREA (compact/compact.mk)
-FLOORPLAN_CELL_AREA ?= $(if $(filter deep,$(FLOW_VARIANT)),$(DEEP_CELL_AREA),$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),$(LP_CELL_AREA),$(if $(filter compact,$(FLOW_VARIANT)),$(COMPACT_CELL_AREA),884261)))
+FLOORPLAN_CELL_AREA ?= $(if $(filter $(DEEP_VARIANTS),$(FLOW_VARIANT)),$(DEEP_CELL_AREA),$(if $(filter $(LP_VARIANTS),$(FLOW_VARIANT)),$(LP_CELL_AREA),$(if $(filter compact,$(FLOW_VARIANT)),$(COMPACT_CELL_AREA),884261)))
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 FLOW_ROOT = $(abspath $(FLOW_WORK))
@@ -158,42 +161,3 @@ views-timing: views-extract
 views: views-timing
 	for mode in $(VIEW_MODES); do \
 	  $(RUN_VIEW) VIEW_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/views/sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; done
-
-# Release 1.1: the WARM interrupt ECO of eco/warm_irq.tcl on the routed release 1.0 of a
-# revision, as the revision FLOW_VARIANT=base-eco or strip-eco, then the final report and
-# the GDS of the stock flow, with fixed dates
-ECO_START = $(FLOW_ROOT)/results/ihp-sg13g2/psch/$(patsubst %-eco,%,$(FLOW_VARIANT))
-
-.PHONY: eco-layout
-eco-layout:
-	@case "$(FLOW_VARIANT)" in *-eco) ;; *) echo "eco-layout: give FLOW_VARIANT=base-eco or strip-eco"; exit 1;; esac
-	@test -f $(ECO_START)/6_final.odb || { echo "eco-layout: no routed layout in $(ECO_START), run make final first"; exit 1; }
-	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/eco/warm_irq.tcl RUN_LOG_NAME_STEM=eco_warm ECO_START=$(ECO_START)
-	cp $(ECO_START)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
-	$(LAYPNR) do-6_report do-gds
-	$(PYTHON) scripts/gds_dates.py $(FLOW_RESULTS)/6_final.gds
-
-# Picture of the ECO's new cells in the routed revision
-picture-eco:
-	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE="$(PICTURE_TOOL) -gui" run \
-	  RUN_SCRIPT=$(CURDIR)/eco/picture.tcl RUN_LOG_NAME_STEM=picture_eco
-	@echo "picture: $(FLOW_REPORTS)/eco_placed.png"
-
-# Release 1.4: STATUS.SAT from spare cells of release 1.3's routed derivative (eco/sat_flag.tcl), as
-# the revision deep-eco, then the final report and the GDS of the stock flow, with fixed dates
-.PHONY: sat-layout
-sat-layout:
-	@test "$(FLOW_VARIANT)" = deep-eco || { echo "sat-layout: give FLOW_VARIANT=deep-eco"; exit 1; }
-	@test -f $(ECO_START)/6_final.odb || { echo "sat-layout: no routed layout in $(ECO_START), run make final FLOW_VARIANT=deep first"; exit 1; }
-	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
-	$(RUN_IN_FLOW) RUN_SCRIPT=$(CURDIR)/eco/sat_flag.tcl RUN_LOG_NAME_STEM=sat_flag ECO_START=$(ECO_START) SAT_TAPS=$(abspath $(SAT_TAPS)) SAT_SPARES=$(CURDIR)/eco/sat_spares.txt
-	cp $(ECO_START)/6_final.sdc $(FLOW_RESULTS)/6_final.sdc
-	$(LAYPNR) do-6_report do-gds
-	$(PYTHON) scripts/gds_dates.py $(FLOW_RESULTS)/6_final.gds
-
-# Picture of release 1.4's used spares and new nets on the routed layout
-picture-sat:
-	QT_QPA_PLATFORM=offscreen $(ORFS) OPENROAD_EXE="$(PICTURE_TOOL) -gui" run \
-	  RUN_SCRIPT=$(CURDIR)/eco/sat_picture.tcl RUN_LOG_NAME_STEM=picture_sat SAT_SPARES=$(CURDIR)/eco/sat_spares.txt
-	@echo "picture: $(FLOW_REPORTS)/sat_spares.png"
