@@ -52,6 +52,7 @@ handoff: views
 	    --other $(FLOW_RESULTS)/6_final.def --positions $(VIEW_DIR)/pin_positions.txt \
 	    | tee $(VIEW_DIR)/pins_against_base.txt; \
 	elif [ "$(FLOW_VARIANT)" = deep-eco ]; then \
+	  test -f $(BUILD)/flow-deep/results/ihp-sg13g2/psch/deep/6_final.def || { echo "handoff: route release 1.3's derivative first (make final FLOW_VARIANT=deep)"; exit 1; }; \
 	  $(CHECK_PYTHON) scripts/check_outline.py --same-die --base $(BUILD)/flow-deep/results/ihp-sg13g2/psch/deep/6_final.def \
 	    --other $(FLOW_RESULTS)/6_final.def | tee $(VIEW_DIR)/pins_against_deep.txt; \
 	elif [ "$(FLOW_VARIANT)" = deep ]; then \

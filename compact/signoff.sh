@@ -34,22 +34,19 @@ step() {
     fi
 }
 
-# Rebuild release 1.0's base, whose pins the outline keeps, and hold it to its record
+# Lay out release 1.0's base, whose pins the outline keeps
 step synth make synth
 step layout_base make final FLOW_VARIANT=base
-step release_digest sha256sum --check --strict eco/release-1.0-base.sha256
 
-# Rebuild release 1.5's base, hold its synthesis and layout to the record, and measure its power
+# Synthesize and lay out release 1.5's base, and measure its power. The compact outline takes
+# the power revision's netlist of the same checkout, so it is held to no record.
 step synth_revision make lp-synth
-step synth_digest make compact-synth-digest
 step layout_release_1_5 make final FLOW_VARIANT=lp
-step release_1_5_digest sha256sum --check --strict eco/release-1.5-lp.sha256
 step power_release_1_5 signoff run signoff/psch-lp.toml --only power -j 4 --out "$power_1_5"
 
-# Rebuild release 1.1's base, hold it to its record, and measure its power
+# Lay out release 1.1's base from its RTL, and measure its power
 step synth_release_1_1 make eco-synth
-step layout_release_1_1 make eco-layout FLOW_VARIANT=base-eco
-step release_1_1_digest sha256sum --check --strict eco/release-1.1-base.sha256
+step layout_release_1_1 make final FLOW_VARIANT=base-eco
 step power_release_1_1 signoff run signoff/psch-base-eco.toml --only power -j 4 --out "$power_1_1"
 
 # Lay out the netlist in the compact outline

@@ -3,7 +3,8 @@
 # The derivative is built from a copy of release 1.1's patched sources (eco/eco.mk) in
 # build/deep/src, with the patches in deep/ applied on top, so that releases 1.0 to 1.2
 # rebuild unchanged. Its layout runs in a work folder of its own, build/flow-deep, because
-# its floorplan differs from that of every other revision.
+# its floorplan differs from that of every other revision but release 1.4's deep-eco, which
+# shares both.
 
 DEEP_DIR := $(BUILD)/deep
 DEEP_SRC := $(DEEP_DIR)/src

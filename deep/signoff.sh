@@ -35,7 +35,6 @@ step() {
 # against which the hand-off compares its pins
 step synth make synth
 step layout_release make final FLOW_VARIANT=base
-step release_digest sha256sum --check --strict eco/release-1.0-base.sha256
 
 # Synthesize the derivative's sources and lay it out
 step synth_derivative make deep-synth

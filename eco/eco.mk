@@ -1,8 +1,9 @@
-# Release 1.1: the WARM interrupt as an ECO on the routed release 1.0
+# Release 1.1: the WARM interrupt, revisions base-eco and strip-eco
 #
 # The patches in eco/ apply to a copy of the sources in build/eco/src. The
 # copy's design description names its files from the project's root, as the
-# sign-off reads it.
+# sign-off reads it. The copy's synthesis is laid out in release 1.0's outlines
+# (make final FLOW_VARIANT=base-eco or strip-eco).
 
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src

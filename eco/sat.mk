@@ -1,9 +1,8 @@
-# Release 1.4: STATUS.SAT as a metal-only change on the routed derivative, revision deep-eco
+# Release 1.4: the derivative with STATUS.SAT, revision deep-eco
 #
 # The patches apply to a copy of the derivative's patched sources (deep/deep.mk) in
 # build/deep-eco/src, so that releases 1.0 to 1.3 rebuild unchanged. The copy's synthesis is
-# the reference netlist of the change; the layout is release 1.3's routed deep with spare
-# cells rewired (eco/sat_flag.tcl).
+# laid out in the derivative's outline and work folder (make final FLOW_VARIANT=deep-eco).
 
 SAT_DIR := $(BUILD)/deep-eco
 SAT_SRC := $(SAT_DIR)/src
@@ -11,7 +10,7 @@ SAT_PATCHES := eco/sat_flag_rtl.patch $(wildcard eco/sat_flag_bench.patch)
 SAT_DESIGN := $(SAT_SRC)/design.json
 SAT_SYNTH := $(SAT_DIR)/synth
 
-.PHONY: sat-source sat-synth sat-bench sat-four-state sat-cones
+.PHONY: sat-source sat-synth sat-bench sat-four-state sat-pins
 
 # Copy the derivative's sources and the model, apply the patches in order, and name the copy's
 # files and model in its design description. The bench allows twelve runs, which the
@@ -29,37 +28,17 @@ $(SAT_DESIGN): $(DEEP_DESIGN) $(SAT_PATCHES) $(wildcard model/*.py) eco/sat.mk $
 
 sat-source: $(SAT_DESIGN)
 
-# Synthesize the patched copy with the derivative's settings: the reference netlist
+# Synthesize the patched copy with the derivative's settings
 sat-synth: $(SAT_DESIGN)
 	PSCH_SYNTH_CELL_LIB=$(DEEP_CELL_LIB) PSCH_SYNTH_MACROS="$(DEEP_MACROS)" \
 	  $(MAKE) synth DESIGN_JSON=$(SAT_DESIGN) SYNTH_DIR=$(SAT_SYNTH)
-
-# Logic difference between release 1.3's synthesized netlist and the patched copy's, by the
-# fan-in cones of the registers that the patch adds or changes
-SAT_REGISTERS := u_bins.clamp u_regs.sat u_regs.ack_rdata[7]
-sat-cones: sat-synth
-	python3 eco/cones.py --before $(DEEP_SYNTH)/psch.v --after $(SAT_SYNTH)/psch.v --verbose $(SAT_REGISTERS) \
-	  | tee $(SAT_DIR)/cones.txt
-
-# Nets of release 1.3's routed netlist that the change taps, found by their function
-SAT_TAPS := $(SAT_DIR)/sat_taps.tcl
-SAT_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-$(SAT_TAPS): eco/sat_taps.py eco/cones.py $(DEEP_RESULTS)/6_final.v
-	mkdir -p $(@D)
-	python3 eco/sat_taps.py --netlist $(DEEP_RESULTS)/6_final.v --liberty $(SAT_LIBERTY) --out $@
-
-sat-layout: $(SAT_TAPS)
 
 # The four-state reset check on the patched RTL
 sat-four-state: $(SAT_DESIGN)
 	$(MAKE) four-state BENCH_RTL="$$(jq -r '.files | join(" ")' $(SAT_DESIGN))" FOUR_STATE_BUILD=$(SAT_DIR)/four-state \
 	  BENCH_MODELS="$(BENCH_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
-# Pins of the changed layout against release 1.3's: every shape and position kept
+# Die, core and every signal pin's shape and position against release 1.3's routed layout
 SAT_RESULTS := $(BUILD)/flow-deep/results/ihp-sg13g2/psch/deep-eco
 sat-pins:
 	$(CHECK_PYTHON) scripts/check_outline.py --same-die --base $(DEEP_RESULTS)/6_final.def --other $(SAT_RESULTS)/6_final.def
-
-# Masks to re-spin: the GDS layers that differ from release 1.3's
-sat-masks:
-	$(PYTHON) scripts/mask_list.py $(DEEP_RESULTS)/6_final.gds $(SAT_RESULTS)/6_final.gds --out $(SAT_DIR)/masks.txt

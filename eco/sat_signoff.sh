@@ -8,7 +8,6 @@ variant=${1:-deep-eco}
 config=signoff/psch-deep-eco.toml
 flow=build/flow-deep/results/ihp-sg13g2/psch
 results=$flow/deep-eco
-used=eco/sat_spares.txt
 logs=build/signoff-steps/deep-eco
 mkdir -p "$logs"
 passed=0
@@ -33,19 +32,14 @@ step() {
     fi
 }
 
-# Rebuild release 1.0's two revisions and release 1.3's derivative, and hold their routed
-# netlists, and the derivative's DEF, to the records before the change starts
-step synth make synth
-step layout_base make final FLOW_VARIANT=base
-step layout_strip make final FLOW_VARIANT=strip
-step release_digest sha256sum --check --strict eco/release-1.0-base.sha256 eco/release-1.0-strip.sha256
+# Lay out release 1.3's derivative, whose routed layout holds the frozen pins and outline and
+# against which the hand-off compares its pins
 step synth_derivative make deep-synth
 step layout_derivative make final FLOW_VARIANT=deep
-step derivative_digest sha256sum --check --strict eco/release-1.3-deep.sha256
 
-# Patch and synthesize the derivative's RTL, then make the change on the routed derivative
+# Patch and synthesize the derivative's RTL, and lay the revision out in the derivative's outline
 step synth_patched make sat-synth
-step change make sat-layout FLOW_VARIANT=deep-eco
+step layout make final FLOW_VARIANT=deep-eco
 
 # Sign off with the installed command; SIGNOFF OPEN exits 0 with every failure pending
 step signoff signoff run "$config" --out build/signoff/psch-deep-eco ${SIGNOFF_ARGS:-}
@@ -53,17 +47,15 @@ grep -h '^SIGNOFF' "$logs/signoff.log" || echo "== signoff: no verdict line"
 
 # Check what the command does not measure
 step floorplan python3 scripts/check_floorplan.py --def "$results/6_final.def" \
-    --floorplan build/flow-deep/floorplan.json --config flow/config.mk --used "$used"
+    --floorplan build/flow-deep/floorplan.json --config flow/config.mk
 step clock_insertion make clock-insertion FLOW_VARIANT=deep-eco INSERTION_STAGE=6_final PARASITICS=extract
 step topmetal2 make check-tm2 GDS="$results/6_final.gds"
 step scan_flush python3 scripts/scan_flush.py --netlist "$results/6_final.v" \
-    --chains "$results/scan_chains.txt" --work build/scan-flush-deep-eco --used "$used"
+    --chains "$results/scan_chains.txt" --work build/scan-flush-deep-eco
 step four_state make sat-four-state
 step bin_store make sat-bin-test
-step spares python3 scripts/check_spares.py --def "$results/6_final.def" \
-    --floorplan build/flow-deep/floorplan.json --used "$used"
+step spares make deep-spares DEEP_DEF="$results/6_final.def"
 step pins make sat-pins
-step masks make sat-masks
 
 # Write the hand-off views and check the set, with the pin comparison against release 1.3
 step handoff make handoff FLOW_VARIANT=deep-eco

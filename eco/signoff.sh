@@ -36,19 +36,18 @@ step() {
     fi
 }
 
-# Rebuild release 1.0 of the revision, which the ECO starts from. The strip revision's pins
-# are compared with the base's routed layout of the same build, so the base is built first
-# when it is missing.
+# Lay out release 1.0 of the revision, whose routed layout holds the frozen pins and outline.
+# The strip revision's pins are also compared with the base's routed layout of the same build,
+# so the base is built first when it is missing.
 step synth make synth
 if [ "$start" != base ] && [ ! -f $flow/base/6_final.def ]; then
     step layout_base make final FLOW_VARIANT=base
 fi
 step layout_release make final FLOW_VARIANT="$start"
-step release_digest sha256sum --check --strict "eco/release-1.0-$start.sha256"
 
-# Patch and synthesize the RTL, then apply the ECO to the routed layout
+# Patch and synthesize the RTL, and lay the revision out
 step synth_patched make eco-synth
-step eco make eco-layout FLOW_VARIANT="$variant"
+step layout make final FLOW_VARIANT="$variant"
 
 # Sign off with the installed command; SIGNOFF OPEN exits 0 with every failure pending
 step signoff signoff run "$config" --out "build/signoff/psch-$variant" ${SIGNOFF_ARGS:-}

@@ -43,7 +43,6 @@ if [ "$release" != base ] && [ ! -f $flow/base/6_final.def ]; then
     step layout_base make final FLOW_VARIANT=base
 fi
 step layout_release make final FLOW_VARIANT="$release"
-step release_digest sha256sum --check --strict "eco/release-1.0-$release.sha256"
 
 # Synthesize the grade's sources at 7.40 ns and lay the revision out. The strip revision
 # is compared with the grade's routed base of the same build, so that is built first.

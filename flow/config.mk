@@ -28,7 +28,8 @@ endif
 # 0.30 ns at fast, re-derived for the 1024x64, whose input hold sets the low end as the
 # 512x64's does. The aim sits at 1.05 ns, because repair and routing moved the leads by
 # -0.18 to +0.06 ns from the tree's reading on the frozen outline's first pass. A moved
-# SRAM clock gets a buffer at its pin. Release 1.4's metal-only change deep-eco keeps them.
+# SRAM clock gets a buffer at its pin. Release 1.4's deep-eco, laid out in the derivative's
+# outline, takes the same settings.
 ifneq ($(filter deep deep-eco,$(FLOW_VARIANT)),)
 export PSCH_SRAM_LEAD = 0.75 1.05 1.2
 export PSCH_SRAM_ADVANCE = 1.00
@@ -105,8 +106,8 @@ export PLACE_DENSITY = 0.75
 export MACRO_PLACE_HALO = 0 0
 endif
 
-# The derivative adds its spare islands once the chains are stitched
-ifeq ($(FLOW_VARIANT),deep)
+# deep and deep-eco add their spare islands once the chains are stitched
+ifneq ($(filter deep deep-eco,$(FLOW_VARIANT)),)
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/hooks/stitch_spares.tcl
 endif
 

@@ -773,7 +773,7 @@ def write_outputs(plan, folder):
     else:
         make = [
             "# written by flow/floorplan.py",
-            "ifneq ($(filter " + ("lp-strip" if plan.get("layout") == "lp" else "strip fast-strip") + ",$(FLOW_VARIANT)),)",
+            "ifneq ($(filter " + ("lp-strip" if plan.get("layout") == "lp" else "strip strip-eco fast-strip") + ",$(FLOW_VARIANT)),)",
             f"export DIE_AREA = {tcl_list(plan['strip_die'])}",
             f"export CORE_AREA = {tcl_list(plan['strip_core'])}",
             "else",

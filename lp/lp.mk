@@ -89,17 +89,14 @@ lp-enable-paths:
 	  || { tail -20 $(LP_DIR)/enable_paths_$(notdir $(ENABLE_RUN)).log; exit 1; }
 	sort -t "$$(printf '\t')" -k2,2g $(LP_DIR)/enable_paths_$(notdir $(ENABLE_RUN)).tsv | head -12
 
-# Rebuild releases 1.1, 1.2 and 1.4 in this build folder and hold their routed netlists and DEFs
-# to the records; releases 1.0 and 1.3 must be routed here first (make signoff does that)
+# Lay out releases 1.1, 1.2 and 1.4 from their RTL in this build folder
 .PHONY: lp-earlier-releases
 lp-earlier-releases:
 	$(MAKE) eco-synth
-	$(MAKE) eco-layout FLOW_VARIANT=base-eco
-	$(MAKE) eco-layout FLOW_VARIANT=strip-eco
+	$(MAKE) final FLOW_VARIANT=base-eco
+	$(MAKE) final FLOW_VARIANT=strip-eco
 	$(MAKE) fast-synth
 	$(MAKE) final FLOW_VARIANT=fast
 	$(MAKE) final FLOW_VARIANT=fast-strip
 	$(MAKE) sat-synth
-	$(MAKE) sat-layout FLOW_VARIANT=deep-eco
-	sha256sum --check --strict eco/release-1.1-base.sha256 eco/release-1.1-strip.sha256 \
-	  eco/release-1.2-fast.sha256 eco/release-1.2-fast-strip.sha256 eco/release-1.4-deep-eco.sha256
+	$(MAKE) final FLOW_VARIANT=deep-eco

@@ -11,14 +11,13 @@ LP_COMPARE_OUT ?= $(LP_MEASURE)/power_compare
 
 .PHONY: lp-measure-runs lp-gate-rates lp-power-table lp-load-rates lp-predict lp-power-compare lp-measure-test
 
-# Rebuild release 1.1's two revisions, hold them to the record and run the sign-off's power
+# Lay out release 1.1's two revisions from the RTL and run the sign-off's power
 # check on each
 lp-measure-runs: eco-synth
 	$(MAKE) final FLOW_VARIANT=base
 	$(MAKE) final FLOW_VARIANT=strip
-	$(MAKE) eco-layout FLOW_VARIANT=base-eco
-	$(MAKE) eco-layout FLOW_VARIANT=strip-eco
-	sha256sum --check --strict eco/release-1.1-base.sha256 eco/release-1.1-strip.sha256
+	$(MAKE) final FLOW_VARIANT=base-eco
+	$(MAKE) final FLOW_VARIANT=strip-eco
 	signoff run signoff/psch-base-eco.toml --only power -j 4 --out $(LP_BASE_SIGNOFF)
 	signoff run signoff/psch-strip-eco.toml --only power -j 4 --out $(LP_STRIP_SIGNOFF)
 

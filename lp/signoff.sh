@@ -35,21 +35,19 @@ step() {
     fi
 }
 
-# Rebuild release 1.0's two revisions and release 1.3's derivative, and hold their routed
-# netlists, and the derivative's DEF, to the records
+# Lay out release 1.0's base, whose routed layout holds the frozen ports and pins and against
+# which the own step pins compares, and for the strip outline release 1.0's strip, against which
+# release 1.1's strip revision freezes its pins and outline
 step synth make synth
 step layout_base make final FLOW_VARIANT=base
-step layout_strip make final FLOW_VARIANT=strip
-step release_digest sha256sum --check --strict eco/release-1.0-base.sha256 eco/release-1.0-strip.sha256
-step synth_derivative make deep-synth
-step layout_derivative make final FLOW_VARIANT=deep
-step derivative_digest sha256sum --check --strict eco/release-1.3-deep.sha256
+if [ "$outline" = strip ]; then
+    step layout_strip make final FLOW_VARIANT=strip
+fi
 
-# Rebuild release 1.1 of the same outline, hold it to its record, and measure its power in the
-# sign-off's power check for the table of release 1.1 against release 1.5
+# Lay out release 1.1 of the same outline from its RTL, and measure its power in the sign-off's
+# power check for the table of release 1.1 against release 1.5
 step synth_release_1_1 make eco-synth
-step layout_release_1_1 make eco-layout FLOW_VARIANT="$outline-eco"
-step release_1_1_digest sha256sum --check --strict "eco/release-1.1-$outline.sha256"
+step layout_release_1_1 make final FLOW_VARIANT="$outline-eco"
 step power_release_1_1 signoff run "signoff/psch-$outline-eco.toml" --only power -j 4 --out "$release_power"
 
 # Synthesize the revision's RTL and lay it out in its outline

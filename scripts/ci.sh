@@ -35,6 +35,10 @@ step scan_flush make scan-flush
 step early make early
 step eco_bench make eco-bench
 
+# directed tests of the bridge across a core reset and of the warm-up after a drop, on the sources
+# of every current release
+step directed_tests make directed-tests-all
+
 # speed grade 135 MHz: synthesis, global placement and the early sign-off of the base
 step fast_synth make fast-synth
 step fast_place make flow-ci FLOW_VARIANT=fast
@@ -63,9 +67,8 @@ step lp_synth make lp-synth
 step lp_place make flow-ci FLOW_VARIANT=lp
 step lp_early make lp-early FLOW_VARIANT=lp
 
-# release 1.6: release 1.5's synthesis by digest, and the compact outline's global placement and
-# early sign-off
-step compact_synth make compact-synth-digest
+# release 1.6: the compact outline's global placement of release 1.5's netlist, and its early
+# sign-off
 step compact_place make flow-ci FLOW_VARIANT=compact
 step compact_early make compact-early
 

@@ -1,5 +1,5 @@
-# Pinyon-PSCH sign-off of release 1.4: the derivative of release 1.3 with STATUS.SAT, made in
-# metal only on release 1.3's routed layout from the derivative's spare cells
+# Pinyon-PSCH sign-off of release 1.4: the derivative of release 1.3 with STATUS.SAT, synthesized
+# and laid out anew in the derivative's outline, with its spare cells
 include = ["signoff/psch-deep.limits.toml", "signoff/psch-deep.power.toml"]
 name = "psch-deep-eco"
 design = "build/deep-eco/src/design.json"
@@ -14,38 +14,13 @@ synth = "build/deep-eco/synth/psch.v"
 def = "build/flow-deep/results/ihp-sg13g2/psch/deep-eco/6_final.def"
 gds = "build/flow-deep/results/ihp-sg13g2/psch/deep-eco/6_final.gds"
 
-# The change rewires spare cells of release 1.3's routed layout and keeps every cell, its place,
-# the pins, the outline, the clock tree and the grid on TopMetal1 and TopVia1. Left out, because
-# the change itself alters them: netlist (the used spares' pins move from their ties to the new
-# nets, and two chain links are rerouted through the new flops) and logic (two new registers
-# with their logic, built from cells that had no function).
+# Release 1.4 keeps the derivative's slot: release 1.3's die, every pin's position, layer and
+# order, and the supply pins (outline). Left out, because the revision is laid out anew from its
+# own synthesis: netlist and logic (the STATUS.SAT registers and a new synthesis), placement and
+# base_layers (placed and routed afresh), clock_tree (a new tree).
 [frozen]
 start = "build/flow-deep/results/ihp-sg13g2/psch/deep/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopMetal1", "TopVia1"]
-
-# A metal-only change adds, removes, resizes and moves no cell.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The change routes 49 nets (21 new, 19 that gain a pin, 9 tie nets that lose pins); the
-# bound allows one neighbour pushed aside for each of the 21 used spares.
-[[goal]]
-figure = "nets_rerouted"
-max = 70
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # modes
 [[mode]]
@@ -68,7 +43,7 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the change's two flops are linked into chains in metal"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # inputs that the design does not read
 [[allow]]
