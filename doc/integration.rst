@@ -78,9 +78,13 @@ domain. At the ports:
 
 - A ctrl reset drives ``s_axil_*ready``, ``bvalid``, ``rvalid`` and ``irq`` low;
   the core domain and a running dwell go on.
-- A core reset empties the sample path, drives ``pk_valid`` low, takes no samples,
-  and drives the AXI4-Lite ready outputs low from the second ``ctrl_clk`` edge of
-  the reset; an access in progress is answered SLVERR.
+- A core reset empties the sample path, drives ``pk_valid`` low and takes no
+  samples. It drives the AXI4-Lite ready outputs low from the first ``ctrl_clk``
+  edge at which ``core_rst_n`` is low. A transfer can still be taken at that edge,
+  one ``core_clk`` cycle into the reset when the reset starts between two
+  ``ctrl_clk`` edges, and it is answered SLVERR. So is every access not answered by
+  the first edge at which ``core_rst_n`` is low, and every request presented while
+  the core is in reset, which is taken after the reset without reaching the core.
 - The through bus keeps passing data during either reset.
 
 *Pinyon-PSCH interface*, section *Resets*, gives the whole behaviour.
@@ -508,18 +512,17 @@ revision's configuration also freezes its ports and pins against the base's rout
 layout, so ``make signoff FLOW_VARIANT=strip`` builds the base first when it is
 missing.
 
-For release 1.1, ``eco/signoff.sh`` rebuilds the revision's release 1.0 layout and
-checks its routed netlist against the digest of the release 1.0 record. It then
-applies the patches in ``eco/`` to a copy of the sources in ``build/eco/src``,
-synthesizes the copy, and runs the ECO script on the routed layout
-(``make eco-layout``, under half a minute). The sign-off configurations of both ECO
-revisions freeze the ports, pins, pin order, outline and placement against the
-release 1.0 layout. The own checks and the hand-off views follow as for release 1.0,
-with the four-state simulation run on the patched RTL.
+For release 1.1, ``eco/signoff.sh`` rebuilds the revision's release 1.0 layout, which
+holds the frozen pins and outline. It then applies the patches in ``eco/`` to a copy of
+the sources in ``build/eco/src``, synthesizes the copy (``make eco-synth``) and lays the
+revision out from it in release 1.0's outline and work folder
+(``make final FLOW_VARIANT=base-eco`` or ``strip-eco``, under three minutes). The sign-off
+configurations of both revisions freeze the ports, pins, pin order and outline against the
+release 1.0 layout of the same outline. The own checks and the hand-off views follow as
+for release 1.0, with the four-state simulation run on the patched RTL.
 
-For release 1.2, ``fast/signoff.sh`` also rebuilds the revision's release 1.0 layout
-and checks its routed netlist against the digest of the release 1.0 record, because
-the grade's frozen pins and outline start from it. It then copies release 1.1's
+For release 1.2, ``fast/signoff.sh`` also rebuilds the revision's release 1.0 layout,
+because the grade's frozen pins and outline start from it. It then copies release 1.1's
 patched sources to ``build/fast/src``, synthesizes them for 7.40 ns
 (``make fast-synth``), and lays the revision out with the grade's period and SRAM
 clock window (``make final FLOW_VARIANT=fast``, about two minutes). The grade's
@@ -528,56 +531,59 @@ outline against the release 1.0 layout. The own checks and the hand-off views fo
 as for release 1.0, with the clock-insertion check judging the grade's window at both
 corners. The strip revision also compares its pins with the grade's base.
 
-For release 1.3, ``deep/signoff.sh`` rebuilds release 1.0's base and checks its routed
-netlist against the record, since the derivative's frozen ports and pin order start from
-it and its hand-off compares pins with it. It then copies release 1.1's patched sources
-to ``build/deep/src``, applies the patch in ``deep/``, synthesizes the copy against the
-flow's cell Liberty (``make deep-synth``) and lays the derivative out in its own work
-folder, ``build/flow-deep`` (``make final FLOW_VARIANT=deep``, about two minutes). The own
-checks add the bin store's unit test (``make deep-bin-test``) and the spare census
-(``make deep-spares``), and the floorplan check holds the utilization window at both
-ends. ``make deep-power-sources`` writes the supply feed points of the derivative's die
-into ``signoff/psch-deep.power.toml`` from its routed DEF.
+For release 1.3, ``deep/signoff.sh`` rebuilds release 1.0's base, since the derivative's
+frozen ports and pin order start from it and its hand-off compares pins with it. It then
+copies release 1.1's patched sources to ``build/deep/src``, applies the patch in
+``deep/``, synthesizes the copy against the flow's cell Liberty (``make deep-synth``) and
+lays the derivative out in its own work folder, ``build/flow-deep``
+(``make final FLOW_VARIANT=deep``, about two minutes). The own checks add the bin store's
+unit test (``make deep-bin-test``) and the spare census (``make deep-spares``), and the
+floorplan check holds the utilization window at both ends. ``make deep-power-sources``
+writes the supply feed points of the derivative's die into
+``signoff/psch-deep.power.toml`` from its routed DEF.
 
-For release 1.4, ``eco/sat_signoff.sh`` rebuilds release 1.0's two revisions and release
-1.3's derivative and checks their routed netlists, and the derivative's DEF, against the
-records. It then applies the two patches ``eco/sat_flag_rtl.patch`` and
+For release 1.4, ``eco/sat_signoff.sh`` rebuilds release 1.3's derivative, which holds the
+frozen pins and outline. It then applies the two patches ``eco/sat_flag_rtl.patch`` and
 ``eco/sat_flag_bench.patch`` to a copy of the derivative's sources and the model in
-``build/deep-eco/src``, synthesizes the copy (``make sat-synth``), finds the nets that the
-change taps by their function (``eco/sat_taps.py``) and makes the change on the routed
-derivative (``make sat-layout FLOW_VARIANT=deep-eco``, under three minutes). The own
-checks read the used-spare list ``eco/sat_spares.txt`` and add the pin comparison
-against release 1.3 (``make sat-pins``) and the mask list (``make sat-masks``).
-``make sat-cones`` gives the logic difference against release 1.3's synthesized netlist.
+``build/deep-eco/src``, synthesizes the copy (``make sat-synth``) and lays the revision
+out in the derivative's floorplan and work folder, with the derivative's spare islands
+(``make final FLOW_VARIANT=deep-eco``, under three minutes). The sign-off configuration
+freezes the ports, pins, pin order and outline against release 1.3's layout. The own
+checks follow as for release 1.3, with the bin store's unit test on the patched copy
+(``make sat-bin-test``) and the spare census on the revision's layout, and add the pin
+comparison against release 1.3 (``make sat-pins``).
 
-For release 1.5, ``lp/signoff.sh`` rebuilds release 1.0's two revisions and release 1.3's
-derivative and checks them against their records, rebuilds release 1.1 of the same outline
-(``make eco-synth eco-layout``), checks its routed netlist and DEF against the release 1.1
-record and runs the sign-off's power check on it. It then copies release 1.1's patched
-sources to ``build/lp/src`` with the revision's modules from ``lp/rtl`` over them,
-synthesizes the copy against the flow's cell Liberty (``make lp-synth``), lays the revision
-out in its own work folder, ``build/flow-lp`` (``make final FLOW_VARIANT=lp``, about two
-minutes), and checks the committed feed points against the routed DEF
-(``make lp-power-sources-check``; ``make lp-power-sources`` writes them). The own checks add
-the pin comparison against release 1.0's base, the gate tree, the unit equivalence
-(``make lp-equiv``, about six minutes), the unit tests on their mutants
-(``make lp-unit-mutants``) and the power table of release 1.1 against release 1.5
-(``make lp-power-compare``).
+Releases 1.1 and 1.4 were first built as changes on the routed layouts of releases 1.0
+and 1.3. Their change scripts and the digests of the earlier release records stay in
+``eco/``, but no target, CI step or sign-off script uses them, because the RTL under
+those layouts has changed since.
+
+For release 1.5, ``lp/signoff.sh`` rebuilds release 1.0's base, and for the strip outline
+release 1.0's strip, then lays out release 1.1 of the same outline from its RTL
+(``make eco-synth``, ``make final FLOW_VARIANT=base-eco`` or ``strip-eco``) and runs the
+sign-off's power check on it. It then copies release 1.1's patched sources to
+``build/lp/src`` with the revision's modules from ``lp/rtl`` over them, synthesizes the
+copy against the flow's cell Liberty (``make lp-synth``), lays the revision out in its own
+work folder, ``build/flow-lp`` (``make final FLOW_VARIANT=lp``, about two minutes), and
+checks the committed feed points against the routed DEF (``make lp-power-sources-check``;
+``make lp-power-sources`` writes them). The own checks add the pin comparison against
+release 1.0's base, the gate tree, the unit equivalence (``make lp-equiv``, about six
+minutes), the unit tests on their mutants (``make lp-unit-mutants``) and the power table
+of release 1.1 against release 1.5 (``make lp-power-compare``).
 
 For release 1.6, ``compact/signoff.sh`` rebuilds release 1.0's base and release 1.5's base
-and checks their routed netlists and DEFs, and release 1.5's synthesized netlist, against
-the records (``make compact-synth-digest``), runs the sign-off's power check on release
-1.5's base, rebuilds release 1.1's base and runs the power check on it too. It then lays the
-netlist out in the compact outline's work folder, ``build/flow-compact``
-(``make final FLOW_VARIANT=compact``, about six minutes), checks the committed feed points
-(``make compact-power-sources-check``; ``make compact-power-sources`` writes them) and signs
-it off. The own checks add the SRAM pin-edge clearance (``make compact-clearance``), the pin
-comparison with release 1.0's base and the offsets (``make compact-pins``) and the power
-tables against releases 1.1 and 1.5. ``make compact-trial`` runs the global-route trial of
-the placed outline and counts the nets across the band's edge, and
-``make compact-congestion-map`` draws the trial's overflow. ``make compact-earlier-releases``
-rebuilds release 1.0's strip and releases 1.1 to 1.4 in the same build folder and checks
-them against their records.
+and runs the sign-off's power check on release 1.5's base, then lays out release 1.1's
+base from its RTL and runs the power check on it too. The compact outline takes the power
+revision's netlist of the same checkout. It then lays the netlist out in the compact
+outline's work folder, ``build/flow-compact`` (``make final FLOW_VARIANT=compact``, about
+six minutes), checks the committed feed points (``make compact-power-sources-check``;
+``make compact-power-sources`` writes them) and signs it off. The own checks add the SRAM
+pin-edge clearance (``make compact-clearance``), the pin comparison with release 1.0's
+base and the offsets (``make compact-pins``) and the power tables against releases 1.1 and
+1.5. ``make compact-trial`` runs the global-route trial of the placed outline and counts
+the nets across the band's edge, and ``make compact-congestion-map`` draws the trial's
+overflow. ``make compact-earlier-releases`` lays out release 1.0's strip and releases 1.1
+to 1.4 in the same build folder.
 
 Your checkout will count a little differently from the release runs. The
 sign-off's lock check compares the limits file with the locked copy beside the
@@ -588,8 +594,8 @@ applicable, and the verdict counts one check fewer:
 Release  Checks passed, base    Checks passed, strip   Own steps, strip, empty build
 =======  =====================  =====================  ==============================
 1.0      29                     30                     11
-1.1      30                     30                     13
-1.2      30                     30                     15
+1.1      30                     30                     12
+1.2      30                     30                     14
 1.3      30 (one revision)      none                   none
 1.4      30 (one revision)      none                   none
 =======  =====================  =====================  ==============================
@@ -631,32 +637,29 @@ and ends with a line ``N passed, N failed``:
   and the revision's synthesis,
   flow through global placement (``make flow-ci FLOW_VARIANT=lp``) and ``signoff run
   --early`` of ``signoff/psch-lp.toml`` on its placed DEF (``make lp-early``),
-- release 1.5's synthesized netlist against its digest (``make compact-synth-digest``), the
-  compact outline's flow through global placement (``make flow-ci FLOW_VARIANT=compact``)
-  and ``signoff run --early`` of ``signoff/psch-compact.toml`` on its placed DEF
-  (``make compact-early``),
+- the compact outline's flow through global placement
+  (``make flow-ci FLOW_VARIANT=compact``) and ``signoff run --early`` of
+  ``signoff/psch-compact.toml`` on its placed DEF (``make compact-early``),
 - the floorplan, TopMetal2, outline, gate-tree, SRAM clearance, crossing-count, power-table
   and hand-off checks on deliberately bad inputs,
 - the four-state reset simulation.
 
-The other targets are ``make cases`` (test cases from the model), ``make bench``
-(the testbench runs), ``make synth-report`` (cells by unit), ``make place``,
-``make final``, ``make clock-insertion``, ``make grt-trial``, ``make slack``,
-``make picture``, ``make picture-final``, ``make picture-eco``, ``make views``,
-``make handoff``, ``make eco-source``, ``make eco-synth``, ``make eco-layout``,
-``make fast-source``, ``make fast-synth``, ``make fast-bench``, ``make fast-retime``,
-``make fast-early``, ``make deep-source``, ``make deep-synth``, ``make deep-bench``,
-``make deep-bin-test``, ``make deep-spares``, ``make deep-early``,
-``make deep-power-sources``, ``make sat-source``, ``make sat-synth``, ``make sat-cones``,
-``make sat-layout``, ``make sat-bench``, ``make sat-cases``, ``make sat-four-state``,
-``make sat-bin-test``, ``make sat-pins``, ``make sat-masks``, ``make picture-sat``,
+The other targets are ``make cases`` (test cases from the model), ``make bench`` (the
+testbench runs), ``make synth-report`` (cells by unit), ``make place``, ``make final``,
+``make clock-insertion``, ``make grt-trial``, ``make slack``, ``make picture``,
+``make picture-final``, ``make views``, ``make handoff``, ``make eco-source``,
+``make eco-synth``, ``make fast-source``, ``make fast-synth``, ``make fast-bench``,
+``make fast-retime``, ``make fast-early``, ``make deep-source``, ``make deep-synth``,
+``make deep-bench``, ``make deep-bin-test``, ``make deep-spares``, ``make deep-early``,
+``make deep-power-sources``, ``make sat-source``, ``make sat-synth``, ``make sat-bench``,
+``make sat-cases``, ``make sat-four-state``, ``make sat-bin-test``, ``make sat-pins``,
 ``make lp-source``, ``make lp-synth``, ``make lp-diff``, ``make lp-bench``,
 ``make lp-four-state``, ``make lp-early``, ``make lp-power-sources``,
 ``make lp-enable-paths``, ``make lp-measure-runs``, ``make lp-power-table``,
 ``make lp-load-rates``, ``make lp-gate-rates``, ``make lp-predict``,
 ``make lp-power-compare``, ``make lp-equiv``, ``make lp-equiv-fault``,
 ``make lp-unit-tests``, ``make lp-unit-mutants``, ``make lp-mutant-proofs``,
-``make lp-mutant-proofs-fault``, ``make compact-synth-digest``,
-``make compact-trial``, ``make compact-crossing``, ``make compact-congestion-map``,
-``make compact-early``, ``make compact-clearance``, ``make compact-pins``,
-``make compact-power-sources`` and ``make compact-earlier-releases``.
+``make lp-mutant-proofs-fault``, ``make compact-trial``, ``make compact-crossing``,
+``make compact-congestion-map``, ``make compact-early``, ``make compact-clearance``,
+``make compact-pins``, ``make compact-power-sources`` and
+``make compact-earlier-releases``.

@@ -97,14 +97,17 @@ address that is not in the table answers SLVERR, and a read of it returns 0.
 Offset  Name         Access  Reset        Fields
 ======  ===========  ======  ===========  ===================================================
 0x000   ID           RO      0x50534348   block identifier
-0x004   CTRL         WO      0            bit 0 START, bit 1 ABORT; reads return 0
+0x004   CTRL         WO      0            bit 0 START, bit 1 ABORT; reads return 0 with
+                                          OKAY
 0x008   CONFIG       RW      0x00001001   bits 5:0 DWELL_LEN, bits 12:8 SHIFT
 0x00C   FA           RW      0x00000400   bits 15:0 false-alarm factor, 8 fraction bits
 0x010   STATUS       RO      0            see below
 0x014   IRQ_ENABLE   RW      0            bits 4:0, one for each IRQ_STATUS bit
 0x018   IRQ_STATUS   RW1C    0            bit 0 DONE, 1 OVERFLOW, 2 REFUSED, 3 ABORTED,
                                           4 WARM
-0x01C   NOISE_SUM    RO      0            bits 30:0, noise sum of the last search
+0x01C   NOISE_SUM    RO      0            bits 30:0, noise sum of the last search,
+                                          loaded at the edge that presents the search's
+                                          first report
 0x100   TABLE[j]     RW      0x000007FF   j = 0 to 31 at 0x100 + 4j; bits 11:0 c,
  to                                       bits 27:16 d, both signed; j = 16m + k
 0x17C
@@ -118,8 +121,12 @@ STATUS bits:
 ===  =========  ==============================================================
 Bit  Name       Meaning
 ===  =========  ==============================================================
-0    WARM       512 samples taken since core reset or the last drop
-1    ARMED      START accepted, waiting for position 0
+0    WARM       512 samples written into the FIFO since core reset or the
+                last drop. It rises at the edge that writes the 512th of
+                them, one edge after that sample is presented at the pins,
+                and falls one edge after a dropped sample is presented
+1    ARMED      START accepted, waiting for a sample at position 0 that was
+                written into the FIFO after WARM rose
 2    RUNNING    dwell samples are entering the engine
 3    DRAINING   the last dwell samples are on their way to the bins
 4    SEARCHING  the peak search is running
@@ -150,31 +157,34 @@ IRQ_STATUS bits are set by the block and cleared by writing 1. ``irq`` is high w
 any bit of IRQ_STATUS AND IRQ_ENABLE is 1, one to three ``ctrl_clk`` cycles after the
 bit changes.
 
-=========  =========================================================================
-Bit        Set when
-=========  =========================================================================
-DONE       the report with last = 1 is transferred
-OVERFLOW   a sample is dropped
-REFUSED    a START or ABORT is refused
-ABORTED    a dwell ends without reports, by ABORT or by a drop
-WARM       STATUS.WARM goes from 0 to 1: both bits rise together, one ``core_clk``
-           cycle after the edge that takes the 512th sample since the core reset or
-           the last drop
-=========  =========================================================================
+=========  ==================================  ==============================================
+Bit        Set when                            Set at ``core_clk`` edge
+=========  ==================================  ==============================================
+DONE       the report with last = 1 is         R + 1, R being the edge of that transfer,
+           transferred                         where STATUS.REPORTING also falls
+OVERFLOW   a sample is dropped                 p + 2, p being the edge at which the dropped
+                                               sample is presented at the pins
+REFUSED    a START or ABORT is refused         the decision edge of the write (section
+                                               *AXI4-Lite behaviour*)
+ABORTED    a dwell ends without reports, by    one edge after the state returns to IDLE
+           ABORT or by a drop
+WARM       STATUS.WARM goes from 0 to 1        the edge at which STATUS.WARM rises
+=========  ==================================  ==============================================
 
-A bit is set at the ``core_clk`` edge at which its event occurs and stays 1 until
-software writes 1 to it or a core reset starts. The enable bits act on ``irq`` alone:
-a bit of IRQ_STATUS is set whether or not it is enabled, so software can poll it with
-the interrupt off. WARM is set once each time the warm-up completes, so after a drop
-it is set again when 512 more samples have been taken. A fall of STATUS.WARM, on a
-drop, leaves IRQ_STATUS.WARM as it is.
+A bit set at edge e is 1 after e and stays 1 until software writes 1 to it or a core
+reset starts. The enable bits act on ``irq`` alone: a bit of IRQ_STATUS is set whether
+or not it is enabled, so software can poll it with the interrupt off. WARM is set once
+each time the warm-up completes, so after a drop it is set again when 512 samples
+have been written after the drop. A fall of STATUS.WARM, on a drop,
+leaves IRQ_STATUS.WARM as it is.
 
 Commands and writes
 -------------------
 
 A write to CTRL with bit 0 set is START, with bit 1 set ABORT. The core decides each
-command on its state in the cycle that it sees it, and the write response gives the
-verdict: OKAY if accepted, SLVERR if refused (REFUSED is then set).
+command at the write's decision edge, on its state in the cycle before that edge, and
+the write response gives the verdict: OKAY if accepted, SLVERR if refused (REFUSED is
+then set). An accepted ABORT returns the state to IDLE at that edge.
 
 ==============================  =================================================
 Request                         Accepted when
@@ -203,20 +213,34 @@ AXI read and write waiting at the same edge   the bridge serves one access at a 
 AW and W in different cycles                  the write starts when both have been taken
 hardware set and software clear of an         the set wins: the bit stays 1
 IRQ_STATUS bit in one cycle
-START or ABORT against the engine's own       decided on the state in the cycle that the core
-state change (warm-up lost, position 0,       sees the command; a START in the same cycle as a
-last bin write)                               drop is refused because WARM falls in that cycle;
-                                              an ABORT in the cycle of the last bin write of
-                                              DRAINING is accepted
+START or ABORT against the engine's own       decided on the state in the cycle before the
+state change (warm-up lost, position 0,       decision edge. A START decided at p + 1 of a drop
+end of DRAINING)                              is accepted and then cancelled by the drop, and
+                                              one decided at p + 2 or later is refused until
+                                              WARM is 1 again. DRAINING ends at edge W + 2 of
+                                              the bin write of position 5,119 of the last slot
+                                              (W = T + 31 as in *STATUS bits*), so an ABORT
+                                              decided at W + 2 or earlier is accepted
 Table, CONFIG or FA write during a dwell      refused with SLVERR (BUSY = 1)
 Report backpressure across a dwell end        reports wait in the report buffer; the next START
                                               is refused until the last report is taken, and
                                               samples keep flowing through the first stage
-Drop while SEARCHING or REPORTING             the search and its reports complete; only the
-                                              warm-up restarts
-Drop of the sample that would complete the    the dropped sample is not counted, so STATUS.WARM
-warm-up (the 512th)                           stays 0 and IRQ_STATUS.WARM is not set; OVERFLOW
-                                              is set, and the warm-up starts again from 0
+Drop during a dwell                           the state returns to IDLE at p + 2, with no
+                                              report, if it is ARMED, RUNNING or DRAINING in
+                                              the cycle before p + 2. A sample
+                                              dropped at or before edge W of the last bin
+                                              write therefore cancels the dwell, and a later
+                                              one leaves the search and its reports to
+                                              complete. Either way the warm-up restarts
+Drop during the warm-up                       the dropped sample is not counted, and the
+                                              count starts again from 0, so STATUS.WARM
+                                              stays 0 and IRQ_STATUS.WARM is not set until
+                                              512 samples have been written after the drop.
+                                              OVERFLOW is set
+START as soon as WARM rises after a drop      accepted. Up to eight samples written before
+                                              WARM rose still wait in the FIFO, and a sample
+                                              at position 0 among them does not start the
+                                              dwell, which starts at the next position 0
 Write of 1 to IRQ_STATUS.WARM at the edge     the set wins: the bit stays 1, and a later write
 at which WARM is set                          of 1 clears it
 Write to IRQ_ENABLE at the edge at which      the status bit is set whatever the write does;
@@ -225,9 +249,10 @@ WARM is set                                   ``irq`` then follows the new enabl
                                               write sets bit 4, and stays low if it clears it
 Core reset during the warm-up                 the count restarts from 0 when the reset ends,
                                               and IRQ_ENABLE and IRQ_STATUS are 0; WARM is set
-                                              when 512 samples have been taken after the reset
+                                              when 512 samples have been written after the
+                                              reset
 Core reset that starts as the 512th sample    the reset clears both WARM bits with the rest of
-is taken                                      the status, so both read 0 after it
+is written                                    the status, so both read 0 after it
 ctrl reset while IRQ_STATUS.WARM is 1         the bit and its enable are kept (core domain);
                                               ``irq`` is low during the reset and follows the
                                               bits again 1 to 3 ``ctrl_clk`` cycles after it
@@ -252,16 +277,22 @@ AXI4-Lite behaviour
 -------------------
 
 The bridge accepts AW and W independently and serves one access at a time: while an
-access is in progress all three ready outputs are low. Responses are OKAY (``00``) or
-SLVERR (``10``); ``bvalid`` and ``rvalid`` stay high until ``bready`` or ``rready``. A
-read that answers SLVERR returns 0.
+access is in progress all three ready outputs are low. An access starts at the
+``ctrl_clk`` edge h of the handshake that completes it (the AR handshake, or the later
+of AW and W). The core decides it at ``core_clk`` edge h + 2, its decision edge, and the
+bridge registers ``bvalid`` or ``rvalid`` at h + 4, two ``ctrl_clk`` cycles after the
+handshake. No response comes later than that, and a core reset can bring it earlier
+(section *Resets*). Responses are OKAY (``00``) or SLVERR (``10``); ``bvalid`` and
+``rvalid`` stay high until ``bready`` or ``rready``. A read that answers SLVERR returns 0.
 
 Resets
 ------
 
 Each reset pin is sampled on every rising edge of its clock, and the domain's logic is
 in reset in each cycle that follows an edge at which its pin was low. Each reset
-clears only its own domain.
+clears only its own domain. Below, F is the first and L the last ``core_clk`` edge at
+which ``core_rst_n`` is low, so the ``ctrl_clk`` edges from F + 1 to L + 1 fall in the
+core reset.
 
 ==============================================  =============================================
 Situation                                       Behaviour
@@ -274,9 +305,13 @@ ctrl reset                                      ``s_axil_*ready``, ``bvalid``, `
 core reset                                      every setting, the table and all status return
                                                 to reset values, the FIFO and the pipeline are
                                                 emptied, ``pk_valid`` is low, samples are not
-                                                taken, and the ready outputs are low from the
-                                                second ``ctrl_clk`` edge of the reset
-access in progress when a core reset starts     answered SLVERR (a read returns 0)
+                                                taken, and the ready outputs are low (below)
+access started at or before F                   answered SLVERR at the first ``ctrl_clk`` edge
+                                                after F, unless its response is registered at
+                                                or before F
+access whose ARVALID, AWVALID or WVALID is      answered SLVERR at the edge of its last
+high, or whose AW or W has been taken, at a     handshake, without reaching the core
+``ctrl_clk`` edge from F + 1 to L + 1
 through bus                                     keeps passing data during either reset
 ==============================================  =============================================
 
@@ -284,6 +319,16 @@ Minimum lengths: ``core_rst_n`` low for at least 4 ``core_clk`` cycles, ``ctrl_r
 low for at least 2 ``ctrl_clk`` cycles. After either reset ends the block accepts an
 AXI access at the first ``ctrl_clk`` edge at which the ready outputs are high, and
 takes a sample at the first edge at which ``core_rst_n`` is high.
+
+A core reset registers the ready outputs low at the first ``ctrl_clk`` edge at which
+``core_rst_n`` is low: F, or F + 1 when F falls between two ``ctrl_clk`` edges. The
+handshakes at that edge still see the ready values registered before it, so a transfer
+can be taken at F, before the core is in reset, or at F + 1, one core cycle into the
+reset. Either access is answered SLVERR by the rows above. After the reset, ``awready``
+and ``wready`` are registered high at the first ``ctrl_clk`` edge at least two
+``core_clk`` edges after L (L + 2 or L + 3), and ``arready`` at that edge if ARVALID is
+high while AWVALID and WVALID are low, provided that no response waits to be taken. The
+first transfer after the reset is therefore taken at L + 4 or L + 5.
 
 Scan
 ----

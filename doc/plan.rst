@@ -82,10 +82,15 @@ Units and pipeline
    segment k (k = 0 to 15) is the partial of age 15 - k, so segment 15 is the
    current partial.
 
-4. **Warm-up**. A dwell can start only after 512 samples have been written into the
-   FIFO since the end of core reset or the last drop (the dropped sample does not
-   count). The oldest sample that a correlation
-   reaches is 510 samples back, so no stale or uninitialised store word reaches a bin.
+4. **Warm-up**. ``warm`` rises at the edge that writes into the FIFO the 512th sample
+   since the end of core reset or the last drop, and a drop clears it. Each FIFO entry
+   keeps the value of ``warm`` at its write. START is accepted only while ``warm`` is 1,
+   and the dwell starts only on a sample written with ``warm`` at 1, which follows at
+   least 512 samples written since the last drop. Up to eight samples written before
+   ``warm`` rose can still wait in the FIFO when START is accepted, and one of them at
+   pos = 0 does not start the dwell. The oldest sample that a correlation reaches is 510
+   samples back, so no correlation of a dwell spans a drop and no stale or uninitialised
+   store word reaches a bin.
 
 5. **Rotation lanes** (``psch_lanes``, ``psch_lane``). Per sample there are 32 lane
    operations o = 0 to 31, with segment k = o / 2 (integer division) and magnitude
@@ -136,12 +141,13 @@ Units and pipeline
 
 9. **Dwell control** (``psch_dwell_control``). START is accepted only in the idle
    state, with the block warm and DWELL_LEN in 1 to 60. The dwell is then armed, and
-   its first sample is the first sample with pos = 0 that the engine takes after
-   START was accepted. It runs for DWELL_LEN slots. Every sample carries first-slot,
-   last-slot and last-position flags down the pipeline, and accumulation ends with
-   the bin write of position 5,119 of the last slot. ABORT is accepted while the
-   dwell is armed or accumulating and ends it with no reports. A sample drop while
-   the dwell is armed or accumulating cancels it in the same way.
+   its first sample is the first sample with pos = 0, written into the FIFO with
+   ``warm`` at 1, that the engine takes after START was accepted. It runs for DWELL_LEN slots. Every sample carries first-slot,
+   last-slot and last-position flags down the pipeline, and accumulation ends with the
+   bin write of position 5,119 of the last slot. The bin store registers that write at
+   edge W, 31 edges after the edge that takes its sample from the FIFO. ABORT is
+   accepted while the dwell is armed or accumulating and ends it with no reports. A
+   sample drop while the dwell is armed or accumulating cancels it in the same way.
 
 10. **Peak search** (``psch_peak_search``). After the last bin write the search reads
     the whole bin store up to eight times, one position a cycle. Each position gives
@@ -155,11 +161,18 @@ Units and pipeline
     or at the first pass whose best candidate fails the threshold. The peaks are
     therefore the greedy choice of the strongest candidates at least two samples
     apart, in descending energy. The bin clock stays on until the search ends.
+    Counted from the last bin write at edge W, the state is SEARCHING from W + 2,
+    and the first pass starts at W + 3. It takes 5,144 core cycles, 16 more
+    than each further pass (5,128) because it also multiplies the noise sum by FA. A
+    search of n passes (the number of peaks plus one, at most eight) ends at
+    W + 5,147 + 5,128 (n - 1). Every report of the dwell is loaded at the next edge,
+    which presents the first one: W + 5,148 with no peak, W + 41,044 with eight.
 
 11. **Reports** (``psch_report``). Peaks leave in the order found as ``pk_data`` =
     {last, h[1:0], pos[12:0], E[15:0]} under valid/ready. With no peak above the
-    threshold one report with last = 1 and all other fields 0 is sent. DONE is set
-    when the report with last = 1 is accepted.
+    threshold one report with last = 1 and all other fields 0 is sent. The transfer
+    of the report with last = 1 at edge R registers ``report_done``, which sets DONE
+    at R + 1.
 
 12. **Through bus** (``psch_through``). Two stages of 112 registers on core_clk, with
     no reset and no clock gate, never merged or retimed: exactly two cycles from
@@ -178,21 +191,28 @@ on ``scan_en``.
 Dwell states
 ~~~~~~~~~~~~
 
-===========  ===============================================================  =================
-State        Meaning                                                          Left by
-===========  ===============================================================  =================
-IDLE         no dwell; START may be accepted                                  START accepted
-ARMED        START accepted, waiting for the next pos = 0                     first dwell sample
-RUNNING      dwell samples enter the engine                                   last dwell sample
-DRAINING     the last samples pass the pipeline to their bin writes           last bin write
-SEARCHING    the peak search reads the bin store                              search ends
-REPORTING    reports wait for ``pk_ready``                                    last report taken
-===========  ===============================================================  =================
+===========  ======================================================  ==============================
+State        Meaning                                                 Left at
+===========  ======================================================  ==============================
+IDLE         no dwell; START may be accepted                         START accepted
+ARMED        START accepted, waiting for the first dwell sample      first dwell sample
+RUNNING      dwell samples enter the engine                          last dwell sample
+DRAINING     the last samples pass the pipeline to their bin writes  W + 2 of the last bin write
+SEARCHING    the peak search reads the bin store                     search ends
+REPORTING    reports wait for ``pk_ready``                           R + 1 of the last transfer
+===========  ======================================================  ==============================
 
-ABORT or a drop returns ARMED, RUNNING and DRAINING to IDLE with no report and sets
-ABORTED. In SEARCHING and REPORTING the dwell's samples are all in the bins, so a drop
-only restarts the warm-up, and ABORT is refused. Once ``pk_valid`` is high it stays
-high, with the same data, until ``pk_ready``.
+ABORT or a drop returns ARMED, RUNNING and DRAINING to IDLE with no report.
+``aborted`` is registered at the edge that returns the state to IDLE and sets ABORTED
+one edge later. An ABORT is decided on the state in the cycle before its decision edge
+(*Pinyon-PSCH interface*, section *AXI4-Lite behaviour*) and returns the state to IDLE
+at that edge, so one decided at W + 2 or earlier is accepted. A drop returns it two
+edges after the edge p that presents the dropped sample at the pins, if the state is
+ARMED, RUNNING or DRAINING in the cycle before p + 2. A sample dropped at or before W
+therefore cancels the dwell, and a later one leaves the search to run. In SEARCHING
+and REPORTING the dwell's samples are all in the bins, so a drop only restarts the
+warm-up, and ABORT is refused. Once ``pk_valid`` is high it stays high, with the same
+data, until ``pk_ready``.
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -948,7 +968,7 @@ Unit                Group                                Flops  Gates  Enable   
 ``u_input``         ``frame_i``, ``frame_q``,            29     1      ``take``                                     0.0858
                     ``frame_pos``
 ``u_input``         ``position``                         13     1      ``rst | valid_pin``                          0.0858
-``u_input``         ``warm_count``, ``warm``             10     1      ``rst | lose | push & !warm``                0.0015
+``u_input``         ``warm_count``, ``warm``             11     1      ``rst | lose | take & !warm``                0.0015
 ``u_engine``        ``tag_q[0][12:0]``                   13     1      ``frame_start``                              0.0858
 ``u_engine``        ``tag_q[1]``, ``tag_q[2]``           30     2      ``dwell_q[11]``, ``dwell_q[22]``             0.0428
 ``u_engine``        ``energy_pos``, ``_first``,          15     1      ``dwell_q[24]``                              0.0428
@@ -983,7 +1003,7 @@ Unit                Group                                Flops  Gates  Enable   
 ``u_axil``          ``s_axil_rdata``                     32     1      ``read_fail | waiting & !req_write``         0.00011
 ==================  ===================================  =====  =====  ===========================================  =========
 
-The 128 new gates clock 4,943 of the 7,071 flops. ``u_first``, ``u_segment``,
+The 128 new gates clock 4,944 of the 7,072 flops. ``u_first``, ``u_segment``,
 ``u_lanes`` and ``u_energy`` sit in ``u_engine``. Each gated register keeps its release
 1.1 name and its next-state logic. A register with a synchronous reset keeps its reset
 branch, and its gate's enable includes the domain's registered reset (``rst``), as the
