@@ -67,10 +67,15 @@ if {[info exists ::env(PSCH_SRAM_LEAD_ECO)] && $::env(PSCH_SRAM_LEAD_ECO) eq "1"
         set driver [$iterm getInst]
       }
     }
-    if {$lead < $lead_low + $lead_margin} {
-      if {$driver eq "NULL" || ![string match psch_sram_delay* [$driver getName]]} {
+    set delayed [expr {$driver ne "NULL" && [string match psch_sram_delay* [$driver getName]]}]
+    if {$lead < $lead_low + $lead_margin && !$delayed} {
+      # Keep a lead that is still in the window when no delay buffer is left to take out, and
+      # leave its judgement to the clock-insertion check on the extracted layout.
+      if {$lead < $lead_low} {
         utl::error FLW 963 [format "eco: %s lead %.3f ns has no delay buffer at its clock pin to remove" $name $lead]
       }
+      puts [format "eco: %s lead %+.3f ns kept, no delay buffer at its clock pin" $name $lead]
+    } elseif {$lead < $lead_low + $lead_margin} {
       set buffer [$driver getName]
       unset_dont_touch [get_cells $buffer]
       remove_buffers [list $buffer]
