@@ -65,18 +65,18 @@ psch-deep-eco,synth_cells,39151
 psch-deep-eco,timed_endpoints,35508
 psch-deep-eco,wire_length_um,3.35736e+06
 psch-fast,bench_cycles_per_sample,11
-psch-fast,cell_area_um2,882386
+psch-fast,cell_area_um2,891108
 psch-fast,core_area_um2,6.29166e+06
 psch-fast,die_area_um2,6.40403e+06
 psch-fast,excepted_endpoints,0
 psch-fast,exceptions,1
-psch-fast,hold_slack_ns,0.048582
+psch-fast,hold_slack_ns,0.076519
 psch-fast,period_ns,7.4
-psch-fast,power_mw,59.9239
-psch-fast,setup_slack_ns,0.259051
-psch-fast,synth_cells,40956
-psch-fast,timed_endpoints,37903
-psch-fast,wire_length_um,3.79968e+06
+psch-fast,power_mw,60.7797
+psch-fast,setup_slack_ns,0.223627
+psch-fast,synth_cells,41059
+psch-fast,timed_endpoints,37948
+psch-fast,wire_length_um,3.86628e+06
 psch-fast-strip,bench_cycles_per_sample,11
 psch-fast-strip,cell_area_um2,881114
 psch-fast-strip,core_area_um2,5.50071e+06
@@ -104,18 +104,18 @@ psch-lp,synth_cells,30992
 psch-lp,timed_endpoints,38330
 psch-lp,wire_length_um,3.59127e+06
 psch-lp-strip,bench_cycles_per_sample,11
-psch-lp-strip,cell_area_um2,800499
+psch-lp-strip,cell_area_um2,803460
 psch-lp-strip,core_area_um2,5.32095e+06
 psch-lp-strip,die_area_um2,5.42714e+06
 psch-lp-strip,excepted_endpoints,0
 psch-lp-strip,exceptions,1
-psch-lp-strip,hold_slack_ns,0.069716
+psch-lp-strip,hold_slack_ns,0.068706
 psch-lp-strip,period_ns,8.51
-psch-lp-strip,power_mw,26.6336
-psch-lp-strip,setup_slack_ns,0.992186
-psch-lp-strip,synth_cells,30960
-psch-lp-strip,timed_endpoints,38285
-psch-lp-strip,wire_length_um,3.64267e+06
+psch-lp-strip,power_mw,26.2859
+psch-lp-strip,setup_slack_ns,0.949525
+psch-lp-strip,synth_cells,30992
+psch-lp-strip,timed_endpoints,38330
+psch-lp-strip,wire_length_um,3.58122e+06
 psch-strip,bench_cycles_per_sample,11
 psch-strip,cell_area_um2,881974
 psch-strip,core_area_um2,5.50071e+06
