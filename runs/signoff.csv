@@ -78,18 +78,18 @@ psch-fast,synth_cells,41059
 psch-fast,timed_endpoints,37948
 psch-fast,wire_length_um,3.86628e+06
 psch-fast-strip,bench_cycles_per_sample,11
-psch-fast-strip,cell_area_um2,881114
+psch-fast-strip,cell_area_um2,880862
 psch-fast-strip,core_area_um2,5.50071e+06
 psch-fast-strip,die_area_um2,5.60805e+06
 psch-fast-strip,excepted_endpoints,0
 psch-fast-strip,exceptions,1
-psch-fast-strip,hold_slack_ns,0.049205
+psch-fast-strip,hold_slack_ns,0.083885
 psch-fast-strip,period_ns,7.4
-psch-fast-strip,power_mw,59.951
-psch-fast-strip,setup_slack_ns,0.228821
-psch-fast-strip,synth_cells,40956
-psch-fast-strip,timed_endpoints,37903
-psch-fast-strip,wire_length_um,3.74774e+06
+psch-fast-strip,power_mw,59.2523
+psch-fast-strip,setup_slack_ns,0.43268
+psch-fast-strip,synth_cells,41059
+psch-fast-strip,timed_endpoints,37948
+psch-fast-strip,wire_length_um,3.69514e+06
 psch-lp,bench_cycles_per_sample,11
 psch-lp,cell_area_um2,795301
 psch-lp,core_area_um2,6.09991e+06
