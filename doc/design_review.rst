@@ -10,7 +10,8 @@ a review of the targets of the 135 MHz speed grade added G1 to G3 and E6, a
 review of release 1.2 added E7 and E8, a review of the derivative's budgets added
 D1 to D5, a review of the plan of release 1.4's metal-only change added M1 to M3, a
 review of the plan of release 1.5's power revision added P1 to P4, and a review of the
-plan of release 1.6's compact outline added C1 to C3. Each row gives the
+plan of release 1.6's compact outline added C1 to C3, and a review of the bridge across
+a core reset, the warm-up after a drop and the crossing check added V1 to V4. Each row gives the
 failing case, its severity, the fix in the specification, and the test or run that
 covers it. Testbench runs are named by their ``+test`` argument, and flow runs by their
 record in runs/.
@@ -114,10 +115,11 @@ First review
        1.1 ns on the ctrl tree, so every crossing needs 1 ns of hold delay.
      - The ctrl domain holds only the bridge; the ctrl tree's insertion is matched to
        the core tree's at the crossing registers within 0.2 ns.
-     - Closed: a buffer chain at the ``ctrl_clk`` root delays the ctrl tree;
-       ``make clock-insertion`` on the routed base gives a worst difference of
+     - Closed for flop pairs: a buffer chain at the ``ctrl_clk`` root delays the ctrl
+       tree; ``make clock-insertion`` on the routed base gives a worst difference of
        0.128 ns at slow and 0.049 ns at fast over 46 pairs (run record *Frozen
-       outline*)
+       outline*). From release 1.7 the pairs come from every timing path between the
+       clocks (V4), and the power revision's read-data clock gate misses.
    * - R13
      - medium
      - The 64x64's VDDARRAY! spans only 45.5 to 64.4 um of the macro; a strap pitch
@@ -664,3 +666,65 @@ was written. The runs named are in the run record *Compact outline* and the rele
      - Own step ``floorplan`` with the window at both ends: 59.57% on the release layout.
        It failed on two earlier passes of the outline, at 60.21% (813,519 um2 of cells on
        the provisional outline) and 59.42% (799,016 um2 on the first frozen outline).
+
+Reset and warm-up review
+------------------------
+
+These cases were found in the RTL of releases 1.1 to 1.6 and in the clock-insertion check.
+The runs named are in the run record *Bridge across a core reset, dwell start after a drop
+and the crossing pairs* and the release record *Pinyon-PSCH release 1.7*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 27 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - medium
+     - ``arvalid`` first sampled at ctrl edge 78 with ``core_rst_n`` low from edge 78: the
+       bridge registers ``arready`` high at edge 78 and takes the read at edge 80, after a
+       whole ctrl cycle of core reset.
+     - ``open_next`` also takes the pin, so the readies close at the first ctrl edge that
+       samples it low. A reset that starts between ctrl edges still meets a transfer at
+       the next ctrl edge, which is answered SLVERR (*Pinyon-PSCH interface*, section
+       *Resets*).
+     - ``make directed-tests-all``, test ``bridge_readies``: fails on the RTL of release
+       1.6 (readies 001 at ctrl edge 80), passes on every current release's sources
+   * - V2
+     - medium
+     - A request presented during a core reset, or a write with one half taken before it,
+       is answered SLVERR after the reset, where the interface said that only an access in
+       progress is.
+     - Not changed in the RTL: the locked testbench holds such a request to be in flight
+       and fails three runs when it is served (``reset_core``, ``reset_both``). The
+       interface states the rule that the RTL keeps.
+     - Test ``bridge_presented`` expects the request to be served and stays as a listed
+       miss on every release; the locked testbench's ``reset_core`` and ``reset_both``
+   * - V3
+     - high
+     - Nine loud samples, then a drop at slot position 4,611 with the FIFO kept full and
+       START at once after WARM: the dwell's first sample is the 509th after the drop, and
+       its correlation reaches across the lost sample (report ``8000ffff`` in place of the
+       zero report).
+     - Each FIFO entry keeps ``warm`` at its write, and a dwell starts only on a sample
+       written after WARM rose, which follows at least 512 samples written since the drop.
+       WARM still counts samples written, as the locked testbench of release 1.1 requires
+       (run ``overflow``).
+     - Test ``warm_drop``: fails on the RTL of release 1.6, passes on every current
+       release's sources; the locked testbench's ``drop`` and ``overflow``
+   * - V4
+     - medium
+     - The crossing-skew check took a pair only where a flop reached a flop of the other
+       clock through buffers alone, so in release 1.5 it saw one of the 17 ctrl registers
+       that take data from ``core_clk``.
+     - The pairs are the launch and capture registers of every timing path between the
+       clocks, and the clock balance aims at their mean. A clock gate's enable latch is
+       clocked ahead of its leaves by the gate's subtree, so the power revision's
+       ``u_axil.u_rdata_gate`` cannot meet 0.2 ns with its 32 flops.
+     - ``make clock-insertion`` on every revision of release 1.7: 143 or 144 pairs, every
+       flop pair within 0.2 ns at both corners; the gate's enable latch misses in
+       ``lp``, ``lp-strip`` and ``compact`` (*Pinyon-PSCH release 1.7*)

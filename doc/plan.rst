@@ -293,7 +293,11 @@ also need about 1.05 ns of hold on A_DIN at the slow corner (0.41 ns at fast). E
 SRAM clock pin is therefore driven 0.5 to 0.8 ns ahead of its channel registers,
 which serves both the read path and input hold. Hold repair that remains is budgeted
 at up to 2,000 delay cells. The ctrl tree's insertion delay is matched to the core
-tree's at the crossing registers within 0.2 ns. Sample input registers sit at the west
+tree's within 0.2 ns at the launch and capture registers of every path between the
+clocks. A clock gate's enable latch is the exception: it is clocked ahead of the
+registers below the gate by the gate and its subtree, so the power revision's read-data
+gate in the bridge stays further ahead of its core launch register, which costs that
+enable path setup time only. Sample input registers sit at the west
 pins (4.9 ns after the 3.4 ns budget), and report outputs leave from registers under
 the north pins (4.0 ns). The through bus has 4.5 ns from the west pins to stage 1, a
 full cycle from stage 1 to stage 2, and 4.5 ns from stage 2 to the east pins, so
