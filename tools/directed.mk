@@ -2,6 +2,7 @@
 
 DIRECTED_BUILD := $(BUILD)/directed
 DIRECTED_DESIGN ?= design.json
+DIRECTED_ROOT ?= $(CURDIR)
 DIRECTED_NAME ?= $(if $(filter design.json,$(DIRECTED_DESIGN)),base,custom)
 DIRECTED_TOP := psch_directed_tb
 DIRECTED_TESTS := bridge_presented bridge_readies warm_drop
@@ -23,7 +24,8 @@ DIRECTED_REVISIONS = base:design.json release-1.1:$(ECO_DESIGN) release-1.3:$(DE
 .PHONY: directed-run directed-tests directed-tests-all
 
 # Run one test (DIRECTED_TEST) on the RTL that one design description lists (DIRECTED_DESIGN) in
-# DIRECTED_WORK. Relative file names are taken from the description's folder. It writes one word to
+# DIRECTED_WORK. Relative file names are taken from DIRECTED_ROOT, the checkout unless given, as the
+# sign-off reads them (an exported old checkout gives its own folder). It writes one word to
 # DIRECTED_WORK/outcome: pass, fail (the test ran to its end and reported faults) or broken (a
 # missing file, a build error, a crash, the watchdog or a log without a verdict), and yes or no
 # to DIRECTED_WORK/expected. A listed miss is as expected only if it fails with its own faults.
@@ -34,7 +36,7 @@ directed-run:
 	  $(DIRECTED_WORK)/seconds
 	@mkdir -p $(DIRECTED_WORK)
 	@echo broken > $(DIRECTED_WORK)/outcome; \
-	design=$(DIRECTED_DESIGN); folder=$$(dirname $$design)/; \
+	design=$(DIRECTED_DESIGN); folder=$(DIRECTED_ROOT)/; \
 	files=$$(jq -er --arg folder "$$folder" '.files[] | if startswith("/") then . else $$folder + . end' $$design) || exit 0; \
 	macros=$$(jq -er '.macros[]' $$design) || exit 0; \
 	period=$$(jq -er '.clocks[] | select(.port == "core_clk") | .period_ns' $$design) || exit 0; \
