@@ -54,10 +54,16 @@ pins itself, in both directions. Nothing inside the block synchronizes between t
 clocks.
 
 Both trees inside the block have about the same insertion delay, so that the
-crossings see no skew of the block's own: ``ctrl_clk`` arrives within 0.2 ns of
-``core_clk`` at every register pair between them, which ``make clock-insertion``
-checks on the extracted layout. The chip's tree must deliver the two pins within
-the 0.15 ns above, not the registers.
+crossings see no skew of the block's own. ``ctrl_clk`` arrives within 0.2 ns of
+``core_clk`` at the launch and capture flops of every timing path between them, in
+both directions and at both corners, which ``make clock-insertion`` checks on the
+extracted layout (0.192 ns at worst in release 1.7, ``lp`` at slow). The exception is
+the enable latch of the power revision's read-data clock gate (``u_axil.u_rdata_gate``
+in ``lp``, ``lp-strip`` and ``compact``). It is clocked ahead of the 32 flops below the
+gate, by 0.319 to 0.476 ns against its launch register ``core_rst_q`` at slow and by
+up to 0.214 ns at fast, which costs its enable path setup time only, and the sign-off
+times that path. The chip's tree must deliver the two pins within the 0.15 ns above,
+not the registers.
 
 The port budgets count from the mean clock arrival at the block's registers, not
 from the clock pins. The chip's tree should therefore drive the block's clock pins
@@ -458,6 +464,52 @@ sign-off freezes the ports and the pin order against release 1.0's routed base.
 
 The figures above come from the release run in *Pinyon-PSCH release 1.6*.
 
+Release 1.7
+-----------
+
+Release 1.7 lays out every revision of releases 1.1 to 1.6 anew. In the RTL the ready
+outputs close at the first ``ctrl_clk`` edge that samples ``core_rst_n`` low, and a dwell
+starts only on a sample written into the FIFO after STATUS.WARM rose (*Pinyon-PSCH
+interface*, sections *Resets* and *Register map*). Releases 1.1 and 1.4 are laid out from
+their RTL like the others, no longer as an ECO on release 1.0 and a metal-only change on
+release 1.3. ``make signoff FLOW_VARIANT=...`` writes each revision's hand-off set into
+``build/handoff/REVISION``, with the files of the release it replaces.
+
+What changes for the chip:
+
+- The behaviour across a core reset and after a drop, as above. A transfer is no longer
+  taken after a whole ``ctrl_clk`` cycle of core reset, and a dwell started at once after
+  a drop no longer reaches back across the lost sample.
+- Every layout, with its GDS, netlists, SPEF and timing views, and the antenna areas of the
+  abstracts. Release 1.4 no longer shares its base layers with release 1.3. Use release
+  1.7's hand-off set of each revision. The sections on releases 1.1 to 1.6 above describe
+  their own layouts.
+- The scan chains: 7,080 flops, nine more than before for the FIFO's warm flags (6,740 in
+  ``deep`` and 6,742 in ``deep-eco``), in orders of their own, so test patterns must be
+  generated again from each revision's ``scan_chains.txt``.
+- The clock insertion and the power, in this table from the release runs:
+
+==============  =========================  =========================  ==========
+Revision        ``core_clk`` at slow (ns)  ``ctrl_clk`` at slow (ns)  Power (mW)
+==============  =========================  =========================  ==========
+``base-eco``    3.330 to 3.592             3.473 to 3.481             52.35
+``strip-eco``   3.201 to 3.487             3.346 to 3.349             51.32
+``fast``        3.378 to 3.763             3.474 to 3.485             60.78
+``fast-strip``  3.103 to 3.488             3.274 to 3.283             59.25
+``deep``        2.945 to 3.316             3.100 to 3.105             49.97
+``deep-eco``    2.985 to 3.253             3.118 to 3.128             49.94
+``lp``          2.210 to 2.538             2.471 to 2.492             25.76
+``lp-strip``    2.705 to 2.984             2.816 to 2.838             26.29
+``compact``     2.011 to 2.434             2.145 to 2.159             25.16
+==============  =========================  =========================  ==========
+
+What does not change: the ports, the registers, the port budgets, the outlines and every
+signal and supply pin. Each revision's sign-off freezes ports, pins, pin order and, where
+it did before, the outline against the same reference layouts as before, built from the
+same scripts.
+
+The figures above come from the release runs in *Pinyon-PSCH release 1.7*.
+
 What the chip's runs must cover
 -------------------------------
 
@@ -476,10 +528,11 @@ The block's sign-off does not check these, so the chip's own runs must:
 Building the releases
 ---------------------
 
-The RTL, testbench and constraints in the checkout are those of release 1.0. The
-later releases are built from them by the scripts that ``make signoff`` calls for
-each ``FLOW_VARIANT``, and each revision is signed off with a configuration of its
-own:
+The RTL in ``rtl/`` is release 1.0's function with the reset and warm-up changes of
+release 1.7, and the testbench and constraints are release 1.0's. Every revision is built
+from them by the scripts that ``make signoff`` calls for each ``FLOW_VARIANT``, and each
+is signed off with a configuration of its own. The release column names the release
+whose function and outline the revision has, and release 1.7 lays each one out:
 
 ==================  =======  =======================  ================================
 ``FLOW_VARIANT``    Release  Script                   Sign-off configuration

@@ -323,6 +323,65 @@ These items stay open in release 1.6:
   the six mutant survivors, the unit equivalence's cuts, no glitch power) hold for the same
   netlist here.
 
+Release 1.7
+-----------
+
+Release 1.7 lays out every revision of releases 1.1 to 1.6 anew from changed RTL. Its
+record is *Pinyon-PSCH release 1.7*, and the run record *Bridge across a core reset, dwell
+start after a drop and the crossing pairs* gives the causes, the tests and the trials. The
+RTL closes the AXI4-Lite ready outputs at the first ``ctrl_clk`` edge that samples
+``core_rst_n`` low, and a dwell starts only on a sample written into the FIFO after
+STATUS.WARM rose. The crossing check takes its pairs from every timing path between the
+clocks. Each revision was built from the RTL in one of five build folders that started
+empty and signed off with the release bars::
+
+    make signoff FLOW_VARIANT=REVISION SIGNOFF_ARGS="--release -j 4"
+
+==============  =======  ================================  ======  =========
+Revision        Commit   Verdict                           Passed  Own steps
+==============  =======  ================================  ======  =========
+``base-eco``    1a70d1b  ``SIGNOFF PASS psch-base-eco``    31      9 of 11
+``strip-eco``   1a70d1b  ``SIGNOFF PASS psch-strip-eco``   31      9 of 11
+``fast``        1504e8b  ``SIGNOFF PASS psch-fast``        31      9 of 11
+``fast-strip``  5b7b622  ``SIGNOFF PASS psch-fast-strip``  31      12 of 14
+``deep``        1a70d1b  ``SIGNOFF PASS psch-deep``        31      11 of 13
+``deep-eco``    1a70d1b  ``SIGNOFF PASS psch-deep-eco``    31      14 of 14
+``lp``          1a70d1b  ``SIGNOFF PASS psch-lp``          31      19 of 20
+``lp-strip``    1504e8b  ``SIGNOFF PASS psch-lp-strip``    31      19 of 21
+``compact``     1a70d1b  ``SIGNOFF PASS psch-compact``     31      18 of 22
+==============  =======  ================================  ======  =========
+
+Release 1.7 changes these items from releases 1.1 to 1.6:
+
+- The behaviour at the ports: the ready outputs across a core reset and the dwell's first
+  sample after a drop (*Pinyon-PSCH interface*, sections *Resets* and *Register map*).
+- Releases 1.1 and 1.4 are laid out from their RTL in the outlines of release 1.0 and of
+  the derivative, no longer as a layout ECO and a metal-only change. Release 1.4 therefore
+  shares no mask with release 1.3.
+- Every layout, clock tree, timing view and scan chain order. The chains hold 7,080 flops
+  (6,740 in ``deep`` and 6,742 in ``deep-eco``), nine more than before for the FIFO's warm
+  flags, so test patterns must be generated again.
+- The power in the sign-off's power check, which moves with the new layouts (the release
+  record gives each revision).
+
+These items stay open in release 1.7:
+
+- The own floorplan check fails on five revisions, each just over its utilization target
+  by at most 3,132 um2 of cells (*Pinyon-PSCH release 1.7*, section *Own checks*), and the
+  pin comparison of every revision that compares with release 1.0's base fails on that
+  base's 42.2%.
+- The clock-insertion check fails on ``lp``, ``lp-strip`` and ``compact`` at the enable
+  latch of the bridge's read-data clock gate, which lies 0.32 to 0.48 ns ahead of its
+  launch register ``core_rst_q`` at slow, and on ``strip-eco`` at two SRAM clock leads of
+  0.810 and 0.801 ns against 0.8 ns. Every flop pair is within 0.2 ns.
+- A request presented during a core reset is answered SLVERR after it, as the locked
+  testbench requires, where a user would expect it to be served; the directed test
+  ``bridge_presented`` stays as a listed miss.
+- The extra DRC rules (862 in all) were not run on the layouts of release 1.7.
+- The survivors of the mutation check on the changed RTL (release record, section
+  *Mutants*) have the unit tests and proof of release 1.5's survivors, which ran on the
+  power revision's units only.
+
 Scope of the figures
 --------------------
 
@@ -350,20 +409,38 @@ the plan's budget allows and the sign-off times.
 Current state
 -------------
 
-Both revisions of releases 1.0, 1.1, 1.2 and 1.5, the derivative of release 1.3, its
-metal-only revision of release 1.4 and the compact outline of release 1.6 are signed off
-with the release bars, and nothing is pending or failing. Releases 1.1 to 1.5 stay current
-beside release 1.6. Release 1.6's release run rebuilt releases 1.0, 1.1 and 1.5 (section
-*Release 1.6*), and at 5c05186 ``make compact-earlier-releases`` rebuilt release 1.0's
-strip and releases 1.1 to 1.4 with the routed netlists and DEFs of their records
-(*Pinyon-PSCH release 1.6*, section *Earlier releases*), so the checkout still rebuilds
-every earlier release.
+Release 1.7 is current: its nine revisions replace the layouts of releases 1.1 to 1.6,
+with the same names, functions, outlines and pins. Every revision gives ``SIGNOFF PASS``
+with the release bars, and the own checks that fail are listed in ``signoff/pending`` and
+below. The checkout no longer rebuilds the layouts of releases 1.0 to 1.6, whose RTL it
+has changed; each release's commit does.
 
 Open items
 ----------
 
-These items stay open in the current releases, 1.1 to 1.6. None of them fails a check,
-and nothing is pending in the sign-off configuration.
+These items stay open in the current release, 1.7. Every revision gives ``SIGNOFF PASS``
+with the release bars, and the own checks that fail stand in ``signoff/pending``. Where an
+item names releases 1.1 to 1.6, it holds for their revisions in release 1.7 too.
+
+Own checks that fail:
+
+- Utilization: ``base-eco`` 42.05% and ``fast`` 42.03% against 42% in release 1.0's
+  frozen die, ``deep`` 42.05% against its window's 42.0%, ``lp-strip`` 48.05% against
+  48%, and ``compact`` 60.03% against its window's 60.0%, by 3,132, 2,081, 2,833, 2,876
+  and 1,451 um2 of cells. The die of ``base-eco`` and ``fast`` is the chip's slot, and
+  the others would need their outlines frozen again (release 1.7).
+- The pin comparison (own step ``handoff``) of every revision that compares with release
+  1.0's base also judges that base's utilization, 42.2% from the changed RTL, which is a
+  reference for the frozen pins and no longer a revision (release 1.7).
+- The enable latch of the bridge's read-data clock gate in ``lp``, ``lp-strip`` and
+  ``compact`` lies 0.319, 0.441 and 0.476 ns ahead of its launch register at slow, and
+  0.214 ns in ``compact`` at fast, against the 0.2 ns of the crossing check. A gate's
+  latch is clocked ahead of the 32 flops below it, and the path loses only setup time,
+  which the sign-off times (release 1.7).
+- Two SRAM clock leads of ``strip-eco`` read 0.810 ns (``u_bins.g_bank[5]``) and 0.801 ns
+  (``u_engine.u_segment.g_bank[2]``) at slow, against the plan's window of 0.5 to 0.8 ns.
+  The routed repair of the leads is enabled for the power revision's outlines only
+  (release 1.7).
 
 For the chip:
 
@@ -378,15 +455,18 @@ For the chip:
   (every release).
 - The release runs ran the kit's main DRC deck (590 rules), because the sign-off leaves
   the extra rules out of a release of over 10,000 cells. All 862 rules ran with 0 markers
-  in the runs that each release's section names, on layouts with the release's digests.
-- The compact outline's routed layout keeps 2,791 um2 of cells over its window's low end
-  of 59.5%, so a change that removes more cells needs its outline frozen again (release
-  1.6).
+  on the layouts of releases 1.0 to 1.6, in the runs that each release's section names,
+  and were not run on the layouts of release 1.7.
 - The compact outline's gaps beside the macro columns carry hard placement blockages,
   where the plan names soft ones, because the placer did not keep logic out of soft ones.
   No repeater, clock buffer or hold cell is placed there either (release 1.6).
 
 For the netlist and its verification:
+
+- A request presented during a core reset, or a write with one half taken before it, is
+  answered SLVERR after the reset without reaching the core, as the locked testbench
+  requires. The directed test ``bridge_presented``, which expects it to be served, fails
+  on every revision as a listed miss (release 1.7).
 
 - A clock gate's enable includes the synchronous reset only where a register behind it
   has a reset, because a reset term would make a register without one load in reset
