@@ -10,31 +10,30 @@ strongest peaks. Software controls it over AXI4-Lite. The
 [*interface*](doc/interface.rst) and [*integration notes*](doc/integration.rst)
 give the ports, registers and hand-off views.
 
-<img src="runs/psch-compact-routed.png" width="480" alt="Routed compact outline">
+<img src="runs/psch-compact-routed-1.7.png" width="480" alt="Routed compact outline">
 
-The routed compact outline: the logic band in the north, the 15 SRAMs in three
-columns below it.
+The routed compact outline of release 1.7: the logic band in the north, the 15
+SRAMs in three columns below it.
 
 ## Targets
 
-| Target | Specification | `lp`, 1.5 | `lp-strip`, 1.5 | `compact`, 1.6 | `deep-eco`, 1.4 |
+| Target | Specification | `lp` | `lp-strip` | `compact` | `deep-eco` |
 |---|---|---|---|---|---|
-| Core clock setup | 8.51 ns, slow, 5% OCV | +0.954 ns | +0.992 ns | +0.848 ns | +0.827 ns |
-| Scan shift | 20 ns | +7.938 ns | +7.861 ns | +8.078 ns | +7.714 ns |
-| Hold | ≥ 0, every corner | +0.079 ns | +0.070 ns | +0.051 ns | +0.076 ns |
+| Core clock setup | 8.51 ns, slow, 5% OCV | +0.906 ns | +0.950 ns | +0.998 ns | +0.751 ns |
+| Scan shift | 20 ns | +8.165 ns | +8.072 ns | +7.669 ns | +7.486 ns |
+| Hold | ≥ 0, every corner | +0.079 ns | +0.069 ns | +0.068 ns | +0.083 ns |
 | Throughput | ≤ 11 cycles a sample | 11 | 11 | 11 | 11 |
 | Die | ≤ 6,404,100 um2; `compact` ≤ 4,400,000, `deep-eco` ≤ 5,960,000 | 6,211,063 um2 | 5,427,143 um2 | 4,371,479 um2 | 5,813,323 um2 |
-| Utilization | 41.5–42.0%; strip ≤ 48.0%, `compact` 59.5–60.0% | 41.90% | 48.00% | 59.57% | 41.93% |
-| Signal pins | release 1.0's base; `compact` by edge and order, `deep-eco` against 1.3 | 409 of 409 | 409 of 409 | 409 of 409 | 409 of 409 |
-| Static IR drop | ≤ 3% per rail | 0.044%, 0.049% | 0.048%, 0.045% | 0.041%, 0.047% | 0.064%, 0.044% |
+| Utilization | 41.5–42.0%; strip ≤ 48.0%, `compact` 59.5–60.0% | 41.78% | 48.05% (miss) | 60.03% (miss) | 41.99% |
+| Signal pins | release 1.0's base; `compact` by edge and order, `deep-eco` against `deep` | 409 of 409 | 409 of 409 | 409 of 409 | 409 of 409 |
+| Static IR drop | ≤ 3% per rail | 0.050%, 0.100% | 0.043%, 0.046% | 0.047%, 0.045% | 0.050%, 0.049% |
 | DRC, LVS | clean, no waiver | 0, clean | 0, clean | 0, clean | 0, clean |
-| Power | ≤ 42.0 mW, typical, workload at 8.51 ns; no `deep-eco` goal | 26.418 mW | 26.634 mW | 25.211 mW | 49.2 mW |
+| Power | ≤ 42.0 mW, typical, workload at 8.51 ns; no `deep-eco` goal | 25.764 mW | 26.286 mW | 25.160 mW | 49.944 mW |
 | Sign-off | `SIGNOFF PASS`, release bars | PASS | PASS | PASS | PASS |
 
-The `lp` and `lp-strip` figures come from release 1.5's release runs at d10ea1b,
-`compact` from release 1.6's at 5c05186 and `deep-eco` from release 1.4's at
-e831791, each from an empty build folder. The release records give every other
-figure.
+Every figure comes from release 1.7's release runs at 1a70d1b (`lp`, `compact`,
+`deep-eco`) and 1504e8b (`lp-strip`), each in a build folder that started empty. The
+release record gives the other five revisions and every other figure.
 
 ## Releases
 
@@ -47,35 +46,45 @@ figure.
 | [1.4](runs/release-1.4.rst) | e831791 | `deep-eco` | SAT status bit in metal only on 1.3 |
 | [1.5](runs/release-1.5.rst) | d10ea1b | `lp`, `lp-strip` | 1.1 with 128 clock gates |
 | [1.6](runs/release-1.6.rst) | 5c05186 | `compact` | 1.5's base netlist in a compact outline |
+| [1.7](runs/release-1.7.rst) | 1a70d1b, 1504e8b, 5b7b622 | the nine above from 1.1 on | 1.1 to 1.6 laid out anew from RTL with the reset and warm-up changes |
 
-Releases 1.1 to 1.6 are current. [*Pinyon-PSCH release history*](runs/history.rst)
-describes each, and [*Pinyon-PSCH runs*](runs/README.rst) has the run table.
+Release 1.7 is current and replaces the layouts of releases 1.1 to 1.6. Releases 1.1
+and 1.4 are now laid out from their RTL; the layout ECO and the metal-only change that
+made them (`eco/warm_irq.tcl`, `eco/sat_flag.tcl`) stay in `eco/` outside the build,
+and run at commit 3baabe0. [*Pinyon-PSCH release history*](runs/history.rst) describes
+each release, and [*Pinyon-PSCH runs*](runs/README.rst) has the run table.
 
 ## Open items
 
-Every release is signed off and nothing is pending. These items concern the chip:
+Every revision gives `SIGNOFF PASS` with the release bars (CI at fd5ea85: 32 of 32
+steps), and these items stay open:
 
-- DRC ran without the density rules, so the chip's fill and density run must
-  cover the block.
-- The SRAMs are the kit's black boxes in DRC and LVS.
-- The IR figure counts the block's own grid only.
-- The power figures count no glitch power.
-- The release runs ran the main DRC deck (590 rules). All 862 rules ran, with 0
-  markers, in other runs on the same layouts.
-- The compact layout keeps only 2,791 um2 of cells over its window's low end, so
-  a change that removes cells needs its outline frozen again.
+- Five revisions end just over their utilization target (`base-eco` 42.05%, `fast`
+  42.03%, `deep` 42.05%, `lp-strip` 48.05%, `compact` 60.03%), by at most 3,132 um2
+  of cells, and the pin comparison also fails on the rebuilt release 1.0 base's 42.2%.
+- The enable latch of the bridge's read-data clock gate in `lp`, `lp-strip` and
+  `compact` lies 0.32 to 0.48 ns ahead of its launch register at slow, against the
+  0.2 ns of every crossing pair; every flop pair is within 0.2 ns. Two SRAM clock
+  leads of `strip-eco` read 0.810 and 0.801 ns against the plan's 0.8 ns at slow.
+- A request presented during a core reset is answered SLVERR after it, as the locked
+  testbench requires; the directed test that expects it served is a listed miss.
+- DRC ran the main deck (590 rules) without the density rules, and the SRAMs are the
+  kit's black boxes in DRC and LVS.
+- The IR figure counts the block's own grid only, and the power figures count no
+  glitch power.
 
-The release history's section *Open items* lists every open item of the current
-releases.
+The release history's section *Open items* lists every open item, and
+`signoff/pending` the own checks that fail.
 
 ## Build and test
 
 `make ci`, which `.ci/run` calls, runs the tests: the model's self-test, the
 sign-off's RTL and bench checks, synthesis, global placement and early sign-off
-of releases 1.0, 1.2, 1.3, 1.5 and 1.6, the equivalence and scan flush of the
-placed netlist, the patched benches of releases 1.1 and 1.4, the power
-revision's unit equivalence, mutant proofs and unit tests, the checks on bad
-inputs and the four-state reset simulation. It ends with `N passed, N failed`.
+of `base`, `fast`, `deep`, `lp` and `compact`, the equivalence and scan flush of
+the placed netlist, the patched benches of releases 1.1 and 1.4, the directed
+tests on every release's sources, the power revision's unit equivalence, mutant
+proofs and unit tests, the checks on bad inputs and the four-state reset
+simulation. It ends with `N passed, N failed`.
 
 `make signoff FLOW_VARIANT=... SIGNOFF_ARGS=--release` builds a revision from
 the RTL to GDS, signs it off with the release bars, runs the project's own checks
