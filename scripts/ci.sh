@@ -35,8 +35,8 @@ step scan_flush make scan-flush
 step early make early
 step eco_bench make eco-bench
 
-# directed tests of the bridge across a core reset and of the warm-up after a drop, on the sources
-# of every current release
+# directed tests of the bridge across a core reset, the warm-up after a drop and the end of the
+# search, on the sources of every current release
 step directed_tests make directed-tests-all
 
 # speed grade 135 MHz: synthesis, global placement and the early sign-off of the base

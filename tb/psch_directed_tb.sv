@@ -1,4 +1,4 @@
-// Directed reset and warm-up tests
+// Directed reset, warm-up and search tests
 
 module psch_directed_tb;
 
@@ -17,6 +17,7 @@ module psch_directed_tb;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h018;
 
   localparam logic [31:0] ID_VALUE = 32'h5053_4348;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_1001;
   localparam logic [31:0] FA_RESET = 32'h0000_0400;
   localparam logic [31:0] CMD_START = 32'h1;
   localparam logic [31:0] ST_WARM = 32'h01;
@@ -197,14 +198,16 @@ module psch_directed_tb;
     if (r_edge < 0) fail($sformatf("read of %h presented at edge %0d got no response", addr, at));
   endtask
 
-  // Write with awvalid and wvalid first sampled at ctrl edge at and bready high
+  // Write with awvalid and wvalid first sampled at ctrl edge at and bready high, returning the
+  // edges of the later of the AW and W handshakes and of the B handshake
   task automatic write_at(input logic [11:0] addr, input logic [31:0] value, input int at,
-                          output logic [1:0] resp, output int b_edge);
+                          output logic [1:0] resp, output int took_edge, output int b_edge);
     int e;
     bit aw_done;
     bit w_done;
     aw_done = 1'b0;
     w_done = 1'b0;
+    took_edge = -1;
     b_edge = -1;
     resp = 'x;
     until_drive(at);
@@ -222,6 +225,7 @@ module psch_directed_tb;
       end
       if (!aw_done && s_axil_awready === 1'b1) aw_done = 1'b1;
       if (!w_done && s_axil_wready === 1'b1) w_done = 1'b1;
+      if (took_edge < 0 && aw_done && w_done) took_edge = e;
       until_drive(e + 1);
       if (aw_done) s_axil_awvalid <= 1'b0;
       if (w_done) s_axil_wvalid <= 1'b0;
@@ -243,8 +247,9 @@ module psch_directed_tb;
 
   task automatic write_reg(input logic [11:0] addr, input logic [31:0] value, input string what);
     logic [1:0] resp;
+    int took_edge;
     int b_edge;
-    write_at(addr, value, next_ctrl(), resp, b_edge);
+    write_at(addr, value, next_ctrl(), resp, took_edge, b_edge);
     if (b_edge >= 0 && resp !== OKAY) fail($sformatf("%s answered %s", what, resp_name(resp)));
   endtask
 
@@ -257,43 +262,70 @@ module psch_directed_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // Requests presented during a core reset, served after it
+  // Requests presented during a core reset
 
-  task automatic presented_read(int low_from, int cycles, int at);
+  // first ctrl edge at least two core edges after the last low edge, where the readies reopen
+  function automatic int reopen_edge(int last_low);
+    return (last_low + 3) & ~1;
+  endfunction
+
+  // Present a read of ID first sampled at ctrl edge at, with core_rst_n low at edges low_from to
+  // low_from + cycles - 1, and expect its AR handshake at edge took_at. A read first presented from
+  // F + 1 to L + 1 must be answered SLVERR with 0 at the edge of its handshake, and a later one
+  // served.
+  task automatic presented_read(int low_from, int cycles, int at, int took_at, bit served);
     logic [31:0] data;
     logic [1:0] resp;
+    int last_low;
     int ar_edge;
     int r_edge;
+    last_low = low_from + cycles - 1;
     note($sformatf("read of ID first presented at ctrl edge %0d, core_rst_n low at edges %0d to %0d",
-                   at, low_from, low_from + cycles - 1));
+                   at, low_from, last_low));
     fork
       core_reset(low_from, cycles);
       read_at(ADDR_ID, at, data, resp, ar_edge, r_edge);
     join
     if (r_edge < 0) return;
     note($sformatf("AR taken at edge %0d, answered %s with %h at edge %0d", ar_edge, resp_name(resp), data, r_edge));
-    if (resp !== OKAY || data !== ID_VALUE)
-      fail($sformatf("read of ID presented during the core reset answered %s with %h, expected OKAY with %h",
+    if (ar_edge != took_at) fail($sformatf("AR taken at edge %0d, expected %0d", ar_edge, took_at));
+    if (served && (resp !== OKAY || data !== ID_VALUE))
+      fail($sformatf("read of ID first presented after the core reset answered %s with %h, expected OKAY with %h",
                      resp_name(resp), data, ID_VALUE));
+    if (!served && (resp !== SLVERR || data !== 32'h0 || r_edge != ar_edge + 2))
+      fail($sformatf("read of ID first presented during the core reset answered %s with %h at edge %0d, expected SLVERR with 0 at %0d",
+                     resp_name(resp), data, r_edge, ar_edge + 2));
   endtask
 
-  task automatic presented_write(int low_from, int cycles, int at, logic [31:0] value);
+  // The same for a write of FA, which must leave FA at its reset value when it is refused
+  task automatic presented_write(int low_from, int cycles, int at, int took_at, bit served, logic [31:0] value);
     logic [1:0] resp;
+    int last_low;
+    int took_edge;
     int b_edge;
+    last_low = low_from + cycles - 1;
     note($sformatf("write of %h to FA first presented at ctrl edge %0d, core_rst_n low at edges %0d to %0d",
-                   value, at, low_from, low_from + cycles - 1));
+                   value, at, low_from, last_low));
     fork
       core_reset(low_from, cycles);
-      write_at(ADDR_FA, value, at, resp, b_edge);
+      write_at(ADDR_FA, value, at, resp, took_edge, b_edge);
     join
     if (b_edge < 0) return;
-    note($sformatf("answered %s at edge %0d", resp_name(resp), b_edge));
-    if (resp !== OKAY)
-      fail($sformatf("write of FA presented during the core reset answered %s, expected OKAY", resp_name(resp)));
-    expect_reg(ADDR_FA, value, "FA after a write presented during the core reset");
+    note($sformatf("AW and W taken at edge %0d, answered %s at edge %0d", took_edge, resp_name(resp), b_edge));
+    if (took_edge != took_at) fail($sformatf("AW and W taken at edge %0d, expected %0d", took_edge, took_at));
+    if (served) begin
+      if (resp !== OKAY)
+        fail($sformatf("write of FA first presented after the core reset answered %s, expected OKAY", resp_name(resp)));
+      expect_reg(ADDR_FA, value, "FA after a write first presented after the core reset");
+    end else begin
+      if (resp !== SLVERR || b_edge != took_edge + 2)
+        fail($sformatf("write of FA first presented during the core reset answered %s at edge %0d, expected SLVERR at %0d",
+                       resp_name(resp), b_edge, took_edge + 2));
+      expect_reg(ADDR_FA, FA_RESET, "FA after a write first presented during the core reset");
+    end
   endtask
 
-  // W taken alone, a core reset, then AW taken after it
+  // W of a write to FA taken alone before a core reset, and its AW taken after it
   task automatic split_write(int w_at, int low_from, int cycles, int aw_at, logic [31:0] value);
     int e;
     int w_edge;
@@ -342,18 +374,122 @@ module psch_directed_tb;
       fail("the split write got no response");
       return;
     end
-    if (resp !== OKAY)
-      fail($sformatf("write whose W was taken before the core reset and AW after it answered %s, expected OKAY",
-                     resp_name(resp)));
-    expect_reg(ADDR_FA, value, "FA after the split write");
+    if (resp !== SLVERR || b_edge != aw_edge + 2)
+      fail($sformatf("write whose W was taken before the core reset answered %s at edge %0d, expected SLVERR at %0d",
+                     resp_name(resp), b_edge, aw_edge + 2));
+    expect_reg(ADDR_FA, FA_RESET, "FA after the split write");
+  endtask
+
+  // AW of a write to FA taken before a core reset with its W held back to w_at, and a second
+  // write to CONFIG whose AW is presented from queued_at, in the reset, and whose W follows the
+  // first W at once. The first write must be refused at its W handshake. The second must be
+  // served if the first is answered after the reset, and refused if it is answered in the reset.
+  task automatic queued_write(int aw_at, int low_from, int cycles, int queued_at, int w_at,
+                              logic [31:0] fa_value, logic [31:0] config_value, bit served);
+    int e;
+    int last_low;
+    int aw_edge[2];
+    int w_edge[2];
+    int b_edge[2];
+    logic [1:0] resp[2];
+    int aw_count;
+    int w_count;
+    int b_count;
+    last_low = low_from + cycles - 1;
+    aw_edge = '{-1, -1};
+    w_edge = '{-1, -1};
+    b_edge = '{-1, -1};
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    note($sformatf("AW to FA at ctrl edge %0d, core_rst_n low at edges %0d to %0d, AW to CONFIG from %0d, W of FA from %0d",
+                   aw_at, low_from, last_low, queued_at, w_at));
+    fork
+      core_reset(low_from, cycles);
+    join_none
+    until_drive(aw_at);
+    s_axil_awaddr <= ADDR_FA;
+    s_axil_awvalid <= 1'b1;
+    s_axil_bready <= 1'b1;
+    for (e = aw_at; e < w_at + ACCESS_EDGES && b_count < 2; e += 2) begin
+      if (e == queued_at) begin
+        until_drive(e);
+        s_axil_awaddr <= ADDR_CONFIG;
+        s_axil_awvalid <= 1'b1;
+      end
+      if (e == w_at) begin
+        until_drive(e);
+        s_axil_wdata <= fa_value;
+        s_axil_wstrb <= 4'hF;
+        s_axil_wvalid <= 1'b1;
+      end
+      until_sample(e);
+      if (aw_count < 2 && s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
+        aw_edge[aw_count] = e;
+        aw_count++;
+      end
+      if (w_count < 2 && s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) begin
+        w_edge[w_count] = e;
+        w_count++;
+      end
+      if (b_count < 2 && s_axil_bvalid === 1'b1) begin
+        b_edge[b_count] = e;
+        resp[b_count] = s_axil_bresp;
+        b_count++;
+      end
+
+      // drop each valid once taken, and present the second W behind the first
+      until_drive(e + 1);
+      if (aw_edge[0] == e || aw_edge[1] == e) s_axil_awvalid <= 1'b0;
+      if (w_edge[0] == e) s_axil_wdata <= config_value;
+      if (w_edge[1] == e) s_axil_wvalid <= 1'b0;
+    end
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_bready <= 1'b0;
+    wait fork;
+    note($sformatf("AW taken at edges %0d and %0d, W at %0d and %0d, answers %s at %0d and %s at %0d",
+                   aw_edge[0], aw_edge[1], w_edge[0], w_edge[1], resp_name(resp[0]), b_edge[0],
+                   resp_name(resp[1]), b_edge[1]));
+    if (aw_edge[0] < 0 || aw_edge[0] >= low_from)
+      fail($sformatf("the AW to FA was not taken ahead of the core reset (edge %0d)", aw_edge[0]));
+    if (b_count < 2) begin
+      fail($sformatf("the two writes got %0d responses", b_count));
+      return;
+    end
+    if (resp[0] !== SLVERR || b_edge[0] != w_edge[0] + 2)
+      fail($sformatf("write of FA whose AW was taken before the core reset answered %s at edge %0d, expected SLVERR at %0d",
+                     resp_name(resp[0]), b_edge[0], w_edge[0] + 2));
+    if (resp[1] !== (served ? OKAY : SLVERR))
+      fail($sformatf("write of CONFIG presented behind it answered %s, expected %s", resp_name(resp[1]),
+                     resp_name(served ? OKAY : SLVERR)));
+    expect_reg(ADDR_FA, FA_RESET, "FA after the write refused in the core reset");
+    expect_reg(ADDR_CONFIG, served ? config_value : CONFIG_RESET, "CONFIG after the write presented behind it");
   endtask
 
   task automatic test_bridge_presented();
     watchdog_edges = 20_000;
     initial_reset();
-    presented_read(283, 4, 286);
-    presented_write(683, 4, 686, 32'h0000_5A5A);
-    split_write(1078, 1083, 5, 1108, 32'h0000_1234);
+
+    // The first transfer after the reset is taken two ctrl edges after the reopen edge. A write
+    // presented at F + 1 with F odd is taken there, on the readies registered before the reset.
+    note("read first presented at F + 1, at L + 1 and at the ctrl edge after L + 1");
+    presented_read(283, 4, 284, 290, 1'b0);
+    presented_read(582, 6, 588, 592, 1'b0);
+    presented_read(883, 4, 888, 890, 1'b1);
+    presented_read(1182, 6, 1190, 1192, 1'b1);
+
+    note("write first presented at F + 1, inside the reset, at L + 1 and at the ctrl edge after L + 1");
+    presented_write(1483, 4, 1484, 1484, 1'b0, 32'h0000_5A5A);
+    presented_write(1632, 6, 1634, 1642, 1'b0, 32'h0000_C3C3);
+    presented_write(1782, 6, 1788, 1792, 1'b0, 32'h0000_A5A5);
+    presented_write(2083, 4, 2088, 2090, 1'b1, 32'h0000_1234);
+    presented_write(2382, 6, 2390, 2392, 1'b1, 32'h0000_4321);
+
+    note("write with one half taken before the reset");
+    split_write(2678, 2683, 5, 2708, 32'h0000_3C3C);
+    queued_write(2942, 2943, 6, 2944, 2966, 32'h0000_0F0F, 32'h0000_0305, 1'b1);
+    queued_write(3242, 3243, 6, 3244, 3244, 32'h0000_F0F0, 32'h0000_0206, 1'b0);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -494,6 +630,114 @@ module psch_directed_tb;
     repeat (20) @(posedge core_drive);
   endtask
 
+  // Hold the AW or the W of a write to FA from before a core reset, or neither, and present a
+  // read of ID at the edge X where the readies reopen after the reset. The readies registered at X
+  // must read expected, the write must then be refused and the read served.
+  task automatic reopen_readies(bit hold_aw, bit hold_w, bit read, int low_from, int cycles,
+                                logic [2:0] expected);
+    int e;
+    int half_at;
+    int last_low;
+    int reopen;
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] data;
+    logic [2:0] readies;
+
+    last_low = low_from + cycles - 1;
+    reopen = reopen_edge(last_low);
+    half_at = (low_from - 10) & ~1;
+    aw_done = hold_aw || !hold_w;
+    w_done = hold_w || !hold_aw;
+    ar_done = !read;
+    b_done = !(hold_aw || hold_w);
+    r_done = !read;
+    note($sformatf("%s%s%s, core_rst_n low at edges %0d to %0d", hold_aw ? "AW held, " : "",
+                   hold_w ? "W held, " : "", read ? "read presented after the reset" : "no read",
+                   low_from, last_low));
+
+    // take one half of the write before the reset
+    until_drive(half_at);
+    s_axil_bready <= 1'b1;
+    s_axil_rready <= 1'b1;
+    s_axil_awaddr <= ADDR_FA;
+    s_axil_wdata <= 32'h0000_6969;
+    s_axil_wstrb <= 4'hF;
+    s_axil_awvalid <= hold_aw;
+    s_axil_wvalid <= hold_w;
+    until_sample(half_at);
+    if (hold_aw && s_axil_awready !== 1'b1) fail($sformatf("AW not taken at edge %0d", half_at));
+    if (hold_w && s_axil_wready !== 1'b1) fail($sformatf("W not taken at edge %0d", half_at));
+    until_drive(half_at + 1);
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+
+    fork
+      core_reset(low_from, cycles);
+    join_none
+    if (read) begin
+      until_drive(reopen);
+      s_axil_araddr <= ADDR_ID;
+      s_axil_arvalid <= 1'b1;
+    end
+
+    // the readies stay low to the reopen edge and reopen there as expected
+    until_sample(reopen);
+    readies = {s_axil_awready, s_axil_wready, s_axil_arready};
+    if (readies !== 3'b000)
+      fail($sformatf("awready, wready, arready are %b at ctrl edge %0d, before the reopen edge", readies, reopen));
+    until_sample(reopen + 2);
+    readies = {s_axil_awready, s_axil_wready, s_axil_arready};
+    if (readies !== expected)
+      fail($sformatf("awready, wready, arready registered at the reopen edge %0d are %b, expected %b",
+                     reopen, readies, expected));
+    else note($sformatf("awready, wready, arready registered at edge %0d are %b", reopen, readies));
+
+    // complete the write with its other half, then the read
+    until_drive(reopen + 3);
+    s_axil_awvalid <= !aw_done;
+    s_axil_wvalid <= !w_done;
+    for (e = reopen + 4; e < reopen + ACCESS_EDGES && !(b_done && r_done); e += 2) begin
+      until_sample(e);
+      if (!aw_done && s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) aw_done = 1'b1;
+      if (!w_done && s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) w_done = 1'b1;
+      if (!ar_done && s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) ar_done = 1'b1;
+      if (!b_done && s_axil_bvalid === 1'b1) begin
+        b_done = 1'b1;
+        bresp = s_axil_bresp;
+      end
+      if (!r_done && s_axil_rvalid === 1'b1) begin
+        r_done = 1'b1;
+        rresp = s_axil_rresp;
+        data = s_axil_rdata;
+      end
+      until_drive(e + 1);
+      if (aw_done) s_axil_awvalid <= 1'b0;
+      if (w_done) s_axil_wvalid <= 1'b0;
+      if (ar_done) s_axil_arvalid <= 1'b0;
+    end
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_arvalid <= 1'b0;
+    s_axil_bready <= 1'b0;
+    s_axil_rready <= 1'b0;
+    wait fork;
+    if (!(b_done && r_done)) begin
+      fail("an access got no response");
+      return;
+    end
+    if ((hold_aw || hold_w) && bresp !== SLVERR)
+      fail($sformatf("write with one half taken before the core reset answered %s, expected SLVERR", resp_name(bresp)));
+    if (read && (rresp !== OKAY || data !== ID_VALUE))
+      fail($sformatf("read of ID presented after the core reset answered %s with %h, expected OKAY with %h",
+                     resp_name(rresp), data, ID_VALUE));
+  endtask
+
   task automatic test_bridge_readies();
     watchdog_edges = 20_000;
     initial_reset();
@@ -507,6 +751,14 @@ module psch_directed_tb;
     note("core reset sampled first one core cycle after that ctrl edge");
     reset_readies(1'b0, 1278, 1279, 4);
     reset_readies(1'b1, 1578, 1579, 4);
+
+    note("readies registered at the first ctrl edge two core edges after the reset");
+    reopen_readies(1'b0, 1'b0, 1'b1, 1883, 6, 3'b001);
+    reopen_readies(1'b0, 1'b0, 1'b1, 2182, 6, 3'b001);
+    reopen_readies(1'b1, 1'b0, 1'b0, 2483, 6, 3'b010);
+    reopen_readies(1'b0, 1'b1, 1'b0, 2783, 5, 3'b100);
+    reopen_readies(1'b1, 1'b0, 1'b1, 3083, 6, 3'b010);
+    reopen_readies(1'b0, 1'b0, 1'b0, 3383, 4, 3'b110);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -642,6 +894,7 @@ module psch_directed_tb;
     int low;
     int high;
     int start_edge;
+    int took_edge;
     int limit;
     bit window_done;
     bit warm;
@@ -729,7 +982,7 @@ module psch_directed_tb;
     note($sformatf("STATUS.WARM reads 1 at edge %0d after %0d reads", r_edge, polls));
 
     // START at once, and expect the zero report alone
-    write_at(ADDR_CTRL, CMD_START, next_ctrl(), resp, start_edge);
+    write_at(ADDR_CTRL, CMD_START, next_ctrl(), resp, took_edge, start_edge);
     if (start_edge < 0) return;
     if (resp !== OKAY) begin
       fail($sformatf("START answered %s", resp_name(resp)));
@@ -756,6 +1009,137 @@ module psch_directed_tb;
       foreach (reports[n]) words = {words, $sformatf(" %h", reports[n])};
       fail($sformatf("the dwell sent %0d reports (%s ), expected %h alone", reports.size(), words, NO_PEAK));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // End of the search
+
+  localparam logic [31:0] ST_SEARCHING = 32'h10;
+  localparam logic [31:0] ST_REPORTING = 32'h20;
+
+  // edges that register pk_valid high
+  int present_edges[$];
+  bit pk_valid_seen = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b1 && pk_valid === 1'b1 && !pk_valid_seen) present_edges.push_back(edge_now);
+    pk_valid_seen = pk_valid === 1'b1;
+  end
+
+  // Zero samples one frame apart from edge first on, each one edge later after edge pause_after
+  int pause_after = 1_000_000_000;
+
+  task automatic feed_zeros(int first);
+    int e;
+    bit paused;
+    e = first;
+    paused = 1'b0;
+    while (!feed_stop) begin
+      if (!paused && e > pause_after) begin
+        e++;
+        paused = 1'b1;
+      end
+      present(e, 8'd0, 8'd0);
+      e += FRAME;
+    end
+  endtask
+
+  // Start a dwell with its write first presented at edge at, and read STATUS with its AR taken at
+  // edge probe unless probe is negative. Return the STATUS value and the edge that presents the
+  // dwell's report.
+  task automatic probe_dwell(int at, int probe, output logic [31:0] status, output int report_edge);
+    logic [1:0] resp;
+    int took_edge;
+    int b_edge;
+    int ar_edge;
+    int r_edge;
+    int reports_before;
+    reports_before = present_edges.size();
+    status = 'x;
+    report_edge = -1;
+    write_at(ADDR_CTRL, CMD_START, at, resp, took_edge, b_edge);
+    if (b_edge < 0) return;
+    if (resp !== OKAY) begin
+      fail($sformatf("START presented at edge %0d answered %s", at, resp_name(resp)));
+      return;
+    end
+    note($sformatf("START taken at edge %0d", took_edge));
+    if (probe >= 0) begin
+      read_at(ADDR_STATUS, probe - 2, status, resp, ar_edge, r_edge);
+      if (ar_edge != probe) fail($sformatf("the STATUS read was taken at edge %0d, not at %0d", ar_edge, probe));
+      if (resp !== OKAY) fail($sformatf("the STATUS read answered %s", resp_name(resp)));
+      note($sformatf("STATUS read taken at edge %0d returns %h", ar_edge, status));
+    end
+    while (present_edges.size() == reports_before && edge_now < at + 3 * SLOT * FRAME) @(posedge core_drive);
+    if (present_edges.size() == reports_before) begin
+      fail($sformatf("the dwell started at edge %0d sent no report", took_edge));
+      return;
+    end
+    report_edge = present_edges[reports_before];
+    note($sformatf("first report presented at edge %0d", report_edge));
+    repeat (20) @(posedge core_drive);
+  endtask
+
+  // A one-slot dwell of zero samples searches one pass. A STATUS read taken at ctrl edge h returns
+  // the state after edge h + 1, so reads at P - 2 and P - 1 around the edge P that presents the
+  // report must return SEARCHING and REPORTING. A ctrl edge falls on one of them in each dwell, so
+  // the samples of the third dwell come one edge later than those of the second.
+  task automatic test_search_end();
+    int first;
+    int period;
+    int at;
+    int report_edge[3];
+    int expected_edge;
+    int probe;
+    bit want_reporting;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    watchdog_edges = 400_000;
+    period = SLOT * FRAME;
+    initial_reset();
+    write_reg(ADDR_CONFIG, 32'h0000_0001, "CONFIG write of DWELL_LEN 1, SHIFT 0");
+    write_reg(ADDR_FA, 32'h0000_FFFF, "FA write of FFFF");
+    first = next_ctrl() + 2;
+    note($sformatf("zero samples one frame (%0d edges) apart from edge %0d", FRAME, first));
+    fork
+      feed_zeros(first);
+    join_none
+
+    // the block is warm well ahead of the second position 0
+    until_drive(first + period - 2000);
+    read_reg(ADDR_STATUS, data, resp);
+    if (resp !== OKAY || (data & (ST_WARM | ST_BUSY)) !== ST_WARM)
+      fail($sformatf("STATUS reads %h (%s) before the first START, expected WARM and not BUSY", data, resp_name(resp)));
+
+    // the first dwell finds the edge, the next two probe each side of it
+    for (int k = 0; k < 3; k++) begin
+      at = (first + period * (1 + 2 * k) - 400) & ~1;
+      probe = -1;
+      if (k > 0) begin
+        expected_edge = report_edge[0] + 2 * period * k + (k == 2 ? 1 : 0);
+        want_reporting = expected_edge % 2 == 1;
+        probe = want_reporting ? expected_edge - 1 : expected_edge - 2;
+      end
+      if (k == 2) pause_after = at;
+      probe_dwell(at, probe, status, report_edge[k]);
+      if (report_edge[k] < 0) break;
+      if (k == 0) continue;
+      if (report_edge[k] != expected_edge) begin
+        fail($sformatf("the report was presented at edge %0d, expected %0d from the first dwell", report_edge[k],
+                       expected_edge));
+      end else if (want_reporting && (status & (ST_SEARCHING | ST_REPORTING)) !== ST_REPORTING) begin
+        fail($sformatf("STATUS reads %h after edge %0d, the edge that presents the report, expected REPORTING",
+                       status, expected_edge));
+      end else if (!want_reporting && (status & (ST_SEARCHING | ST_REPORTING)) !== ST_SEARCHING) begin
+        fail($sformatf("STATUS reads %h after edge %0d, one edge before the report, expected SEARCHING",
+                       status, expected_edge - 1));
+      end
+    end
+    feed_stop = 1'b1;
+    if (reports.size() != 3 || reports[0] !== NO_PEAK || reports[1] !== NO_PEAK || reports[2] !== NO_PEAK)
+      fail($sformatf("the three dwells sent %0d reports, expected %h from each", reports.size(), NO_PEAK));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -790,8 +1174,17 @@ module psch_directed_tb;
   end
 
   initial begin
+    wait (run_go);
+    if (test_name == "search_end") begin
+      test_search_end();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin
     void'($value$plusargs("test=%s", test_name));
-    if (!(test_name == "bridge_presented" || test_name == "bridge_readies" || test_name == "warm_drop")) begin
+    if (!(test_name == "bridge_presented" || test_name == "bridge_readies" || test_name == "warm_drop" ||
+          test_name == "search_end")) begin
       $display("ERROR: unknown test '%s'", test_name);
       $display("TEST FAIL");
       $finish;
