@@ -5,16 +5,9 @@ DIRECTED_DESIGN ?= design.json
 DIRECTED_ROOT ?= $(CURDIR)
 DIRECTED_NAME ?= $(if $(filter design.json,$(DIRECTED_DESIGN)),base,custom)
 DIRECTED_TOP := psch_directed_tb
-DIRECTED_TESTS := bridge_presented bridge_readies warm_drop
+DIRECTED_TESTS := bridge_presented bridge_readies warm_drop search_end
 DIRECTED_SEED ?= 1
 DIRECTED_THREADS ?= 4
-
-# Tests that must fail on every revision, with the reason that the run prints. Each of their faults
-# must be an answer or a register value where OKAY was expected, so that a fault of another kind
-# is not taken for the listed one.
-DIRECTED_MISSES := bridge_presented
-DIRECTED_MISS_REASON := the locked testbench requires SLVERR for a request that a core reset meets before it is taken
-DIRECTED_MISS_FAULT := expected .*OKAY
 
 # Each revision as name:design description. Release 1.2 has release 1.1's sources, and release
 # 1.6 is laid out from release 1.5's netlist.
@@ -27,13 +20,11 @@ DIRECTED_REVISIONS = base:design.json release-1.1:$(ECO_DESIGN) release-1.3:$(DE
 # DIRECTED_WORK. Relative file names are taken from DIRECTED_ROOT, the checkout unless given, as the
 # sign-off reads them (an exported old checkout gives its own folder). It writes one word to
 # DIRECTED_WORK/outcome: pass, fail (the test ran to its end and reported faults) or broken (a
-# missing file, a build error, a crash, the watchdog or a log without a verdict), and yes or no
-# to DIRECTED_WORK/expected. A listed miss is as expected only if it fails with its own faults.
+# missing file, a build error, a crash, the watchdog or a log without a verdict).
 directed-run:
 	@test -n "$(DIRECTED_TEST)" -a -n "$(DIRECTED_DESIGN)" -a -n "$(DIRECTED_WORK)" || \
 	  { echo "directed-run: set DIRECTED_TEST, DIRECTED_DESIGN and DIRECTED_WORK"; exit 1; }
-	@rm -rf $(DIRECTED_WORK)/cache $(DIRECTED_WORK)/sim.log $(DIRECTED_WORK)/outcome $(DIRECTED_WORK)/expected \
-	  $(DIRECTED_WORK)/seconds
+	@rm -rf $(DIRECTED_WORK)/cache $(DIRECTED_WORK)/sim.log $(DIRECTED_WORK)/outcome $(DIRECTED_WORK)/seconds
 	@mkdir -p $(DIRECTED_WORK)
 	@echo broken > $(DIRECTED_WORK)/outcome; \
 	design=$(DIRECTED_DESIGN); folder=$(DIRECTED_ROOT)/; \
@@ -59,12 +50,8 @@ directed-run:
 	  && grep -q '^ERROR: $(DIRECTED_TEST): \[edge' $(DIRECTED_WORK)/sim.log && ! grep -q 'watchdog' $(DIRECTED_WORK)/sim.log; then \
 	  echo fail > $(DIRECTED_WORK)/outcome; \
 	fi
-	@outcome=$$(cat $(DIRECTED_WORK)/outcome); \
-	case " $(DIRECTED_MISSES) " in *" $(DIRECTED_TEST) "*) want=fail ;; *) want=pass ;; esac; \
-	if [ $$outcome = $$want ] && ! { [ $$want = fail ] && grep '^ERROR' $(DIRECTED_WORK)/sim.log | grep -qv '$(DIRECTED_MISS_FAULT)'; }; then \
-	  echo yes > $(DIRECTED_WORK)/expected; else echo no > $(DIRECTED_WORK)/expected; fi
 
-# Run the three tests on one revision's RTL. The listed misses must fail and the other tests pass.
+# Run the tests on one revision's RTL
 directed-tests:
 	@test -f $(DIRECTED_DESIGN) || { echo "directed-tests: no $(DIRECTED_DESIGN)"; exit 1; }
 	@bad=0; for test in $(DIRECTED_TESTS); do \
@@ -73,20 +60,17 @@ directed-tests:
 	  $(MAKE) --no-print-directory -s directed-run DIRECTED_TEST=$$test DIRECTED_DESIGN=$(DIRECTED_DESIGN) DIRECTED_WORK=$$work; \
 	  outcome=$$(cat $$work/outcome 2>/dev/null || echo broken); \
 	  seconds=$$(cat $$work/seconds 2>/dev/null || echo -); \
-	  if [ "$$(cat $$work/expected 2>/dev/null)" != yes ]; then \
-	    bad=$$((bad + 1)); echo "FAIL $$test: $$outcome, not as expected ($$seconds s), see $$work/sim.log"; \
+	  if [ $$outcome != pass ]; then \
+	    bad=$$((bad + 1)); echo "FAIL $$test: $$outcome ($$seconds s), see $$work/sim.log"; \
 	    grep -m 5 '^ERROR\|: error' $$work/sim.log | sed 's/^/  /'; \
-	  elif [ $$outcome = pass ]; then \
-	    echo "PASS $$test ($$seconds s)"; \
 	  else \
-	    echo "listed miss: $$test fails as expected ($$seconds s), because $(DIRECTED_MISS_REASON)"; \
-	    grep '^ERROR' $$work/sim.log | sed 's/^/  /'; \
+	    echo "PASS $$test ($$seconds s)"; \
 	  fi; \
 	done; \
-	echo "directed-tests: $$(( $(words $(DIRECTED_TESTS)) - bad)) of $(words $(DIRECTED_TESTS)) as expected on $(DIRECTED_DESIGN)"; \
+	echo "directed-tests: $$(( $(words $(DIRECTED_TESTS)) - bad)) of $(words $(DIRECTED_TESTS)) passed on $(DIRECTED_DESIGN)"; \
 	test $$bad = 0
 
-# Run the three tests on every revision's sources and print the outcomes and seconds as a table
+# Run the tests on every revision's sources and print the outcomes and seconds as a table
 directed-tests-all: design.json eco-source deep-source sat-source lp-source
 	@bad=0; table=$(DIRECTED_BUILD)/table.txt; mkdir -p $(DIRECTED_BUILD); \
 	printf '%-12s' revision > $$table; for test in $(DIRECTED_TESTS); do printf '%-32s' $$test >> $$table; done; echo >> $$table; \
@@ -99,8 +83,8 @@ directed-tests-all: design.json eco-source deep-source sat-source lp-source
 	    $(MAKE) --no-print-directory -s directed-run DIRECTED_TEST=$$test DIRECTED_DESIGN=$$design DIRECTED_WORK=$$work; \
 	    outcome=$$(cat $$work/outcome 2>/dev/null || echo broken); \
 	    seconds=$$(cat $$work/seconds 2>/dev/null || echo -); \
-	    if [ "$$(cat $$work/expected 2>/dev/null)" != yes ]; then \
-	      bad=$$((bad + 1)); outcome="$$outcome, not as expected"; \
+	    if [ $$outcome != pass ]; then \
+	      bad=$$((bad + 1)); \
 	      echo "FAIL $$test on $$name: $$outcome, see $$work/sim.log"; \
 	      grep -m 5 '^ERROR\|: error' $$work/sim.log | sed 's/^/  /'; \
 	    fi; \
@@ -109,8 +93,6 @@ directed-tests-all: design.json eco-source deep-source sat-source lp-source
 	  echo >> $$table; \
 	done; \
 	cat $$table; \
-	for test in $(DIRECTED_MISSES); do \
-	  echo "listed miss: $$test, expected to fail on every revision, because $(DIRECTED_MISS_REASON)"; done; \
 	runs=$$(( $(words $(DIRECTED_REVISIONS)) * $(words $(DIRECTED_TESTS)) )); \
-	echo "directed-tests-all: $$((runs - bad)) of $$runs runs as expected"; \
+	echo "directed-tests-all: $$((runs - bad)) of $$runs runs passed"; \
 	test $$bad = 0
