@@ -672,7 +672,9 @@ Reset and warm-up review
 
 These cases were found in the RTL of releases 1.1 to 1.6 and in the clock-insertion check.
 The runs named are in the run record *Bridge across a core reset, dwell start after a drop
-and the crossing pairs* and the release record *Pinyon-PSCH release 1.7*.
+and the crossing pairs* and the release record *Pinyon-PSCH release 1.7*, and those of row
+V2 in the run record *Core-reset rules, the end of SEARCHING and the power revision's gate
+table*.
 
 .. list-table::
    :header-rows: 1
@@ -699,11 +701,14 @@ and the crossing pairs* and the release record *Pinyon-PSCH release 1.7*.
      - A request presented during a core reset, or a write with one half taken before it,
        is answered SLVERR after the reset, where the interface said that only an access in
        progress is.
-     - Not changed in the RTL: the locked testbench holds such a request to be in flight
-       and fails three runs when it is served (``reset_core``, ``reset_both``). The
-       interface states the rule that the RTL keeps.
-     - Test ``bridge_presented`` expects the request to be served and stays as a listed
-       miss on every release; the locked testbench's ``reset_core`` and ``reset_both``
+     - Closed by the interface's rule, with the RTL unchanged: every access that overlaps
+       a core reset is answered SLVERR without effect, and a request first presented after
+       L + 1 is served (*Pinyon-PSCH interface*, section *Resets*).
+     - Test ``bridge_presented``: reads and writes first presented from F + 1 to L + 1 are
+       refused with FA at its reset value and later ones served. A write with one half
+       taken before the reset is refused, and a write presented behind it is served when
+       the earlier one is answered after the reset. It passes on every current release's
+       sources. The locked testbench's ``reset_core`` and ``reset_both``
    * - V3
      - high
      - Nine loud samples, then a drop at slot position 4,611 with the FIFO kept full and

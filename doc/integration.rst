@@ -88,9 +88,11 @@ domain. At the ports:
   samples. It drives the AXI4-Lite ready outputs low from the first ``ctrl_clk``
   edge at which ``core_rst_n`` is low. A transfer can still be taken at that edge,
   one ``core_clk`` cycle into the reset when the reset starts between two
-  ``ctrl_clk`` edges, and it is answered SLVERR. So is every access not answered by
-  the first edge at which ``core_rst_n`` is low, and every request presented while
-  the core is in reset, which is taken after the reset without reaching the core.
+  ``ctrl_clk`` edges, and it is answered SLVERR. So are every access not answered by
+  the first edge at which ``core_rst_n`` is low, and every read and the oldest write
+  not yet started that are presented while the core is in reset. They are taken
+  after the reset and do not reach the core. A write presented behind such a write
+  is served when the earlier one is answered after the reset.
 - The through bus keeps passing data during either reset.
 
 *Pinyon-PSCH interface*, section *Resets*, gives the whole behaviour.

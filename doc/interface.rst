@@ -309,9 +309,13 @@ core reset                                      every setting, the table and all
 access started at or before F                   answered SLVERR at the first ``ctrl_clk`` edge
                                                 after F, unless its response is registered at
                                                 or before F
-access whose ARVALID, AWVALID or WVALID is      answered SLVERR at the edge of its last
-high, or whose AW or W has been taken, at a     handshake, without reaching the core
-``ctrl_clk`` edge from F + 1 to L + 1
+read with ARVALID high at a ``ctrl_clk`` edge   answered SLVERR at the edge of its last
+from F + 1 to L + 1, and write with AWVALID or  handshake, without reaching the core
+WVALID high, or its AW or W already taken, at
+such an edge while it is the oldest write not
+yet started
+write presented behind such a write             served if the earlier write is answered after
+                                                the reset, otherwise judged by the row above
 through bus                                     keeps passing data during either reset
 ==============================================  =============================================
 
@@ -324,11 +328,13 @@ A core reset registers the ready outputs low at the first ``ctrl_clk`` edge at w
 ``core_rst_n`` is low: F, or F + 1 when F falls between two ``ctrl_clk`` edges. The
 handshakes at that edge still see the ready values registered before it, so a transfer
 can be taken at F, before the core is in reset, or at F + 1, one core cycle into the
-reset. Either access is answered SLVERR by the rows above. After the reset, ``awready``
-and ``wready`` are registered high at the first ``ctrl_clk`` edge at least two
-``core_clk`` edges after L (L + 2 or L + 3), and ``arready`` at that edge if ARVALID is
-high while AWVALID and WVALID are low, provided that no response waits to be taken. The
-first transfer after the reset is therefore taken at L + 4 or L + 5.
+reset. Either access is answered SLVERR by the rows above. After the reset, the ready
+outputs reopen at the first ``ctrl_clk`` edge at least two ``core_clk`` edges after L
+(L + 2 or L + 3), provided that no response waits to be taken. ``awready`` and ``wready``
+are registered high there, except that the channel of a write half already taken stays
+low, and that ``arready`` alone rises if no write half is held and ARVALID is high while
+AWVALID and WVALID are low. The first transfer after the reset is therefore taken at
+L + 4 or L + 5.
 
 Scan
 ----

@@ -198,7 +198,9 @@ IDLE         no dwell; START may be accepted                         START accep
 ARMED        START accepted, waiting for the first dwell sample      first dwell sample
 RUNNING      dwell samples enter the engine                          last dwell sample
 DRAINING     the last samples pass the pipeline to their bin writes  W + 2 of the last bin write
-SEARCHING    the peak search reads the bin store                     search ends
+SEARCHING    the peak search reads the bin store                     W + 5,148 + 5,128 (n - 1),
+                                                                     where the first report is
+                                                                     presented
 REPORTING    reports wait for ``pk_ready``                           R + 1 of the last transfer
 ===========  ======================================================  ==============================
 
@@ -968,11 +970,11 @@ Unit                Group                                Flops  Gates  Enable   
 ``u_regs``          ``ack_rdata``                        32     1      ``pending``                                  0.00014
 ``u_regs``          ``noise_sum_q``                      31     1      ``rst | search_done``                        0.00004
 ``u_first``         ``line_i``, ``line_q``               496    8      ``frame_start``                              0.0858
-``u_input``         ``store[k]``                         232    8      ``push & write_ptr == k``                    0.0107
-``u_input``         ``frame_i``, ``frame_q``,            29     1      ``take``                                     0.0858
-                    ``frame_pos``
+``u_input``         ``store[k]``                         240    8      ``push & write_ptr == k``                    0.0107
+``u_input``         ``frame_i``, ``frame_q``,            30     1      ``take``                                     0.0858
+                    ``frame_pos``, ``frame_warm``
 ``u_input``         ``position``                         13     1      ``rst | valid_pin``                          0.0858
-``u_input``         ``warm_count``, ``warm``             11     1      ``rst | lose | take & !warm``                0.0015
+``u_input``         ``warm_count``, ``warm``             10     1      ``rst | lose | push & !warm``                0.0015
 ``u_engine``        ``tag_q[0][12:0]``                   13     1      ``frame_start``                              0.0858
 ``u_engine``        ``tag_q[1]``, ``tag_q[2]``           30     2      ``dwell_q[11]``, ``dwell_q[22]``             0.0428
 ``u_engine``        ``energy_pos``, ``_first``,          15     1      ``dwell_q[24]``                              0.0428
@@ -1007,7 +1009,7 @@ Unit                Group                                Flops  Gates  Enable   
 ``u_axil``          ``s_axil_rdata``                     32     1      ``read_fail | waiting & !req_write``         0.00011
 ==================  ===================================  =====  =====  ===========================================  =========
 
-The 128 new gates clock 4,944 of the 7,072 flops. ``u_first``, ``u_segment``,
+The 128 new gates clock 4,952 of the 7,080 flops. ``u_first``, ``u_segment``,
 ``u_lanes`` and ``u_energy`` sit in ``u_engine``. Each gated register keeps its release
 1.1 name and its next-state logic. A register with a synchronous reset keeps its reset
 branch, and its gate's enable includes the domain's registered reset (``rst``), as the

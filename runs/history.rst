@@ -374,9 +374,6 @@ These items stay open in release 1.7:
   latch of the bridge's read-data clock gate, which lies 0.32 to 0.48 ns ahead of its
   launch register ``core_rst_q`` at slow, and on ``strip-eco`` at two SRAM clock leads of
   0.810 and 0.801 ns against 0.8 ns. Every flop pair is within 0.2 ns.
-- A request presented during a core reset is answered SLVERR after it, as the locked
-  testbench requires, where a user would expect it to be served; the directed test
-  ``bridge_presented`` stays as a listed miss.
 - The extra DRC rules (862 in all) were not run on the layouts of release 1.7.
 - The survivors of the mutation check on the changed RTL (release record, section
   *Mutants*) have the unit tests and proof of release 1.5's survivors, which ran on the
@@ -462,11 +459,6 @@ For the chip:
   No repeater, clock buffer or hold cell is placed there either (release 1.6).
 
 For the netlist and its verification:
-
-- A request presented during a core reset, or a write with one half taken before it, is
-  answered SLVERR after the reset without reaching the core, as the locked testbench
-  requires. The directed test ``bridge_presented``, which expects it to be served, fails
-  on every revision as a listed miss (release 1.7).
 
 - A clock gate's enable includes the synchronous reset only where a register behind it
   has a reset, because a reset term would make a register without one load in reset

@@ -36,9 +36,10 @@ failed three of its 16 runs on the base RTL:
 
 The testbench holds a request presented as a core reset starts to be in flight, so it must
 be answered SLVERR and must not write FA. That part was taken back, and the interface now
-states the rule that the RTL keeps. The directed test ``bridge_presented`` expects the other
-rule and stays in as a listed miss: it fails on every current release, and the target fails
-if it passes.
+states the rule that the RTL keeps. The directed test ``bridge_presented`` still expected
+the other rule in these runs and failed on every release. It checks the interface's rule
+since the run record *Core-reset rules, the end of SEARCHING and the power revision's gate
+table*.
 
 Dwell start after a drop
 ------------------------
@@ -69,8 +70,8 @@ Test                   3baabe0                                               ce6
 ``bridge_readies``     fail: readies 001 at ctrl edge 80, a transfer taken   pass
                        there (four resets)
 ``warm_drop``          fail: the dwell reported ``8000ffff``                 pass
-``bridge_presented``   fail (listed miss)                                    fail (listed
-                                                                             miss)
+``bridge_presented``   fail (expected the request served)                    fail (the
+                                                                             same)
 =====================  ====================================================  ============
 
 On ce6b826 ``make directed-tests-all`` gave 15 of 15 runs as expected over the base RTL and

@@ -66,8 +66,6 @@ steps), and these items stay open:
   `compact` lies 0.32 to 0.48 ns ahead of its launch register at slow, against the
   0.2 ns of every crossing pair; every flop pair is within 0.2 ns. Two SRAM clock
   leads of `strip-eco` read 0.810 and 0.801 ns against the plan's 0.8 ns at slow.
-- A request presented during a core reset is answered SLVERR after it, as the locked
-  testbench requires; the directed test that expects it served is a listed miss.
 - DRC ran the main deck (590 rules) without the density rules, and the SRAMs are the
   kit's black boxes in DRC and LVS.
 - The IR figure counts the block's own grid only, and the power figures count no
