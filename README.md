@@ -56,8 +56,8 @@ each release, and [*Pinyon-PSCH runs*](runs/README.rst) has the run table.
 
 ## Open items
 
-Every revision gives `SIGNOFF PASS` with the release bars (CI at fd5ea85: 32 of 32
-steps), and these items stay open:
+Every revision gives `SIGNOFF PASS` with the release bars (`.ci/run` on a clean clone
+at 7646673: 32 of 32 steps in 39 min), and these items stay open:
 
 - Five revisions end just over their utilization target (`base-eco` 42.05%, `fast`
   42.03%, `deep` 42.05%, `lp-strip` 48.05%, `compact` 60.03%), by at most 3,132 um2
