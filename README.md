@@ -66,6 +66,9 @@ at 7646673: 32 of 32 steps in 39 min), and these items stay open:
   `compact` lies 0.32 to 0.48 ns ahead of its launch register at slow, against the
   0.2 ns of every crossing pair; every flop pair is within 0.2 ns. Two SRAM clock
   leads of `strip-eco` read 0.810 and 0.801 ns against the plan's 0.8 ns at slow.
+- CI takes 39 min, over its 20-minute aim. The locked testbench with its mutants
+  (569 s), the power revision's unit equivalence (240 s) and mutant proofs (258 s) and
+  the scan flush (238 s) take most of it.
 - DRC ran the main deck (590 rules) without the density rules, and the SRAMs are the
   kit's black boxes in DRC and LVS.
 - The IR figure counts the block's own grid only, and the power figures count no
