@@ -153,6 +153,21 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -rounds 3 -setup_margin 1.1 -hold_margin 0.03 \
   -extract_args [list -ext_model_file $rules]
 
+# Keep capacitance within sign-off's reading
+#
+# Sign-off's slow corner reads wire capacitance at 1.12 times this step's nominal rules, so a net
+# loaded past 1/1.12 (89%) of a limit here breaks that limit there, while the repair above judges
+# the nominal reading. With PSCH_CAP_ECO = 1, repair_design keeps 15% of every capacitance limit
+# in hand on extracted wires, after the timing repair, so that no later round undoes it.
+if {[info exists ::env(PSCH_CAP_ECO)] && $::env(PSCH_CAP_ECO) eq "1"} {
+  extract_parasitics -for_timing -ext_model_file $rules
+  follow_edits
+  repair_design -cap_margin 15
+  set result [follow_edits -detailed -extract_args [list -ext_model_file $rules]]
+  global_route -end_incremental
+  puts "eco: capacitance repaired with 15% of each limit in hand, $result"
+}
+
 # Report the result on extracted wires
 extract_parasitics -for_timing -ext_model_file $rules
 foreach corner {slow fast} {
