@@ -50,6 +50,13 @@ ifeq ($(FLOW_VARIANT),compact)
 export PSCH_SRAM_DOUT_ECO = 1
 endif
 
+# Release 1.0's outlines, base and strip, laid out from this RTL: the routed ECO keeps 15% of
+# each capacitance limit in hand on extracted wires (tools/eco.tcl), since sign-off's slow corner
+# reads wire capacitance at 1.12 times the ECO's nominal rules
+ifneq ($(filter base strip,$(FLOW_VARIANT)),)
+export PSCH_CAP_ECO = 1
+endif
+
 # leave scan_en free wherever the flow reads the SDC
 export PLATFORM_TCL = $(DESIGN_DIR)/hooks/load.tcl
 
