@@ -1,17 +1,17 @@
 name,figure,value
 psch-base,bench_cycles_per_sample,11
-psch-base,cell_area_um2,881120
+psch-base,cell_area_um2,901632
 psch-base,core_area_um2,6.29166e+06
 psch-base,die_area_um2,6.40403e+06
 psch-base,excepted_endpoints,0
 psch-base,exceptions,1
-psch-base,hold_slack_ns,0.056433
+psch-base,hold_slack_ns,0.067464
 psch-base,period_ns,8.51
-psch-base,power_mw,50.8762
-psch-base,setup_slack_ns,0.953187
-psch-base,synth_cells,41458
-psch-base,timed_endpoints,37893
-psch-base,wire_length_um,3.71624e+06
+psch-base,power_mw,53.0289
+psch-base,setup_slack_ns,1.13342
+psch-base,synth_cells,41416
+psch-base,timed_endpoints,37938
+psch-base,wire_length_um,3.91225e+06
 psch-base-eco,bench_cycles_per_sample,11
 psch-base-eco,cell_area_um2,892159
 psch-base-eco,core_area_um2,6.29166e+06
@@ -117,18 +117,18 @@ psch-lp-strip,synth_cells,30992
 psch-lp-strip,timed_endpoints,38330
 psch-lp-strip,wire_length_um,3.58122e+06
 psch-strip,bench_cycles_per_sample,11
-psch-strip,cell_area_um2,881974
+psch-strip,cell_area_um2,879013
 psch-strip,core_area_um2,5.50071e+06
 psch-strip,die_area_um2,5.60805e+06
 psch-strip,excepted_endpoints,0
 psch-strip,exceptions,1
-psch-strip,hold_slack_ns,0.074526
+psch-strip,hold_slack_ns,0.070202
 psch-strip,period_ns,8.51
-psch-strip,power_mw,51.2086
-psch-strip,setup_slack_ns,1.0255
-psch-strip,synth_cells,41458
-psch-strip,timed_endpoints,37893
-psch-strip,wire_length_um,3.78024e+06
+psch-strip,power_mw,52.1074
+psch-strip,setup_slack_ns,0.523259
+psch-strip,synth_cells,41416
+psch-strip,timed_endpoints,37938
+psch-strip,wire_length_um,3.7864e+06
 psch-strip-eco,bench_cycles_per_sample,11
 psch-strip-eco,cell_area_um2,884409
 psch-strip-eco,core_area_um2,5.50071e+06
