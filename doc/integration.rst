@@ -555,9 +555,9 @@ whose function and outline the revision has, and release 1.7 lays each one out:
 ``SIGNOFF_ARGS=--release`` signs off with the release bars. Build results go to
 ``build/``, which may be a link to a cache folder.
 
-``make signoff`` rebuilds the base from the RTL to GDS, which takes about two
-minutes, and runs ``signoff run signoff/psch.toml`` on it, which takes about an
-hour. It then runs the project's own checks of what the sign-off command does not
+``make signoff`` rebuilds the base from the RTL to GDS, which takes about three
+minutes, and runs ``signoff run signoff/psch.toml`` on it, which took 80 minutes at
+cb7f601 with the strip revision's run beside it. It then runs the project's own checks of what the sign-off command does not
 measure: utilization, pin sides and macro placement on the routed DEF, the
 clock-insertion targets on the extracted layout, TopMetal2 spacing on the GDS, the
 scan flush on the routed netlist, the four-state reset simulation and the pin

@@ -426,9 +426,11 @@ Own checks that fail:
   48%, and ``compact`` 60.03% against its window's 60.0%, by 3,132, 2,081, 2,833, 2,876
   and 1,451 um2 of cells. The die of ``base-eco`` and ``fast`` is the chip's slot, and
   the others would need their outlines frozen again (release 1.7).
-- The pin comparison (own step ``handoff``) of every revision that compares with release
-  1.0's base also judges that base's utilization, 42.2% from the changed RTL, which is a
-  reference for the frozen pins and no longer a revision (release 1.7).
+- Utilization of release 1.0's base laid out from the current RTL: 42.20% against 42%, by
+  12,605 um2 of cells, in its own step ``floorplan``. The same cells would fill 48.27% of
+  the strip outline, and the strip revision's own layout reads 47.86%. The pin comparison
+  (own step ``handoff``) of every revision that compares with that base also judges its
+  utilization (run record *Release 1.0's outlines from the current RTL*).
 - The enable latch of the bridge's read-data clock gate in ``lp``, ``lp-strip`` and
   ``compact`` lies 0.319, 0.441 and 0.476 ns ahead of its launch register at slow, and
   0.214 ns in ``compact`` at fast, against the 0.2 ns of the crossing check. A gate's

@@ -56,12 +56,18 @@ each release, and [*Pinyon-PSCH runs*](runs/README.rst) has the run table.
 
 ## Open items
 
-Every revision gives `SIGNOFF PASS` with the release bars (`.ci/run` on a clean clone
-at 7646673: 32 of 32 steps in 39 min), and these items stay open:
+The nine revisions of releases 1.1 to 1.6 give `SIGNOFF PASS` with the release bars
+(release 1.7). Release 1.0's two outlines, laid out from the current RTL, give `SIGNOFF
+PASS` with `make signoff` and `make signoff FLOW_VARIANT=strip` at cb7f601 (`base`: 30
+passed, setup +1.133 ns, hold +0.067 ns; `strip`: 31 passed, +0.523 ns, +0.070 ns; 862
+DRC rules, 0 markers), as the run record [*Release 1.0's outlines from the current
+RTL*](runs/release-1.0-outlines.rst) gives. `.ci/run` on a clean clone at 7646673 passed
+32 of 32 steps in 39 min. These items stay open:
 
-- Five revisions end just over their utilization target (`base-eco` 42.05%, `fast`
-  42.03%, `deep` 42.05%, `lp-strip` 48.05%, `compact` 60.03%), by at most 3,132 um2
-  of cells, and the pin comparison also fails on the rebuilt release 1.0 base's 42.2%.
+- The base misses its utilization target at 42.20% against 42% (12,605 um2 of cells
+  over), and the pin comparison of every revision that compares with it fails on that
+  figure. Five revisions end just over theirs (`base-eco` 42.05%, `fast` 42.03%, `deep`
+  42.05%, `lp-strip` 48.05%, `compact` 60.03%), by at most 3,132 um2 of cells.
 - The enable latch of the bridge's read-data clock gate in `lp`, `lp-strip` and
   `compact` lies 0.32 to 0.48 ns ahead of its launch register at slow, against the
   0.2 ns of every crossing pair; every flop pair is within 0.2 ns. Two SRAM clock
