@@ -61,8 +61,9 @@ The nine revisions of releases 1.1 to 1.6 give `SIGNOFF PASS` with the release b
 PASS` with `make signoff` and `make signoff FLOW_VARIANT=strip` at cb7f601 (`base`: 30
 passed, setup +1.133 ns, hold +0.067 ns; `strip`: 31 passed, +0.523 ns, +0.070 ns; 862
 DRC rules, 0 markers), as the run record [*Release 1.0's outlines from the current
-RTL*](runs/release-1.0-outlines.rst) gives. `.ci/run` on a clean clone at 7646673 passed
-32 of 32 steps in 39 min. These items stay open:
+RTL*](runs/release-1.0-outlines.rst) gives. `.ci/run` on a clean clone at cb7f601 passed
+32 of 32 steps in 26 min; the later commits change documents and run records only. These
+items stay open:
 
 - The base misses its utilization target at 42.20% against 42% (12,605 um2 of cells
   over), and the pin comparison of every revision that compares with it fails on that
@@ -72,9 +73,9 @@ RTL*](runs/release-1.0-outlines.rst) gives. `.ci/run` on a clean clone at 764667
   `compact` lies 0.32 to 0.48 ns ahead of its launch register at slow, against the
   0.2 ns of every crossing pair; every flop pair is within 0.2 ns. Two SRAM clock
   leads of `strip-eco` read 0.810 and 0.801 ns against the plan's 0.8 ns at slow.
-- CI takes 39 min, over its 20-minute aim. The locked testbench with its mutants
-  (569 s), the power revision's unit equivalence (240 s) and mutant proofs (258 s) and
-  the scan flush (238 s) take most of it.
+- CI takes 26 min at cb7f601, over its 20-minute aim. The locked testbench with its
+  mutants (331 s), the power revision's unit equivalence (208 s) and mutant proofs
+  (180 s) and the scan flush (145 s) take most of it.
 - DRC ran the main deck (590 rules) without the density rules, and the SRAMs are the
   kit's black boxes in DRC and LVS.
 - The IR figure counts the block's own grid only, and the power figures count no
