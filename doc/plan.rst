@@ -142,12 +142,15 @@ Units and pipeline
 9. **Dwell control** (``psch_dwell_control``). START is accepted only in the idle
    state, with the block warm and DWELL_LEN in 1 to 60. The dwell is then armed, and
    its first sample is the first sample with pos = 0, written into the FIFO with
-   ``warm`` at 1, that the engine takes after START was accepted. It runs for DWELL_LEN slots. Every sample carries first-slot,
-   last-slot and last-position flags down the pipeline, and accumulation ends with the
-   bin write of position 5,119 of the last slot. The bin store registers that write at
-   edge W, 31 edges after the edge that takes its sample from the FIFO. ABORT is
-   accepted while the dwell is armed or accumulating and ends it with no reports. A
-   sample drop while the dwell is armed or accumulating cancels it in the same way.
+   ``warm`` at 1, that the engine takes at or after the edge that accepts START. A
+   sample belongs to the dwell if the state after its take T is ARMED (position 0) or
+   RUNNING and no ABORT or drop returns the state to IDLE at T + 1. The dwell runs for
+   DWELL_LEN slots. Every sample carries first-slot, last-slot and last-position flags
+   down the pipeline, and accumulation ends with the bin write of position 5,119 of
+   the last slot. The bin store registers that write at edge W, 31 edges after the
+   edge that takes its sample from the FIFO. ABORT is accepted while the dwell is
+   armed or accumulating and ends it with no reports. A sample drop while the dwell is
+   armed or accumulating cancels it in the same way.
 
 10. **Peak search** (``psch_peak_search``). After the last bin write the search reads
     the whole bin store up to eight times, one position a cycle. Each position gives
@@ -191,18 +194,21 @@ on ``scan_en``.
 Dwell states
 ~~~~~~~~~~~~
 
-===========  ======================================================  ==============================
+===========  ======================================================  ================================
 State        Meaning                                                 Left at
-===========  ======================================================  ==============================
+===========  ======================================================  ================================
 IDLE         no dwell; START may be accepted                         START accepted
-ARMED        START accepted, waiting for the first dwell sample      first dwell sample
-RUNNING      dwell samples enter the engine                          last dwell sample
+ARMED        START accepted, waiting for the first dwell sample      T + 1 of the first dwell sample
+RUNNING      dwell samples enter the engine                          T + 1 of the last dwell sample
 DRAINING     the last samples pass the pipeline to their bin writes  W + 2 of the last bin write
 SEARCHING    the peak search reads the bin store                     W + 5,148 + 5,128 (n - 1),
                                                                      where the first report is
                                                                      presented
 REPORTING    reports wait for ``pk_ready``                           R + 1 of the last transfer
-===========  ======================================================  ==============================
+===========  ======================================================  ================================
+
+T is the edge that takes the sample from the input FIFO, as in *Pinyon-PSCH interface*,
+section *STATUS bits*.
 
 ABORT or a drop returns ARMED, RUNNING and DRAINING to IDLE with no report.
 ``aborted`` is registered at the edge that returns the state to IDLE and sets ABORTED

@@ -44,12 +44,12 @@ table*.
 Dwell start after a drop
 ------------------------
 
-A dwell arms on the first sample at position 0 that the engine takes after START. WARM rose
-when the 512th sample after a drop was written into the FIFO, with up to eight of them still
-waiting, so the first dwell sample could be the 505th after the drop and its correlation
-reached 510 samples back, across the lost sample. With nine samples of I = 127, Q = -128
-before a drop at position 4,611 and zeros after it, the dwell reported ``8000ffff`` in place
-of the zero report.
+A dwell starts on the first sample at position 0 that the engine takes at or after the edge
+that accepts START. WARM rose when the 512th sample after a drop was written into the FIFO,
+with up to eight of them still waiting, so the first dwell sample could be the 505th after the
+drop and its correlation reached 510 samples back, across the lost sample. With nine samples
+of I = 127, Q = -128 before a drop at position 4,611 and zeros after it, the dwell reported
+``8000ffff`` in place of the zero report.
 
 The first mend counted the warm-up in samples taken instead. The locked testbench of release
 1.1 then failed run ``overflow`` on the power revision ("irq did not rise at a warm-up
